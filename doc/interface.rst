@@ -1,0 +1,454 @@
+Sulafat-COMP interface
+======================
+
+Sulafat-COMP composites one warped layer onto the pixel stream of a 1,024-column
+half of one eye's image. It is clocked by ``clk`` (the core, 941 ps) and
+``ring_clk`` (the configuration ring, 5 ns), which are asynchronous. This
+document states what is seen at the ports and in the registers, in enough
+detail to verify the block from it. The arithmetic of the pixel path is in
+*Datapath arithmetic* of the plan.
+
+Ports
+-----
+
+Every input is captured by a register and every output is driven by a
+register, except ``chain_out_ready``, which enables the chain output register
+through one gate. All ports but the ring ports and ``ring_clk`` are in the
+``clk`` domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 1.0625 GHz.
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low, asynchronous at the pin.
+   * - ``ring_clk``
+     - in
+     - 1
+     - Ring clock, 200 MHz, asynchronous to ``clk``.
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - Ring reset, active low, asynchronous at the pin.
+   * - ``frame_start``
+     - in
+     - 1
+     - Frame strobe. A frame starts at each ``clk`` edge at which it is high
+       after being low at the edge before.
+   * - ``chain_in_data``
+     - in
+     - 32
+     - Upstream pixel, RGBA8 premultiplied, R in bits 7:0, A in bits 31:24.
+   * - ``chain_in_valid``
+     - in
+     - 1
+     - Upstream pixel valid.
+   * - ``chain_in_ready``
+     - out
+     - 1
+     - The block accepts an upstream pixel.
+   * - ``chain_in_sof``
+     - in
+     - 1
+     - The pixel is the first of a frame.
+   * - ``chain_in_eol``
+     - in
+     - 1
+     - The pixel is the last of a line.
+   * - ``chain_out_data``
+     - out
+     - 32
+     - Blended pixel.
+   * - ``chain_out_valid``
+     - out
+     - 1
+     - Blended pixel valid.
+   * - ``chain_out_ready``
+     - in
+     - 1
+     - The downstream instance accepts the pixel.
+   * - ``chain_out_sof``, ``chain_out_eol``
+     - out
+     - 1
+     - Markers of the upstream pixel that the output pixel came from.
+   * - ``ring_in_data``
+     - in
+     - 8
+     - Ring byte from the previous instance.
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - Ring byte valid.
+   * - ``ring_out_data``, ``ring_out_valid``
+     - out
+     - 8, 1
+     - Ring byte to the next instance, one ``ring_clk`` cycle after it
+       arrived.
+   * - ``row_tdata``
+     - in
+     - 128
+     - Texel row beat, four RGBA8 texels, lowest column in bits 31:0.
+   * - ``row_tvalid``
+     - in
+     - 1
+     - Beat valid.
+   * - ``row_tready``
+     - out
+     - 1
+     - The block accepts the beat.
+   * - ``row_tlast``
+     - in
+     - 1
+     - Last beat of a row (beat 255).
+   * - ``row_tuser``
+     - in
+     - 1
+     - First beat of the first row of a frame.
+   * - ``row_credit``
+     - out
+     - 1
+     - One-cycle pulse, one for each row that the source may send.
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - Scan shift enable and test mode. Both low in functional operation.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - Scan chain inputs and outputs (see the scan chain description).
+
+Valid and ready
+~~~~~~~~~~~~~~~
+
+On both pixel ports and on the row stream a transfer takes place at a
+``clk`` edge at which valid and ready are both high. Ready has no latency at
+the pins. The block never withdraws ``chain_out_valid`` or changes
+``chain_out_data`` and its markers before a transfer. A sender may raise
+valid without waiting for ready.
+
+Each west port has its east partner at the same offset and on the same
+layer (``chain_in_X`` with ``chain_out_X``, ``ring_in_X`` with
+``ring_out_X``), so two instances connect by abutment.
+
+Configuration ring
+------------------
+
+The ring is a byte-wide daisy chain on ``ring_clk``. Every instance passes
+each valid byte from ``ring_in`` to ``ring_out`` one cycle later. Bytes of
+one packet may have gaps (cycles with ``ring_in_valid`` low) between them,
+and packets are never interleaved.
+
+Packets
+~~~~~~~
+
+The first byte of a packet is its hop count. An instance that receives hop
+count 0 is the packet's target, and every instance forwards the hop count
+less one (modulo 256). The second byte is the command, which fixes the
+length of the packet. Multi-byte values are sent least significant byte
+first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 64
+
+   * - Command
+     - Name
+     - Length
+     - Bytes after the command
+   * - ``0x01``
+     - register write
+     - 7
+     - address, then data bits 7:0, 15:8, 23:16, 31:24
+   * - ``0x02``
+     - register read
+     - 7
+     - address, then four bytes that the target replaces with the register's
+       value as they pass it, least significant first
+   * - ``0x03``
+     - mesh write
+     - 20
+     - word address (0 to 255), SRAM select (bit 0: 0 even grid rows,
+       1 odd), then the 128-bit word, bits 7:0 first
+   * - ``0x04``
+     - commit
+     - 3
+     - one byte, ignored
+   * - other
+     - none
+     - 3
+     - one byte, ignored; the packet is forwarded and has no effect
+
+Registers
+~~~~~~~~~
+
+The configuration registers are shadow registers in the ring domain. They
+take effect at the first frame start after a commit (see below). A read
+returns the shadow value. A write to an address that is not listed is
+ignored, and a read of one returns 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 20 56
+
+   * - Address
+     - Name
+     - Bits
+     - Function
+   * - ``0x00``
+     - CONTROL
+     - 0, 11:8
+     - layer enable; guard rows (0 to 15) kept below the lowest row used
+   * - ``0x01``
+     - ROWS
+     - 10:0, 26:16
+     - first row and last row of the layer (0 to 2,047)
+   * - ``0x02``
+     - LINES
+     - 10:0
+     - output lines in a frame (1 to 1,920)
+   * - ``0x08`` to ``0x10``
+     - POSE
+     - 23:0
+     - pose matrix entries m00, m01, m02, m10, m11, m12, m20, m21, m22,
+       signed, 20 fraction bits
+   * - ``0x20``
+     - STATUS
+     - 9:0
+     - status bits, below; a write clears each sticky bit written as 1
+
+Bits of a register that are not listed read as 0 and are ignored on write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 12 56
+
+   * - Bit
+     - Name
+     - Kind
+     - Set when
+   * - 0
+     - TEXEL_MISS
+     - sticky, core
+     - a texel of an inside pixel read as transparent black by the rules of
+       *Texel reads* (column, layer rows or window)
+   * - 1
+     - OUTSIDE
+     - sticky, core
+     - a pixel had Q zero or negative
+   * - 2
+     - MARKER_SLIP
+     - sticky, core
+     - the blend discarded an own-layer pixel or passed an upstream pixel
+       unblended while the layer was enabled
+   * - 3
+     - WRITE_DROPPED
+     - sticky, ring
+     - a configuration write arrived between a commit and its acknowledge
+   * - 4
+     - RESET_DROPPED
+     - sticky, ring
+     - a mesh write arrived while the core domain was in reset
+   * - 5
+     - MESH_DROPPED
+     - sticky, ring
+     - a mesh write arrived while the previous one was still pending
+   * - 8
+     - COMMIT_PENDING
+     - live
+     - a commit has been received and not yet acknowledged
+   * - 9
+     - CORE_RESET
+     - live
+     - the core domain is in reset, as seen through its synchronizer
+
+The core bits reach the ring through synchronizers, so they show in a read
+issued at least 8 ``ring_clk`` cycles after the event. A clear of a core bit
+likewise takes effect within 8 ``ring_clk`` cycles after the last byte of
+the write.
+
+Commit and frame start
+~~~~~~~~~~~~~~~~~~~~~~
+
+A commit packet marks the shadow registers as pending. At the first frame
+start after the commit has passed its synchronizer, the core copies every
+shadow register into its active register in one cycle, and the ring side
+clears COMMIT_PENDING when the acknowledge returns. A configuration write
+between the commit and the clearing of COMMIT_PENDING is dropped and sets
+WRITE_DROPPED. A second commit while one is pending has no further effect.
+A frame start without a pending commit keeps the active values.
+
+Mesh writes
+~~~~~~~~~~~
+
+A mesh write packet is assembled into one 128-bit word and written into the
+addressed mesh SRAM as a whole word, since the SRAMs have no write mask. The
+write waits while span setup reads the same SRAM, and it is complete well
+before the next mesh packet can arrive at full ring rate. A mesh write that
+arrives while the previous one is pending is dropped and sets MESH_DROPPED.
+A mesh write that arrives while the core domain is in reset is dropped and
+sets RESET_DROPPED. The mesh is meant to be loaded while the layer is
+disabled. If it is written during a frame, a line set up after the write
+uses the new word, and the order between a write and the reads of the same
+line is free.
+
+Row stream
+----------
+
+A texel row is 256 beats. Beat ``b`` holds texels ``4b`` to ``4b + 3``, and
+texel ``x`` lies in lane ``x % 8`` of 256-bit word ``x / 8``, which is beats
+``2w`` and ``2w + 1``. The block counts 256 beats to a row. ``row_tlast`` is
+expected on beat 255 and is otherwise not used.
+
+The source sends rows in order, starting with the active first row, and
+sends one row for each ``row_credit`` pulse. At a frame start the source
+drops its unused credits and any partial row, and sends the first row with
+``row_tuser`` on its first beat.
+
+Credits
+~~~~~~~
+
+After a frame start the block issues credits until the number of rows
+credited in the frame equals ``min(base + 16, last_row + 1) - first_row``,
+at most one pulse a cycle, and again each time ``base`` moves. The first
+frame therefore gets 16 credits, fewer where the last row is nearer, and
+rows past the last row are never credited.
+
+Row acceptance
+~~~~~~~~~~~~~~
+
+The block numbers the rows it receives from the first row on. A row whose
+number is below ``base`` when its first beat arrives is accepted and
+discarded. A row is written into slot ``row % 16`` only after the row 16
+below it has been retired. Until then ``row_tready`` stays low, so a stray
+credit delays a row and never overwrites one. After a frame start, and
+after a core reset, the block accepts and discards beats until one with
+``row_tuser``, which starts the first row.
+
+Window and misses
+-----------------
+
+The window holds rows ``base`` to ``base + 15``. The rule by which ``base``
+moves, and the rule by which a texel reads as transparent black, are in
+*Datapath arithmetic* of the plan. A texel read as transparent black never
+stalls. A texel of a row inside the window that has not yet been written in
+full stalls the pixel until the row is complete.
+
+Pixel path
+----------
+
+After a frame start with the layer enabled, the block produces
+``lines * 1024`` own-layer pixels in raster order. The first carries
+``sof`` and the last of each line ``eol``. With the layer disabled it
+produces none.
+
+Blend and markers
+~~~~~~~~~~~~~~~~~
+
+The blend pairs each upstream pixel with the next own-layer pixel and
+forwards the blended pixel with the upstream pixel's markers.
+
+- An upstream pixel with ``sof`` waits for an own-layer pixel with ``sof``.
+  Own-layer pixels ahead of it are discarded.
+- While the next own-layer pixel has ``sof`` and the upstream pixel has
+  not, the upstream pixel passes unblended.
+- Each discarded own-layer pixel and each upstream pixel passed unblended
+  sets MARKER_SLIP.
+- With the layer disabled every upstream pixel passes unblended and the
+  slip rules do not apply.
+
+An upstream pixel accepted at edge ``t`` that meets no stall (its own-layer
+pixel is waiting and ``chain_out_ready`` is high) is transferred at
+``chain_out`` at edge ``t + 5``. The limit is ``t + 6``.
+
+Frame start during a frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame start while a frame is in progress ends it. The own-layer pipeline
+and its FIFO are emptied, the window empties, and ``base`` takes the first
+row that is active after that frame start. The blend realigns by the marker
+rules above.
+
+Throughput
+----------
+
+With the row stream sending at full rate, upstream pixels always valid and
+``chain_out_ready`` always high, the block delivers at least 0.95 pixels
+per cycle over 32 consecutive lines of a warped layer in steady state. The
+initial fill of the window after a frame start is not counted. The figure
+holds for a pixel FIFO of 32 entries.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - Clears the pixel pipeline, the window, the FIFO, the core status bits
+       and the active registers, so the layer stays disabled until a commit
+       and a frame start. While it is asserted ``chain_in_ready``,
+       ``row_tready``, ``row_credit`` and ``chain_out_valid`` are low. After
+       it the refill discards beats until one with ``row_tuser``. The ring
+       keeps running, and ring writes to the core side are dropped with
+       RESET_DROPPED until the reset has passed the synchronizers.
+   * - ``ring_rst_n`` alone
+     - Clears the ring stage, the packet decoder, the ring status bits and
+       the handshake control, and the ring forwards nothing while it is
+       asserted. The shadow registers and the mesh word register keep their
+       values, because the core can be copying them. The core keeps running
+       on its active registers.
+   * - either
+     - Returns both ends of every handshake between the domains to idle,
+       since each side sees the other's reset through a synchronizer. A
+       commit pending when the ring is reset is lost, and a mesh write in
+       progress is either completed or dropped whole.
+
+No port accepts a transfer while the logic behind it is in reset. An access
+in the first cycle after a reset ends is accepted by the rules above.
+Both resets must be asserted together at power-up, because the shadow
+registers have no reset.
+
+Order where requests meet
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - fetch read and refill write on one bank in one cycle
+     - The read wins and the write waits in the refill write buffer. When
+       the buffer is full the write wins, the fetch stalls one cycle, and
+       ``row_tready`` stays low until a word has been written.
+   * - refill write into a slot whose words the fetch holds
+     - Every held word of that slot is cleared, so no stale word is read.
+   * - fetch of a row inside the window that has not arrived
+     - The fetch stalls until the row's last word is written.
+   * - mesh write and span setup read on one mesh SRAM
+     - The read wins and the write waits in its handshake register.
+   * - configuration write and commit
+     - Writes before the commit are copied; writes after it and before the
+       acknowledge are dropped with WRITE_DROPPED.
+   * - commit and frame start in the same ``clk`` cycle
+     - The commit is taken at the next frame start if it has not passed its
+       synchronizer; which of the two frame starts takes it is free within
+       the synchronizer's two cycles.
+   * - upstream ``sof`` and own-layer ``sof`` out of step
+     - The marker rules of *Blend and markers*.
+   * - frame start and a row in progress
+     - The partial row is dropped and beats are discarded up to the next
+       ``row_tuser``.
