@@ -1,0 +1,650 @@
+=================
+Sulafat-COMP plan
+=================
+
+Sulafat-COMP is a layer compositor. It warps one layer through a lens mesh
+and a head pose, filters it bilinearly and blends it over a pixel stream
+that arrives from a neighbouring instance. It is hardened as one macro,
+``sulafat_comp``, in ASAP7 at 941 ps (1.0625 GHz) at the SS corner, with
+about 50,000 standard cells and ten SRAM macros. What is seen at its ports
+and registers is specified in the interface specification.
+
+Context
+=======
+
+The block sits in the display processor of an XR headset with one
+2,048 by 1,920 panel per eye, refreshed at 120 Hz. Each instance
+composites one layer onto one 1,024-column half of one eye's image. The
+chip places eight instances as four chains of two, and each instance hands
+its blended pixels to the next one by abutment.
+
+One half of an eye needs 1,024 x 1,920 x 120 = 235.9 million pixels per
+second. One pixel per cycle at 1.0625 GHz is 4.50 times that rate. The
+compositor runs this far ahead of scanout so that the pose can be latched
+as late as possible before a frame is shown.
+
+Units and pipeline
+==================
+
+Every unit is one module in its own file. SRAMs, clock gates and
+synchronizers are reached only through the wrappers ``sram_256x256``,
+``sram_256x128``, ``clock_gate``, ``synchronizer`` and
+``reset_synchronizer``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 60 14
+
+   * - Module
+     - Domain
+     - Function
+     - Cells (estimate)
+   * - ``ring_interface``
+     - ring
+     - Ring stage from ``ring_in`` to ``ring_out``, packet decode by hop
+       count, read data inserted in passing, configuration and pose
+       shadow registers, assembly of 128-bit mesh words.
+     - 3,000
+   * - ``register_crossing``
+     - both
+     - Commit of the shadow registers at ``frame_start``, the one-word
+       mesh write handshake and the status snapshot back to the ring.
+     - 1,500
+   * - ``context``
+     - core
+     - Active configuration and pose, loaded from the shadows at a frame
+       start that follows a commit.
+     - 1,500
+   * - ``mesh_store``
+     - core
+     - Two 256x128 SRAMs, one for even and one for odd grid rows.
+     - 500
+   * - ``span_setup``
+     - core
+     - For each 32-pixel span, reads the bracketing vertices of both grid
+       rows, interpolates them to the line, applies the pose and derives
+       the end points of U, V and Q. Double-buffered, one span in 32
+       cycles or less.
+     - 7,000
+   * - ``perspective``
+     - core
+     - Steps U, V and Q, normalizes Q, looks up the reciprocal seed, makes
+       one Newton-Raphson step and forms the texel coordinates. One pixel
+       per cycle in about 12 stages.
+     - 12,000
+   * - ``texel_fetch``
+     - core
+     - Window check, bank and address of the four texels, held-word tags,
+       bank requests, texel extraction and merge.
+     - 9,000
+   * - ``line_buffer``
+     - core
+     - Eight 256x256 SRAM banks, read and write arbitration and a 256-bit
+       read capture register for each bank.
+     - 3,000
+   * - ``row_refill``
+     - core
+     - Stream receiver with its skid buffer, two beats to one 256-bit
+       word, a write buffer of a few words, row slot state and
+       ``row_credit``.
+     - 2,500
+   * - ``bilinear_filter``
+     - core
+     - Three lerps for each channel in about 4 stages.
+     - 4,500
+   * - ``pixel_fifo``
+     - core
+     - Own-layer pixels with their markers, ``PIXEL_FIFO_DEPTH`` entries.
+     - 3,000
+   * - ``blend``
+     - core
+     - Chain input register and skid buffer, source-over blend, marker
+       alignment and the chain output register.
+     - 2,500
+
+The units add up to about 50,000 cells and 9,000 flip-flops before scan.
+``PIXEL_FIFO_DEPTH`` is 32 by default and may be set between 16 and 48
+after the first synthesis to bring the count nearest 50,000. The
+throughput figure holds for a depth of 32. The locked ceiling is 100,000
+cells.
+
+The own-layer path runs from span setup through the perspective stage,
+the fetch and the filter into the pixel FIFO. It runs ahead of the blend
+by up to the FIFO's depth, and its latency does not count against the
+chain. The upstream pixel takes 5 cycles from ``chain_in`` to
+``chain_out`` when nothing stalls, against a limit of 6 cycles that the
+chip's scanout latency sets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Work on the upstream pixel
+   * - 1
+     - Chain input register.
+   * - 2
+     - Partial products of ``dst * (255 - src.A)``.
+   * - 3
+     - Product.
+   * - 4
+     - Division by 255 with rounding, and the add of the source.
+   * - 5
+     - Chain output register.
+
+The skid buffer adds no cycle while it is empty. A disabled layer passes
+the upstream pixel through the same five registers.
+
+No stage holds more than one multiplier's partial-product tree or one
+carry-propagate adder wider than about 24 bits, and no stage is planned
+at more than 750 ps of logic and wire at SS (see `Budgets`_). The
+reciprocal, the coordinate multiplies and the SRAM read paths are
+expected to be the critical paths.
+
+.. include:: arithmetic.rst
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 20 46
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - ``fakeram7_256x256``
+     - 8
+     - 33.25 x 84.0
+     - Line buffer banks.
+   * - ``fakeram_256x128``
+     - 2
+     - 16.72 x 84.0
+     - Mesh store, even and odd grid rows.
+
+The macros cover 8 x 2,793 + 2 x 1,404.5 = 25,153 um2. Both kinds have
+only a typical Liberty view. Timing through them therefore carries a 10%
+derate in both directions, and every figure that rests on them is an
+estimate.
+
+Line buffer
+-----------
+
+The line buffer holds the 16 layer rows ``base`` to ``base + 15``. Sixteen
+rows of 1,024 RGBA8 texels are 524,288 bits, which is exactly the capacity
+of the eight 256x256 macros. The mapping is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Quantity
+     - Value
+   * - slot of row ``r``
+     - ``r % 16``
+   * - word and lane of texel ``x``
+     - word ``x / 8``, lane ``x % 8``
+   * - bank
+     - ``(r % 4) * 2 + word % 2``
+   * - address in the bank
+     - ``(slot / 4) * 64 + word / 2``
+
+The two rows of a bilinear quad differ in ``r % 4``, and the two columns
+lie in one word or in two words of opposite parity. A quad therefore reads
+at most four banks and never two words of one bank. Each bank's read capture
+register keeps its last word with a tag of slot and word, and the fetch
+reads a bank only when the quad needs a word that is not held. At a
+magnification near one a new word is needed every 8 pixels in each row,
+alternating in parity, and each bank is read about once every 16 pixels.
+
+Read data is valid in the cycle after the read and is captured in that
+cycle, because the macro's output is undefined after a cycle without a
+read. The capture register is gated and loads only after a read.
+
+A row of 256 beats makes 128 words, 64 in each of the two banks of its
+row class. At full rate the refill writes one word every two cycles,
+alternating between those two banks, and a row takes 256 cycles. At a
+magnification near one the window advances about one row for each output
+line of 1,024 cycles, so the refill can deliver rows four times as fast as
+they are used. During a row's refill each of its two banks is written in
+one cycle of four and read in about one of sixteen, which leaves about two
+thirds of its cycles idle. Averaged over a line the refill takes 128 of
+the 8 x 1,024 bank cycles. A conflict is therefore rare, and the refill
+write buffer absorbs it because the read wins (see *Order where requests
+meet* in the interface specification).
+
+Sixteen rows is the window because it fills the eight macros, and
+because an ordinary rotation touches 7 to 12 rows in one output line.
+The rest holds the row below for the bilinear pair, the guard rows, and
+the rows that the refill brings in ahead of the next lines.
+
+Mesh store
+----------
+
+The mesh of 61 grid rows of 33 vertices is split by grid row parity. The
+even SRAM holds 31 rows and the odd one 30, with vertex
+``n = (r / 2) * 33 + k`` at word ``n / 4`` and lane ``n % 4``. The
+largest address used is word 255. Span setup reads both SRAMs in the same
+cycle to get the bracketing grid rows. Ring mesh writes are whole words,
+because the macros have no write mask.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 18 18 28
+
+   * - Clock
+     - Domain
+     - Period in ``func``
+     - Period in ``shift``
+     - Uncertainty (setup, hold)
+   * - ``clk``
+     - everything but the ring
+     - 0.941 ns
+     - 10 ns
+     - 28 ps, 8 ps
+   * - ``ring_clk``
+     - ring interface and the ring side of the crossings
+     - 5.0 ns
+     - 10 ns
+     - 28 ps, 8 ps
+
+The two clocks are asynchronous. Mode ``func`` holds ``scan_en`` and
+``test_mode`` at 0, and mode ``shift`` holds both at 1. Setup is signed
+off at SS (0.63 V, 100 C) and hold at SS and FF, with extracted
+parasitics and 5% on-chip variation.
+
+Every signal from one clock domain to the other passes a two-flop
+synchronizer or is held stable while a synchronized request or
+acknowledge is in flight. The shadow registers are copied by the core
+only after the commit has passed its synchronizer, and the mesh word
+register is read by the core only after the write request has passed
+its synchronizer. The ring side changes neither while the copy is
+pending.
+
+Reset
+=====
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
+domain. Both are active low and asynchronous at the pin. Each passes a
+two-flop ``reset_synchronizer`` in its own domain, whose output resets
+that domain synchronously. In test mode the synchronizer is bypassed, so
+that the scan test controls the reset from its pin. What a reset of one
+domain alone does is specified under *Resets* in the interface
+specification.
+
+The shadow registers and the mesh word register have no reset, because
+the core may be copying them when the ring is reset. Both resets must
+therefore be asserted together at power-up.
+
+Test and clock gating
+=====================
+
+The design has full scan. Every flip-flop is replaced by an SDFH scan
+flip-flop of the LVT library after the floorplan, and the chains are
+stitched by location after the first global placement. The SDFH output
+is inverted, and the polarity of shifted data changes at every
+flip-flop of a chain. The scan chain description gives the inversion
+count of each chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Clock
+     - Contents
+   * - 0 to 6
+     - ``clk``
+     - The core domain's flip-flops, balanced within 10% of each other
+       (about 1,200 each from the estimate).
+   * - 7
+     - ``ring_clk``
+     - The ring domain's flip-flops.
+
+No chain crosses between clocks. The SRAMs are not in the chains. Scan
+shift runs at 100 MHz in mode ``shift``, with 3.0 ns of input and output
+delay on the scan ports.
+
+Clock gates are ICG cells of the LVT library behind ``clock_gate``. They
+gate the read capture registers, the pipeline stages that hold on a
+stall, and the registers that load at ``frame_start``. The test enable
+of every gate is ``scan_en | test_mode``, which opens all gates while
+the chains shift. The enable of every gate includes its domain's reset,
+so that a synchronous reset reaches registers whose gate is otherwise
+closed.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle whose height is 1.4 times its width, sized
+for 52% utilization of standard cells and macros together. Its width is
+a multiple of 3.072 um, which is one group of 48 M7 tracks at the 64 nm
+M7 pitch, so that the free M7 tracks repeat identically across abutted
+instances. The die size follows from the estimate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - standard cells after scan (estimate)
+     - about 7,000 um2
+   * - macros
+     - 25,153 um2
+   * - area at 52%
+     - (7,000 + 25,153) / 0.52 = 61,833 um2
+   * - width for height 1.4 x width
+     - sqrt(61,833 / 1.4) = 210.2 um
+   * - width, next multiple of 3.072 um
+     - 69 x 3.072 = 211.968 um
+   * - height
+     - 1.4 x 211.968 = 296.76 um
+   * - die area
+     - 62,903 um2 (0.063 mm2), 51.1% utilized
+
+The width is the smallest multiple of 3.072 um at which utilization
+does not exceed 52%. The outline is recomputed in the same way from the
+cell area of the first synthesis and is fixed at RTL freeze.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Region
+     - y (um)
+     - Contents
+   * - south strip
+     - 0 to 20
+     - South pins, stream input registers, refill word assembly and write
+       buffer, credit logic, reset synchronizers and the clock entry.
+   * - line-buffer band
+     - 20 to 190
+     - The eight ``fakeram7_256x256`` in two rows of four, with two
+       vertical channels of about 39 um between them.
+   * - north band
+     - 190 to 297
+     - Filter, pixel FIFO and blend just above the channels. Chain and
+       ring pins, the ring interface, the context and the register
+       crossing in its south part. Span setup and perspective in the
+       middle. The two ``fakeram_256x128`` in the north-west corner.
+
+Each macro row is four macros wide (133 um) and leaves two channels of
+(211.968 - 133) / 2 = 39.5 um. From west to east a row holds a macro
+flush with the west core edge, the left channel, two macros back to back
+at the centre, the right channel, and a macro flush with the east core
+edge. The left channel serves row classes 0 and 1 (banks 0 to 3) and the
+right channel classes 2 and 3 (banks 4 to 7), one class in each macro
+row. Even words lie west of a channel and odd words east of it.
+
+Each channel holds its banks' address and control registers, the read
+capture registers and the extraction to two texels for each bank, so
+that 64 bits per bank leave the channel instead of 256. The texel stream
+rises from the channels into the filter, and the upstream pixel crosses
+the north band's south part from west to east beside it. The refill's
+256-bit write word is one shared register in the south strip whose nets
+fan out to all eight banks. The hold delay that the macros' 50 ps hold
+requirement needs is then added once for each bit, not once for each
+bank.
+
+Macro orientation
+-----------------
+
+Both macro kinds have their pins on M4 along one long side, with the
+clock pin at one end of it. Every macro faces the logic that serves it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Macro
+     - Orientation
+     - Pins face
+   * - line buffer, west of a channel
+     - ``MY``
+     - east, into the channel
+   * - line buffer, east of a channel
+     - ``R0``
+     - west, into the channel
+   * - mesh store (both)
+     - ``R180``
+     - east, with the clock pins at their south ends
+
+The two centre macros of each row stand back to back. The mesh macros are
+turned so that their clock pins lie nearest the clock trunk.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Ports
+   * - west
+     - ``chain_in_*`` (36 pins) and ``ring_in_*`` (9 pins), just above the
+       line-buffer band.
+   * - east
+     - ``chain_out_*`` and ``ring_out_*``, at the same offsets and on the
+       same layers as their west partners.
+   * - south
+     - ``row_*``, ``frame_start``, ``clk``, ``ring_clk``, ``rst_n``,
+       ``ring_rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and
+       ``scan_out`` (156 pins), with ``clk`` at the centre.
+
+Each west pin has its east partner at the same y offset and on the same
+layer, so that two instances connect by abutment without routing. The
+pairs are ``chain_in_X`` with ``chain_out_X`` and ``ring_in_X`` with
+``ring_out_X``.
+
+Routing layers and free tracks
+------------------------------
+
+The block routes signals and clocks on M1 to M7. One third of the M7
+tracks is left to the chip for routes across the array. In every group of
+48 M7 tracks, counted from the die's west edge, the first 16 carry no
+wire of the block, and the abstract LEF leaves them open. M8 and M9
+belong to the chip.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails along the cell rows, M5 and M6 straps, and
+M7 straps that are the block's supply pins. The M7 straps lie outside the
+free tracks. The straps are dense over the line buffer, whose macros
+block M1 to M4 and dissipate most of the power.
+
+Clock tree
+----------
+
+The ``clk`` tree enters at the centre of the south strip. Its trunk runs
+north on M7 over the two centre macros, which block only M1 to M4, and
+branches in the north band and down the two channels. The SRAM clock pins
+hang on the register tree, not on a separate tree. The flow estimates
+clock wires with the RC of the layers that the tree uses. The chain port
+registers on the west and east edges are clocked within 10 ps of the
+tree's mean arrival, so that the abutted pair keeps its hold margin. The
+``ring_clk`` tree is small and serves the ring interface and the ring
+side of the crossing.
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Item
+     - Budget
+     - Derivation
+   * - stage logic and wire at SS
+     - 750 ps
+     - See `Stage budget`_.
+   * - SRAM read to capture
+     - 240 ps clock to output
+     - 218 ps typical, with the 10% derate of the typical-only view.
+   * - chain port, inside the block
+     - under 250 ps
+     - See `Port budgets`_.
+   * - chain pass-through
+     - 5 cycles
+     - Limit 6 cycles.
+   * - throughput
+     - at least 0.95 pixels per cycle
+     - 32 lines in steady state, see `Throughput`_.
+   * - ``clk`` insertion delay at SS
+     - about 280 ps
+     - Limit 350 ps on both clocks, see `Insertion delay`_.
+   * - static IR drop in the block
+     - 0.5% per rail
+     - See `IR drop`_.
+   * - SLVT cells
+     - at most 28%
+     - LVT is the base library.
+   * - cells
+     - about 50,000
+     - Locked ceiling 100,000.
+
+Stage budget
+------------
+
+Of the 941 ps period, the setup uncertainty takes 28 ps, the SDFH
+clock-to-output about 89 ps derated and the setup time 25 ps, which leaves
+799 ps. Clock path variation takes about 10 ps of that, because the 5%
+derate acts in opposite directions on the roughly 95 ps of gate and leaf
+that neighbouring launch and capture flops do not share. The late derate
+of 5% on logic and wire divides the remaining 789 ps by 1.05, which gives
+751 ps. The plan uses 750 ps.
+
+SRAM read to capture
+--------------------
+
+The macro's clock-to-output is 218 ps in its typical view and is taken as
+240 ps with the 10% derate. The capture register stands within about
+30 um of the macro's output pins, and the path to it holds no logic, so
+most of the remaining period is margin for the uncertain macro timing.
+Extraction of texels from the captured word is the next stage.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 32
+
+   * - Ports
+     - Clock period
+     - External delay
+     - Left inside (period less uncertainty and external delay)
+   * - chain in and out
+     - 941 ps
+     - 330 ps
+     - 583 ps
+   * - row stream, ``row_credit``, ``frame_start``
+     - 941 ps
+     - 520 ps
+     - 393 ps
+   * - ring in and out
+     - 5,000 ps
+     - 1,750 ps
+     - 3,222 ps
+   * - every port in ``shift``
+     - 10,000 ps
+     - 3,000 ps
+     - 6,972 ps
+
+The delays are taken from the clock's mean arrival inside the block. The
+minimum delays are zero, which makes the block's own hold repair cover
+the path from or to the abutted neighbour.
+
+A chain port's constraint leaves 583 ps inside the block, and the same
+583 ps is the most that the neighbour's constraint allows on its side of
+the abutment. A path across the abutment has only 913 ps for both sides
+together, so the constraints alone do not close the pair. The block
+therefore keeps every chain pin-to-register and register-to-pin path
+under 250 ps, well within the 330 ps that the neighbour's constraint
+assumes for it. The pair is checked flat and through the models.
+
+Throughput
+----------
+
+The block sustains at least 0.95 pixels per cycle over 32 consecutive
+lines in steady state. 32 lines are 32,768 pixels, which at 0.95 may
+take 34,493 cycles, which leaves 1,725 cycles spare. Filling the empty window
+at a frame start takes 7 to 12 rows of 256 cycles for an ordinary
+rotation, that is 1,792 to 3,072 cycles, more than the whole spare. The
+fill is therefore excluded from the figure and reported on its own.
+
+Insertion delay
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Segment of the ``clk`` tree
+     - Budget at SS
+   * - trunk on M7, south strip to the north band
+     - 75 ps
+   * - branches in the north band and the channels
+     - 110 ps
+   * - clock gate and leaf
+     - 95 ps
+   * - total
+     - 280 ps, limit 350 ps
+
+The farthest sinks are the mesh SRAM clock pins in the north-west corner.
+Without the M7 trunk and the ``R180`` orientation they lie about 386 um
+of route from the clock pin, which gives about 347 ps.
+
+IR drop
+-------
+
+The static drop limit of 2% per rail is shared between the levels
+because their drops add. The block takes 0.5%, measured from its M7
+supply pins, and the chip's M8 and M9 grid takes 1.5%. At about 80 mW in
+0.063 mm2 the block averages 1.3 W/mm2, and more over the line buffer,
+whose macros add 8 x 6 = 48 mW in 22,344 um2 (2.1 W/mm2). The mesh
+macros add 2 x 3 = 6 mW. A chip grid on M8 and M9 needs about 1.1% at
+that density even when fed well, while a block grid with dense M5 and M6
+straps over the macros drops about 0.3%.
+
+Estimates
+---------
+
+The power, the IR drop, the SRAM read path and every timing figure that
+passes through a macro rest on the macros' typical-only views and are
+estimates. The cell count, the cell area and the die size are estimates
+until the first synthesis.
+
+Timing exceptions
+=================
+
+Every exception in the constraints carries a written reason, and no data
+path is declared false. The exceptions are:
+
+- Each reset pin is bounded by a maximum delay of one core period to its
+  reset synchronizer and has no hold check, because it is asynchronous
+  at the pin and reaches only that synchronizer.
+- Paths between ``clk`` and ``ring_clk`` are bounded by a maximum delay
+  of one core period (0.941 ns). Their data is held stable while its
+  request passes a two-flop synchronizer, and one core period is
+  enough.
+- ``test_mode`` is held at 0 in ``func``, which removes the reset bypass
+  and the test paths of the clock gates. ``scan_en`` is held at 0 in
+  ``func`` for sign-off, and the layout leaves it free so that shift
+  paths also get hold repair.
+- In ``shift`` both ``scan_en`` and ``test_mode`` are held at 1.
+
+No multicycle path is planned.
