@@ -1,0 +1,161 @@
+Sulafat-COMP design review
+==========================
+
+The plan was reviewed before design work by reviewers who had no part in
+it and were given only the requirements and the plan. Each worked
+concrete cases through it for one kind of fault: limits, errors and mode
+changes (L), ordinary operation (O), and budgets (B). Only faults shown by
+a failing case were reported. The plan was changed for every finding, and
+the specification describes the design after these changes.
+
+Review of the architecture
+--------------------------
+
+Bench runs are named as in the testbench. Flow runs are the project's
+own scripts and the sign-off checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - serious
+     - Ready was registered at both ends of the chain link. When the
+       downstream instance stalls, the upstream one sees ready a cycle
+       late, loses one pixel and sends the next one twice.
+     - A transfer needs valid and ready at one edge, with no ready latency
+       at the pins. The sender advances its output register on the
+       ``chain_out_ready`` pin through one gate. A receiver with a
+       registered ready has a two-entry skid buffer. ``row_tready``
+       follows the same rule.
+     - Bench run ``stalls`` (random stalls on ``chain_out_ready`` and
+       ``row_tvalid``, pixel count and order checked) and the pair bench
+       (``make pair``) with random stalls on both sides.
+   * - L2
+     - serious
+     - The active configuration registers are clocked only at a committed
+       frame start, so a core reset in mid-frame left the old
+       configuration in place. A stalled output stage kept
+       ``chain_out_valid`` high during reset.
+     - The enable of every clock gate includes its domain's reset.
+     - Bench run ``core_reset`` during a full downstream stall, and the
+       four-state reset simulation of the gated groups.
+   * - L3
+     - serious
+     - Rows carry no frame boundary. An early frame start or a core reset
+       left partial rows and spare credits behind, later rows landed in
+       the wrong slots, and a stray credit overwrote a slot still in use.
+     - At a frame start and after a reset the refill drops the partial
+       word and discards beats up to ``row_tuser``. A row is accepted only
+       into a retired slot, and ``row_tready`` stays low until then. The
+       source drops unused credits and partial rows at its own frame
+       start.
+     - Bench runs ``early_frame`` (frame start in mid-row with credits
+       outstanding) and ``core_reset`` (reset in mid-row).
+   * - L4
+     - serious
+     - When every row used by a line lies above the window, no row is
+       fetched and none is retired. The window never moves again and the
+       rest of the frame is black.
+     - Rows are retired by the lowest row computed for the line's valid
+       pixels, inside the window or not. A credited row that arrives below
+       ``base`` is discarded and its credit issued again.
+     - Bench run ``misses`` with the rows used jumping by more than 16
+       between lines.
+   * - L5
+     - serious
+     - A ring reset cleared the pose shadows while a commit was pending,
+       and a frame start two cycles later copied zeros or a mix of old and
+       cleared bits.
+     - A ring reset clears only the ring stage, the decoder and the
+       handshake control. The shadow registers and the mesh word keep
+       their values.
+     - Bench run ``ring_reset`` with a frame start in each of the four
+       core cycles after the reset.
+   * - O1
+     - serious
+     - Filling the empty window at a frame start takes 7 to 12 rows of 256
+       cycles for an ordinary rotation. That is more than the 1,725 spare
+       cycles that 0.95 pixels per cycle allows over 32 lines.
+     - Throughput is measured over 32 consecutive lines in steady state
+       after the initial fill. The fill is reported on its own.
+     - Bench run ``workload``, which prints ``FIGURE pixels_per_cycle``
+       and the fill cycles.
+   * - O2
+     - serious
+     - The fault of L1, found in ordinary operation. Back-pressure on the
+       chain link loses a pixel and repeats the next.
+     - As L1.
+     - Bench run ``stalls`` and the pair bench.
+   * - O3
+     - serious
+     - At a frame start that commits a new first row, the window base took
+       the old active value, so the whole frame was read four rows off.
+     - The window, the refill row count and the credits take the first
+       row committed at that same edge.
+     - Bench run ``commit``, which changes the first row between frames.
+   * - O4
+     - minor
+     - A mesh word holds vertices of two grid rows and the macros have no
+       write mask, so a load in grid row order overwrote neighbouring
+       vertices.
+     - Ring mesh writes are whole 128-bit words addressed by SRAM and
+       word.
+     - Bench run ``ring``, which loads the mesh and checks it through the
+       span setup results.
+   * - O5
+     - minor
+     - Rows past the bottom of the layer were waited for, so a source with
+       fewer rows hung the chain.
+     - A configured last row. Rows outside the first and last rows read
+       as transparent black, never stall and are not credited.
+     - Bench run ``misses`` with the bottom edge of the layer in view.
+   * - B1
+     - serious
+     - The farthest ``clk`` sinks, the mesh SRAM clock pins in the
+       north-west corner, lay about 386 um from the clock pin. That gave
+       about 347 ps of insertion delay against the 350 ps limit, and more
+       with the platform's clock RC.
+     - Mesh macros turned ``R180`` with their clock pins at the south
+       end, the context and crossing registers moved south, an M7 trunk
+       over the centre macros, a segment budget of about 280 ps, and clock
+       RC from the layers that the tree uses.
+     - Clock tree insertion script at SS on both clocks, in every run
+       record from the first clock tree on.
+   * - B2
+     - serious
+     - With a 1.0% share the chip's M8 and M9 grid gets less than the
+       about 1.1% that it needs at 1.3 W/mm2, while the block needs only
+       about 0.3%.
+     - The block's limit is 0.5% and the chip grid's 1.5%. The
+       integration notes state the split and the macro hot spots.
+     - The sign-off's IR check at 0.5%.
+   * - B3
+     - serious
+     - The stage budget of 800 ps left out the 5% derate on logic and the
+       clock path variation, which leave about 750 ps. The blend's single
+       multiply stage did not fit.
+     - Stage budget 750 ps. The blend multiply is split into partial
+       products and product, and the division by 255 is merged with the
+       add, which keeps the pass-through at 5 cycles.
+     - Placement timing at SS in every milestone run, and the
+       pass-through assertion in every bench run.
+   * - B4
+     - minor
+     - A minimum chain port delay of 330 ps would hide a hold failure of
+       the abutted pair at FF, and the chain port registers could be
+       clocked up to 47 ps apart.
+     - Minimum port delays of zero or less, and chain port registers
+       clocked within 10 ps of the mean arrival.
+     - Flat pair timing and pair-through-models timing, hold at FF.
+
+Review of the specification
+---------------------------
+
+The findings of the review of this specification, in the same columns,
+follow in this section.
