@@ -286,6 +286,7 @@ class LineStatistics:
     lowest: object = None
     highest: object = None
     outside: int = 0
+    misses: int = 0
 
 
 @dataclass
@@ -320,6 +321,7 @@ def pixel_source(reader, u, v, q, statistics):
 
 def render_line(config, mesh_even, mesh_odd, line, reader, pixels):
     statistics = LineStatistics(base=reader.base)
+    misses_before = sum(reader.misses.values())
     points = line_end_points(config, mesh_even, mesh_odd, line)
     for span in range(SPANS):
         start, end = points[span], points[span + 1]
@@ -336,6 +338,7 @@ def render_line(config, mesh_even, mesh_odd, line, reader, pixels):
                     statistics.lowest = row
                 if statistics.highest is None or row > statistics.highest:
                     statistics.highest = row
+    statistics.misses = sum(reader.misses.values()) - misses_before
     reader.base = retire_rows(reader.base, statistics.lowest, config.guard)
     return statistics
 
