@@ -1,0 +1,281 @@
+Sulafat-COMP integration notes
+==============================
+
+``sulafat_comp`` is a hardened macro that composites one warped layer
+onto a 1,024-column half of one eye's image. The chip places eight
+instances as four chains of two. Within a chain the two instances abut,
+the east edge of the first against the west edge of the second, and the
+blended pixels and the configuration ring pass between them without chip
+routing. The behaviour at the ports is specified in the interface
+specification, and the sizes and budgets are derived in the plan.
+
+Figures that depend on the routed block are given in the run records and
+are marked "see runs" below.
+
+Placement and abutment
+----------------------
+
+Both instances of a chain are placed unmirrored (``R0``), side by side.
+Every west pin has its east partner at the same y offset and on the same
+layer, so the pins of the two instances meet at the shared edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 34 32
+
+   * - West pin of the second instance
+     - East pin of the first instance
+     - Direction of the signal
+   * - ``chain_in_data[31:0]``
+     - ``chain_out_data[31:0]``
+     - west to east
+   * - ``chain_in_valid``, ``chain_in_sof``, ``chain_in_eol``
+     - ``chain_out_valid``, ``chain_out_sof``, ``chain_out_eol``
+     - west to east
+   * - ``chain_in_ready``
+     - ``chain_out_ready``
+     - east to west
+   * - ``ring_in_data[7:0]``, ``ring_in_valid``
+     - ``ring_out_data[7:0]``, ``ring_out_valid``
+     - west to east
+
+The chain input of the first instance and the chain output of the second
+are routed by the chip, as are the ring ends and every south pin. The die
+width is a whole number of 3.072 um groups of M7 tracks. Each instance's
+west edge must lie on a group boundary of the chip's M7 track pattern,
+so that the free tracks of both instances line up with the chip's routes.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 16 14 26
+
+   * - Ports
+     - Clock
+     - External delay (maximum)
+     - Minimum delay
+     - Environment
+   * - chain in and out
+     - ``clk``
+     - 330 ps
+     - 0
+     - outputs load 3 fF
+   * - ``row_*``, ``frame_start``
+     - ``clk``
+     - 520 ps
+     - 0
+     - outputs load 10 fF
+   * - ring in and out
+     - ``ring_clk``
+     - 1,750 ps
+     - 0
+     - outputs load 3 fF
+   * - scan ports in shift mode
+     - both
+     - 3,000 ps
+     - 0
+     - outputs load 10 fF
+
+Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_L``. The
+delays count from the mean arrival of the clock inside the block.
+
+The external delay is the neighbour's share of a cycle. A chain port of
+the block is constrained with 330 ps outside, which leaves
+941 - 28 - 330 = 583 ps to the block's own side, and the neighbour's
+constraint at the matching port leaves it the same 583 ps. A path across
+the abutment has 913 ps for both sides together, so each side must
+actually stay within the 330 ps that the other assumes. The block keeps
+its chain pin-to-register and register-to-pin paths under 250 ps for
+this reason, and the pair is timed flat and through the models. For the
+row stream the source, which is far away, has 520 ps, and the block
+keeps 393 ps. On the ring the neighbour has 1,750 ps of the 5 ns cycle.
+
+The minimum delays are zero, so the hold repair of each block covers the
+path to and from its neighbour. The chain port registers are clocked
+within 10 ps of the mean arrival to keep the pair's hold margin.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 28 32
+
+   * - Clock
+     - Period (func, shift)
+     - Insertion delay at SS
+     - Insertion delay at TT and FF
+   * - ``clk``
+     - 0.941 ns, 10 ns
+     - at most 350 ps, see runs
+     - see runs
+   * - ``ring_clk``
+     - 5.0 ns, 10 ns
+     - at most 350 ps, see runs
+     - see runs
+
+The two clocks are asynchronous, and the block synchronizes every
+crossing. The Liberty models carry each clock's insertion delay, so the
+chip's tree balances to the block's clock pins with it. Skew that the
+chip's tree leaves between the clock pins of the two instances of a
+chain adds to the paths across the abutment, and the chip times it with
+the models.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins.
+Each is synchronized inside the block, so the chip may assert and release
+them at any time relative to the clocks. Both must be asserted together
+at power-up, because the shadow registers and the mesh word register
+have no reset and take their first values from the ring. After
+power-up, each reset may be used alone with the effects stated under
+*Resets* in the interface specification.
+
+An instance whose ring domain is in reset forwards nothing on the ring.
+The ring of a chain therefore carries no packets while either instance's
+``ring_rst_n`` is asserted.
+
+Configuration ring
+------------------
+
+Each instance passes every ring byte one ``ring_clk`` cycle later and
+decrements the hop count. In a chain of two the first (west) instance is
+addressed by hop count 0 and the second by hop count 1. Where the chip
+joins several chains into one ring, an instance's hop count is the
+number of instances ahead of it. A register read returns its data in
+the packet's own bytes, which leave the end of the ring one cycle per
+instance after they entered.
+
+After power-up the layer is disabled and the shadow registers hold no
+defined value. The chip writes every configuration and pose register and
+loads the mesh over the ring before the first commit. A commit takes
+effect at the next ``frame_start``.
+
+Row stream source
+-----------------
+
+The row stream and ``frame_start`` come from a source outside the chain.
+The source has these obligations:
+
+- It sends rows in order from the active first row, one row of 256 beats
+  for each ``row_credit`` pulse, with ``row_tlast`` on beat 255.
+- It sets ``row_tuser`` on the first beat of the first row of each frame.
+- At its own frame start it drops every unused credit and any partial
+  row, and begins again with the first row and ``row_tuser``.
+- It raises ``row_tvalid`` without waiting for ``row_tready``, and a beat
+  is transferred only at an edge where both are high.
+
+``row_credit`` is a one-cycle pulse, and several may come in consecutive
+cycles. ``frame_start`` is sampled on ``clk``, and a frame starts at its
+rising edge.
+
+Routing and power
+-----------------
+
+The block uses M1 to M7. In every group of 48 M7 tracks (3.072 um at the
+64 nm pitch), counted from the block's west edge, the first 16 tracks are
+free for the chip's routes across the array, and the abstract LEF leaves
+them open. M8 and M9 belong to the chip.
+
+The supply pins are the block's M7 straps, which lie outside the free
+tracks. The chip's grid on M8 and M9 connects to them.
+
+The static drop limit of 2% per rail is shared between the levels. The
+block is signed off at 0.5% measured from its M7 pins, and the chip's grid
+must hold its own drop to the block's pins within 1.5%. The block averages
+about 1.3 W/mm2 (about 80 mW in 0.063 mm2, an estimate). The SRAM macros
+are the hot spots:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 18 40
+
+   * - Macro
+     - Count
+     - Power each
+     - Location
+   * - ``fakeram7_256x256``
+     - 8
+     - 6 mW
+     - line-buffer band, y from 20 to 190 um, full width
+   * - ``fakeram_256x128``
+     - 2
+     - 3 mW
+     - north-west corner
+
+The line-buffer band therefore draws about 2.1 W/mm2. These figures rest
+on the macros' typical-only views and are estimates.
+
+Test
+----
+
+Each instance has eight scan chains, ``scan_in[6:0]`` and
+``scan_out[6:0]`` on ``clk`` and ``scan_in[7]`` and ``scan_out[7]`` on
+``ring_clk``. The chains shift at up to 100 MHz with ``scan_en`` and
+``test_mode`` both high. ``test_mode`` opens every clock gate and takes
+each reset from its pin without the synchronizer. In functional operation
+both are held low. The SRAMs are not in the chains.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - View
+     - Content
+   * - GDS
+     - The routed block with the SRAM macros merged.
+   * - abstract LEF
+     - Outline, pins, obstructions on M1 to M7 with the free M7 tracks
+       left open, and the M7 supply pins.
+   * - Liberty at SS, TT and FF
+     - Port timing and clock insertion delay. The port timing of each
+       model is within 10 ps of the routed block's at its corner.
+   * - scan chain description
+     - The order, length and inversion count of each of the eight chains.
+   * - SDC
+     - The constraints of the modes ``func`` and ``shift``.
+   * - netlist
+     - The routed Verilog netlist.
+   * - SPEF
+     - The parasitics extracted from the routed block.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Target or plan
+     - Result
+   * - die size
+     - about 212 x 297 um (estimate), fixed at RTL freeze
+     - see runs
+   * - ``clk`` insertion delay at SS
+     - at most 350 ps
+     - see runs
+   * - ``ring_clk`` insertion delay at SS
+     - at most 350 ps
+     - see runs
+   * - pair setup through the models at SS
+     - no violation
+     - see runs
+   * - pair hold through the models at FF
+     - no violation
+     - see runs
+   * - model port timing against the routed block
+     - within 10 ps
+     - see runs
+   * - static IR drop in the block
+     - at most 0.5%
+     - see runs
+   * - power
+     - about 80 mW (estimate)
+     - see runs
