@@ -257,7 +257,7 @@ Bits of a register that are not listed read as 0 and are ignored on write.
    * - 4
      - RESET_DROPPED
      - sticky, ring
-     - a mesh write arrived while the core domain was in reset
+     - a mesh write or a commit arrived while the core domain was in reset
    * - 5
      - MESH_DROPPED
      - sticky, ring
@@ -296,7 +296,7 @@ write waits while span setup reads the same SRAM, and it is complete well
 before the next mesh packet can arrive at full ring rate. A mesh write that
 arrives while the previous one is pending is dropped and sets MESH_DROPPED.
 A mesh write that arrives while the core domain is in reset is dropped and
-sets RESET_DROPPED. The mesh is meant to be loaded while the layer is
+sets RESET_DROPPED, and so is a commit. The mesh is meant to be loaded while the layer is
 disabled. If it is written during a frame, a line set up after the write
 uses the new word, and the order between a write and the reads of the same
 line is free.
