@@ -1,0 +1,33 @@
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+export FLOW_HOME
+
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBS := $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+MACRO_LIBS := $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x128.lib
+
+# synthesis: script, output folder, sources
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTHESIZE = THREADS=$(THREADS) gatesyn $(SYNTH_SCRIPT)
+
+# layout stages: one Tcl file each
+PNR = laypnr -exit -no_splash -threads $(THREADS)
+
+# equivalence of the stitched netlist with the RTL
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real
+# build folder with its inputs one level below.
+EQ_DIR = $(realpath build)/eqcheck
+define run_eqcheck
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top sulafat_comp $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+		-o $(EQ_DIR)/in/reference.v $(RTL_FILES) > $(EQ_DIR)/reference.log 2>&1
+	python3 scripts/drop_scan_outputs.py $(1) $(EQ_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(CELL_LIBS) $(MACRO_LIBS))|' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+endef
+empty :=
+space := $(empty) $(empty)
+comma := ,
