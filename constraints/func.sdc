@@ -1,0 +1,61 @@
+# clocks
+create_clock -name clk -period 941 [get_ports clk]
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# functional mode
+# test_mode is held low in functional operation, which removes the reset bypass and the test clock paths.
+set_case_analysis 0 [get_ports test_mode]
+if {[info exists ::env(SCAN_ENABLE_FREE)]} {
+    # The layout leaves scan_en free so that shift paths get hold repair too. Its own switching is timed in no sign-off mode, so it is cut there.
+    set_false_path -from [get_ports scan_en]
+} else {
+    # scan_en is held low in functional operation.
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+source constraints/common.sdc
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+# chain pixel ports
+set chain_inputs [get_ports {chain_in_data* chain_in_valid chain_in_sof chain_in_eol chain_out_ready}]
+set chain_outputs [get_ports {chain_in_ready chain_out_data* chain_out_valid chain_out_sof chain_out_eol}]
+set_input_delay {*}$core_clock -max 330 $chain_inputs
+set_input_delay {*}$core_clock -min 0 $chain_inputs
+set_output_delay {*}$core_clock -max 330 $chain_outputs
+set_output_delay {*}$core_clock -min 0 $chain_outputs
+
+# row stream, credit and frame strobe
+set row_inputs [get_ports {row_tdata* row_tvalid row_tlast row_tuser frame_start}]
+set row_outputs [get_ports {row_tready row_credit}]
+set_input_delay {*}$core_clock -max 520 $row_inputs
+set_input_delay {*}$core_clock -min 0 $row_inputs
+set_output_delay {*}$core_clock -max 520 $row_outputs
+set_output_delay {*}$core_clock -min 0 $row_outputs
+
+# ring ports
+set ring_inputs [get_ports {ring_in_data* ring_in_valid}]
+set ring_outputs [get_ports {ring_out_data* ring_out_valid}]
+set_input_delay {*}$ring_clock -max 1750 $ring_inputs
+set_input_delay {*}$ring_clock -min 0 $ring_inputs
+set_output_delay {*}$ring_clock -max 1750 $ring_outputs
+set_output_delay {*}$ring_clock -min 0 $ring_outputs
+
+# scan ports, chain 7 on the ring clock
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_clock -max 520 $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+set_output_delay {*}$core_clock -max 520 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0 $core_scan_outputs
+set_input_delay {*}$ring_clock -max 520 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_clock -max 520 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[7]}]
+set_input_delay {*}$core_clock -max 520 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+set_input_delay {*}$ring_clock -max 520 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_en]

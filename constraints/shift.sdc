@@ -1,0 +1,32 @@
+# clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# shift mode
+# scan_en and test_mode are both held high while the chains shift.
+set_case_analysis 1 [get_ports scan_en]
+# test_mode is held high with scan_en, which opens every clock gate and bypasses the reset synchronizers.
+set_case_analysis 1 [get_ports test_mode]
+
+source constraints/common.sdc
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+# core domain ports
+set core_inputs [get_ports {chain_in_data* chain_in_valid chain_in_sof chain_in_eol chain_out_ready row_tdata* row_tvalid row_tlast row_tuser frame_start scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_outputs [get_ports {chain_in_ready chain_out_data* chain_out_valid chain_out_sof chain_out_eol row_tready row_credit scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_clock -max 3000 $core_inputs
+set_input_delay {*}$core_clock -min 0 $core_inputs
+set_output_delay {*}$core_clock -max 3000 $core_outputs
+set_output_delay {*}$core_clock -min 0 $core_outputs
+
+# ring domain ports
+set ring_inputs [get_ports {ring_in_data* ring_in_valid scan_in[7]}]
+set ring_outputs [get_ports {ring_out_data* ring_out_valid scan_out[7]}]
+set_input_delay {*}$ring_clock -max 3000 $ring_inputs
+set_input_delay {*}$ring_clock -min 0 $ring_inputs
+set_output_delay {*}$ring_clock -max 3000 $ring_outputs
+set_output_delay {*}$ring_clock -min 0 $ring_outputs
