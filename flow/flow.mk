@@ -1,0 +1,81 @@
+ifndef SYNTHESIZE
+include tools/tools.mk
+endif
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_DIR ?= build/synth
+FLOW_DIR ?= build/flow
+STAMPS := $(FLOW_DIR)/stamps
+export SYNTH_BUILD := $(SYNTH_DIR)
+export FLOW_BUILD := $(FLOW_DIR)
+
+.PHONY: synth floorplan global_place place picture eqcheck early check_floorplan signoff_design ci FORCE
+
+# content stamps
+# A stamp is rewritten only when the sums of its inputs change, so a stage reruns on a change of
+# content and never on a new date alone.
+define stamp
+$(STAMPS)/$(1).sha: $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $$@.new 2>/dev/null || { rm -f $$@.new; echo "missing input of $(1)"; exit 1; }
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FLOW_COMMON := flow/libraries.tcl constraints/func.sdc constraints/common.sdc
+$(eval $(call stamp,synth,$(RTL_FILES) design.json $(SYNTH_SCRIPT) constraints/func.sdc constraints/common.sdc))
+$(eval $(call stamp,floorplan,flow/floorplan.tcl $(FLOW_COMMON) $(SYNTH_DIR)/sulafat_comp.v))
+$(eval $(call stamp,pdn,flow/pdn.tcl flow/libraries.tcl $(FLOW_DIR)/floorplan.odb))
+$(eval $(call stamp,scan_swap,flow/scan_swap.tcl flow/libraries.tcl $(FLOW_DIR)/pdn.odb))
+$(eval $(call stamp,global_place,flow/global_place.tcl $(FLOW_COMMON) $(FLOW_DIR)/scan_swap.odb))
+$(eval $(call stamp,scan_stitch,flow/scan_stitch.tcl flow/libraries.tcl $(FLOW_DIR)/global_place.odb))
+$(eval $(call stamp,place,flow/place.tcl $(FLOW_COMMON) $(FLOW_DIR)/scan_stitch.odb))
+
+# synthesis
+synth: $(SYNTH_DIR)/sulafat_comp.v
+$(SYNTH_DIR)/sulafat_comp.v: $(STAMPS)/synth.sha
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	python3 scripts/cell_mix.py $@ > $(SYNTH_DIR)/cell_mix.txt
+
+# layout stages, each from the database of the one before
+define stage
+$(FLOW_DIR)/$(1).odb: $(STAMPS)/$(1).sha
+	@mkdir -p $(FLOW_DIR)/logs
+	$(PNR) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+endef
+$(foreach name,floorplan pdn scan_swap global_place scan_stitch place,$(eval $(call stage,$(name))))
+
+floorplan: $(FLOW_DIR)/scan_swap.odb
+global_place: $(FLOW_DIR)/scan_stitch.odb
+place: $(FLOW_DIR)/place.odb
+
+# picture of the placed block
+picture: $(FLOW_DIR)/place.png
+$(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/place.def PICTURE_PNG=$@ \
+		openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+
+# checks of the flow through global placement
+eqcheck: $(FLOW_DIR)/scan_stitch.odb
+	$(call run_eqcheck,$(FLOW_DIR)/scan_stitch.v)
+
+early: $(FLOW_DIR)/scan_stitch.odb
+	signoff run signoff/sulafat_comp.toml --early $(FLOW_DIR)/scan_stitch.def
+
+check_floorplan: $(FLOW_DIR)/scan_stitch.odb
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/scan_stitch.def --chains $(FLOW_DIR)/scan_chains.json \
+		--stage-log $(FLOW_DIR)/logs/floorplan.log
+
+CI_CHECKS := signoff_design global_place eqcheck early check_floorplan
+signoff_design:
+	signoff run signoff/sulafat_comp.toml --only lock,design,bench
+
+ci:
+	@passed=0; failed=0; \
+	for check in $(CI_CHECKS); do \
+		echo "== $$check"; \
+		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$check"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
