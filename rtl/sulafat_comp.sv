@@ -121,7 +121,6 @@ module sulafat_comp #(
     .ring_reset                (ring_reset),
     .clk                       (clk),
     .core_reset                (core_reset),
-    .test_enable               (test_enable),
     .ring_commit_request       (ring_commit_request),
     .ring_commit_pending       (ring_commit_pending),
     .ring_mesh_word            (ring_mesh_word),
@@ -152,7 +151,7 @@ module sulafat_comp #(
   logic [215:0] config_pose;
   logic         frame_begin;
 
-  context u_context (
+  layer_context u_context (
     .clk                (clk),
     .reset              (core_reset),
     .test_enable        (test_enable),

@@ -1,0 +1,213 @@
+module register_crossing (
+  input  logic         ring_clk,
+  input  logic         ring_reset,
+  input  logic         clk,
+  input  logic         core_reset,
+
+  input  logic         ring_commit_request,
+  output logic         ring_commit_pending,
+  input  logic [127:0] ring_mesh_word,
+  input  logic [8:0]   ring_mesh_address,
+  input  logic         ring_mesh_request,
+  output logic         ring_mesh_busy,
+  output logic         ring_core_in_reset,
+  output logic [2:0]   ring_core_status,
+  input  logic [2:0]   ring_status_clear,
+  input  logic         ring_status_clear_request,
+
+  output logic         core_commit_request,
+  input  logic         core_commit_acknowledge,
+  output logic         mesh_write_request,
+  output logic [8:0]   mesh_write_address,
+  output logic [127:0] mesh_write_data,
+  input  logic         mesh_write_done,
+  input  logic         event_texel_miss,
+  input  logic         event_outside,
+  input  logic         event_marker_slip
+);
+
+  // ring side handshake levels
+  logic       ring_commit_active;
+  logic       ring_mesh_active;
+  logic       ring_clear_active;
+  logic [2:0] ring_clear_mask;
+
+  // core side handshake levels
+  logic       core_commit_done;
+  logic       core_mesh_active;
+  logic       core_mesh_pending;
+  logic       core_clear_done;
+  logic       core_reset_level;
+  logic [2:0] core_status;
+
+  // into the core
+  logic commit_request_synchronized;
+  logic mesh_request_synchronized;
+  logic clear_request_synchronized;
+
+  synchronizer u_commit_request_sync (
+    .clk      (clk),
+    .data_in  (ring_commit_active),
+    .data_out (commit_request_synchronized)
+  );
+
+  synchronizer u_mesh_request_sync (
+    .clk      (clk),
+    .data_in  (ring_mesh_active),
+    .data_out (mesh_request_synchronized)
+  );
+
+  synchronizer u_clear_request_sync (
+    .clk      (clk),
+    .data_in  (ring_clear_active),
+    .data_out (clear_request_synchronized)
+  );
+
+  // into the ring
+  logic commit_done_synchronized;
+  logic mesh_active_synchronized;
+  logic clear_done_synchronized;
+
+  synchronizer u_commit_done_sync (
+    .clk      (ring_clk),
+    .data_in  (core_commit_done),
+    .data_out (commit_done_synchronized)
+  );
+
+  synchronizer u_mesh_active_sync (
+    .clk      (ring_clk),
+    .data_in  (core_mesh_active),
+    .data_out (mesh_active_synchronized)
+  );
+
+  synchronizer u_clear_done_sync (
+    .clk      (ring_clk),
+    .data_in  (core_clear_done),
+    .data_out (clear_done_synchronized)
+  );
+
+  synchronizer u_core_reset_sync (
+    .clk      (ring_clk),
+    .data_in  (core_reset_level),
+    .data_out (ring_core_in_reset)
+  );
+
+  for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : g_status_sync
+    synchronizer u_status_sync (
+      .clk      (ring_clk),
+      .data_in  (core_status[bit_index]),
+      .data_out (ring_core_status[bit_index])
+    );
+  end
+
+  // ring side
+  logic clear_busy;
+
+  assign ring_commit_pending = ring_commit_active || commit_done_synchronized;
+  assign ring_mesh_busy = ring_mesh_active || mesh_active_synchronized;
+  assign clear_busy = ring_clear_active || clear_done_synchronized;
+
+  // a core reset seen by the ring cancels a pending commit
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset || ring_core_in_reset) begin
+      ring_commit_active <= 1'b0;
+    end else if (ring_commit_request && !ring_commit_pending) begin
+      ring_commit_active <= 1'b1;
+    end else if (commit_done_synchronized) begin
+      ring_commit_active <= 1'b0;
+    end
+  end
+
+  // the mesh word stays put until the core drops its active level
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset) begin
+      ring_mesh_active <= 1'b0;
+    end else if (ring_mesh_request) begin
+      ring_mesh_active <= 1'b1;
+    end else if (mesh_active_synchronized) begin
+      ring_mesh_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset) begin
+      ring_clear_active <= 1'b0;
+    end else if (ring_status_clear_request && !clear_busy) begin
+      ring_clear_active <= 1'b1;
+    end else if (clear_done_synchronized) begin
+      ring_clear_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_status_clear_request && !clear_busy) begin
+      ring_clear_mask <= ring_status_clear;
+    end
+  end
+
+  // core side commit
+  assign core_commit_request = commit_request_synchronized && !core_commit_done;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      core_commit_done <= 1'b0;
+    end else if (core_commit_acknowledge) begin
+      core_commit_done <= 1'b1;
+    end else if (!commit_request_synchronized) begin
+      core_commit_done <= 1'b0;
+    end
+  end
+
+  // core side mesh write
+  logic mesh_start;
+
+  assign mesh_start = mesh_request_synchronized && !core_mesh_active;
+  assign mesh_write_request = mesh_start;
+  assign mesh_write_address = ring_mesh_address;
+  assign mesh_write_data = ring_mesh_word;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      core_mesh_active <= 1'b0;
+      core_mesh_pending <= 1'b0;
+    end else begin
+      if (mesh_start) begin
+        core_mesh_active <= 1'b1;
+      end else if (!mesh_request_synchronized && !core_mesh_pending) begin
+        core_mesh_active <= 1'b0;
+      end
+      if (mesh_start) begin
+        core_mesh_pending <= 1'b1;
+      end else if (mesh_write_done) begin
+        core_mesh_pending <= 1'b0;
+      end
+    end
+  end
+
+  // core status bits
+  logic       clear_apply;
+  logic [2:0] status_events;
+
+  assign clear_apply = clear_request_synchronized && !core_clear_done;
+  assign status_events = {event_marker_slip, event_outside, event_texel_miss};
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      core_clear_done <= 1'b0;
+      core_status <= '0;
+    end else begin
+      core_clear_done <= clear_request_synchronized;
+      if (clear_apply) begin
+        core_status <= (core_status & ~ring_clear_mask) | status_events;
+      end else begin
+        core_status <= core_status | status_events;
+      end
+    end
+  end
+
+  // registered so that the ring samples one flop
+  always_ff @(posedge clk) begin
+    core_reset_level <= core_reset;
+  end
+
+endmodule
