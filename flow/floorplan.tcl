@@ -156,8 +156,8 @@ lappend partners ring_in_valid ring_out_valid
 set pin_pitch [expr {8 * 0.048}]
 set y [expr {0.012 + 0.048 * ceil(($band_top + 4.0 - 0.012) / 0.048)}]
 foreach {west east} $partners {
-    place_pin -pin_name $west -layer M4 -location [list 0 $y] -pin_size {0.192 0.024}
-    place_pin -pin_name $east -layer M4 -location [list $die_width $y] -pin_size {0.192 0.024}
+    place_pin -pin_name $west -layer M4 -location [list 0.096 $y] -pin_size {0.192 0.024}
+    place_pin -pin_name $east -layer M4 -location [list [expr {$die_width - 0.096}] $y] -pin_size {0.192 0.024}
     set y [expr {$y + $pin_pitch}]
 }
 
@@ -172,7 +172,7 @@ set south [concat [lrange $south 0 [expr {$half - 1}]] clk [lrange $south $half 
 set south_pitch [expr {floor(($die_width - 20.0) / [llength $south] / 0.048) * 0.048}]
 set x [expr {0.012 + 0.048 * round(($die_width / 2 - $half * $south_pitch - 0.012) / 0.048)}]
 foreach name $south {
-    place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size {0.024 0.192}
+    place_pin -pin_name $name -layer M5 -location [list $x 0.096] -pin_size {0.024 0.192}
     set x [expr {$x + $south_pitch}]
 }
 
