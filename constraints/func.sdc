@@ -16,6 +16,16 @@ if {[info exists ::env(SCAN_ENABLE_FREE)]} {
 }
 
 source constraints/common.sdc
+
+# reset pins
+# rst_n is asynchronous at the pin and reaches only its two-flop reset synchronizer, so it is bounded by the core period.
+set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n has no clock at the pin, so a hold check from it means nothing.
+set_false_path -hold -from [get_ports rst_n]
+# ring_rst_n is asynchronous at the pin and reaches only its two-flop reset synchronizer, so it is bounded by the core period.
+set_max_delay 941 -ignore_clock_latency -from [get_ports ring_rst_n]
+# ring_rst_n has no clock at the pin, so a hold check from it means nothing.
+set_false_path -hold -from [get_ports ring_rst_n]
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
