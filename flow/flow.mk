@@ -64,8 +64,8 @@ early: $(FLOW_DIR)/scan_stitch.odb
 	signoff run signoff/sulafat_comp.toml --early $(FLOW_DIR)/scan_stitch.def
 
 check_floorplan: $(FLOW_DIR)/scan_stitch.odb
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/scan_stitch.def --chains $(FLOW_DIR)/scan_chains.json \
-		--stage-log $(FLOW_DIR)/logs/floorplan.log
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/scan_stitch.def --floorplan-def $(FLOW_DIR)/scan_swap.def \
+		--chains $(FLOW_DIR)/scan_chains.json
 
 CI_CHECKS := signoff_design global_place eqcheck early check_floorplan
 signoff_design:
