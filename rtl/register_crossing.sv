@@ -107,9 +107,18 @@ module register_crossing (
   assign ring_mesh_busy = ring_mesh_active || mesh_active_synchronized;
   assign clear_busy = ring_clear_active || clear_done_synchronized;
 
-  // a core reset seen by the ring cancels a pending commit
+  // a commit pending when the ring first sees a core reset is cancelled
+  logic core_reset_seen;
+  logic core_reset_start;
+
+  assign core_reset_start = ring_core_in_reset && !core_reset_seen;
+
   always_ff @(posedge ring_clk) begin
-    if (ring_reset || ring_core_in_reset) begin
+    core_reset_seen <= ring_core_in_reset;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset || core_reset_start) begin
       ring_commit_active <= 1'b0;
     end else if (ring_commit_request && !ring_commit_pending) begin
       ring_commit_active <= 1'b1;

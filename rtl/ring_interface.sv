@@ -37,7 +37,6 @@ module ring_interface (
   localparam logic [7:0] ADDRESS_ROWS       = 8'h01;
   localparam logic [7:0] ADDRESS_LINES      = 8'h02;
   localparam logic [7:0] ADDRESS_POSE_FIRST = 8'h08;
-  localparam logic [7:0] ADDRESS_POSE_LAST  = 8'h10;
   localparam logic [7:0] ADDRESS_STATUS     = 8'h20;
 
   localparam int POSE_ENTRIES = 9;
@@ -126,7 +125,7 @@ module ring_interface (
   assign shadow_address = register_address == ADDRESS_CONTROL
                        || register_address == ADDRESS_ROWS
                        || register_address == ADDRESS_LINES
-                       || (register_address >= ADDRESS_POSE_FIRST && register_address <= ADDRESS_POSE_LAST);
+                       || (register_address >= ADDRESS_POSE_FIRST && register_address < ADDRESS_POSE_FIRST + 8'(POSE_ENTRIES));
   assign shadow_write = register_write && shadow_address && !commit_pending;
   assign status_write = register_write && register_address == ADDRESS_STATUS;
 
@@ -218,9 +217,6 @@ module ring_interface (
 
   // read value
   logic [31:0] read_word;
-  logic [3:0]  pose_entry;
-
-  assign pose_entry = 4'(register_address - ADDRESS_POSE_FIRST);
 
   always_comb begin
     read_word = '0;
@@ -235,8 +231,10 @@ module ring_interface (
     if (register_address == ADDRESS_LINES) begin
       read_word[10:0] = shadow_lines;
     end
-    if (register_address >= ADDRESS_POSE_FIRST && register_address <= ADDRESS_POSE_LAST) begin
-      read_word[23:0] = shadow_pose[24*pose_entry +: 24];
+    for (int entry = 0; entry < POSE_ENTRIES; entry++) begin
+      if (register_address == ADDRESS_POSE_FIRST + 8'(entry)) begin
+        read_word[23:0] = shadow_pose[24*entry +: 24];
+      end
     end
     if (register_address == ADDRESS_STATUS) begin
       read_word[2:0] = core_status;
