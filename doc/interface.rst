@@ -144,9 +144,14 @@ Configuration ring
 ------------------
 
 The ring is a byte-wide daisy chain on ``ring_clk``. Every instance passes
-each valid byte from ``ring_in`` to ``ring_out`` one cycle later. Bytes of
-one packet may have gaps (cycles with ``ring_in_valid`` low) between them,
-and packets are never interleaved.
+each valid byte from ``ring_in`` to ``ring_out`` one cycle later, so the
+gaps between bytes are kept. The bytes of one packet are sent on
+consecutive cycles, and packets are separated by at least one cycle with
+``ring_in_valid`` low. A packet that ends early (a cycle with
+``ring_in_valid`` low before its last byte) is discarded by its target. An
+instance coming out of a ring reset forwards and decodes nothing until it
+has seen a cycle with ``ring_in_valid`` low, so a packet cut by a reset
+never reaches the next instance as a misaligned one.
 
 Packets
 ~~~~~~~
@@ -257,7 +262,8 @@ Bits of a register that are not listed read as 0 and are ignored on write.
    * - 4
      - RESET_DROPPED
      - sticky, ring
-     - a mesh write or a commit arrived while the core domain was in reset
+     - a mesh write or a commit arrived while the core domain was in reset,
+       or a pending one was abandoned because the core domain was reset
    * - 5
      - MESH_DROPPED
      - sticky, ring
@@ -274,7 +280,8 @@ Bits of a register that are not listed read as 0 and are ignored on write.
 The core bits reach the ring through synchronizers, so they show in a read
 issued at least 8 ``ring_clk`` cycles after the event. A clear of a core bit
 likewise takes effect within 8 ``ring_clk`` cycles after the last byte of
-the write.
+the write. An event in the cycle of a clear sets the bit. A STATUS write is
+never dropped.
 
 Commit and frame start
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -292,9 +299,11 @@ Mesh writes
 
 A mesh write packet is assembled into one 128-bit word and written into the
 addressed mesh SRAM as a whole word, since the SRAMs have no write mask. The
-write waits while span setup reads the same SRAM, and it is complete well
-before the next mesh packet can arrive at full ring rate. A mesh write that
-arrives while the previous one is pending is dropped and sets MESH_DROPPED.
+write waits while span setup reads the same SRAM. The ring controller leaves
+at least 8 idle ``ring_clk`` cycles after each mesh write packet, which is
+longer than the handshake takes. A mesh write packet whose command byte
+arrives while the previous write is pending is dropped whole, leaves the
+pending word intact and sets MESH_DROPPED.
 A mesh write that arrives while the core domain is in reset is dropped and
 sets RESET_DROPPED, and so is a commit. The mesh is meant to be loaded while the layer is
 disabled. If it is written during a frame, a line set up after the write
@@ -321,7 +330,13 @@ After a frame start the block issues credits until the number of rows
 credited in the frame equals ``min(base + 16, last_row + 1) - first_row``,
 at most one pulse a cycle, and again each time ``base`` moves. The first
 frame therefore gets 16 credits, fewer where the last row is nearer, and
-rows past the last row are never credited.
+rows past the last row are never credited. Credits are issued whether or
+not the layer is enabled.
+
+A pulse that the source samples at the ``clk`` edge of a frame start, or
+before it, belongs to the old frame. ``row_credit`` is low at every edge
+after that until the new frame has begun, so every later pulse belongs to
+the new frame.
 
 Row acceptance
 ~~~~~~~~~~~~~~
@@ -349,7 +364,9 @@ Pixel path
 After a frame start with the layer enabled, the block produces
 ``lines * 1024`` own-layer pixels in raster order. The first carries
 ``sof`` and the last of each line ``eol``. With the layer disabled it
-produces none.
+produces none. ``LINES`` must equal the number of lines of the upstream
+frame: with fewer, the upstream pixels past the layer's last pixel wait
+for the next frame start.
 
 Blend and markers
 ~~~~~~~~~~~~~~~~~
@@ -418,6 +435,8 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset. An access
 in the first cycle after a reset ends is accepted by the rules above.
+``frame_start`` held high while the core reset ends does not start a frame;
+the next rising edge does.
 Both resets must be asserted together at power-up, because the shadow
 registers have no reset.
 
