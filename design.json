@@ -1,0 +1,81 @@
+{
+  "top": "sulafat_comp",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/synchronizer.sv",
+    "rtl/reset_synchronizer.sv",
+    "rtl/sram_256x256.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/ring_interface.sv",
+    "rtl/register_crossing.sv",
+    "rtl/layer_context.sv",
+    "rtl/mesh_store.sv",
+    "rtl/span_setup.sv",
+    "rtl/perspective.sv",
+    "rtl/texel_fetch.sv",
+    "rtl/line_buffer.sv",
+    "rtl/row_refill.sv",
+    "rtl/bilinear_filter.sv",
+    "rtl/pixel_fifo.sv",
+    "rtl/blend.sv",
+    "rtl/sulafat_comp.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sulafat_comp_tb",
+    "files": [],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/sulafat_model.py",
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
