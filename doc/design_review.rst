@@ -157,5 +157,107 @@ own scripts and the sign-off checks.
 Review of the specification
 ---------------------------
 
-The findings of the review of this specification, in the same columns,
-follow in this section.
+A second review was given only the requirements and the specification
+(this plan, the datapath arithmetic and the interface specification). Its
+findings are listed with the same columns. Where the fix is a rule that the
+integrator or the software must keep, the rule is stated in the interface
+specification or the integration notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - A ring reset of one instance in the middle of a 20-byte mesh packet
+       cut the packet. Packets could have gaps and had no start marker, so
+       the next instance took the following packet's bytes as mesh data,
+       and the reset instance read a data byte as a hop count.
+     - Packets are sent on consecutive cycles and separated by an idle
+       cycle. A short packet is discarded. An instance leaving a ring
+       reset forwards and decodes nothing until it sees an idle cycle.
+     - Bench run ``ring_reset`` (reset in mid-packet, next packet
+       decoded) and the pair bench.
+   * - S2
+     - minor
+     - The reciprocal after one Newton-Raphson step is always slightly low
+       (worst relative error 2^-17.95), so an exact texel position such as
+       the identity mapping comes out 1/256 texel low.
+     - None. The requirements fix the method (seed table and one step)
+       and the truncation of the reference model. The bias is at most one
+       step of the 8 fraction bits and is stated in *Datapath arithmetic*.
+     - The model's self-test prints the worst error. Every bench run
+       compares pixels with the model.
+   * - S3
+     - minor
+     - The window starts at the first row. A pose that maps line 0 more
+       than about 14 rows below the first row reads line 0 as transparent
+       and waits while the rows between are sent and discarded.
+     - The software sets the first row to the lowest row that line 0 uses
+       less the guard rows. The rule is in the integration notes.
+     - Bench run ``misses`` (row jump) shows the recovery.
+   * - S4
+     - serious
+     - The guard rows and the rows that one line spans were not bounded
+       together. With a large guard the top rows of a line fall above the
+       window and read black, and with a small margin every line waits
+       for a row.
+     - The rows that a line spans, plus the rows that the next line
+       advances, plus the guard must not exceed 14, and 13 for full
+       throughput. The envelope is stated in the integration notes, and
+       the throughput figure holds within it.
+     - Bench run ``workload`` (within the envelope, no misses).
+   * - S5
+     - serious
+     - Credits around a frame start were not defined by cycle, so a source
+       could count an old credit as a new one and run a row ahead, or drop
+       a new one and starve the frame's last row.
+     - A pulse sampled at or before the frame start edge belongs to the
+       old frame. ``row_credit`` stays low after that edge until the new
+       frame has begun.
+     - Bench run ``early_frame``, whose row source counts credits by this
+       rule.
+   * - S6
+     - serious
+     - If the pipeline behind the chain output stalled on a registered
+       copy of ``chain_out_ready``, a pixel was overwritten when ready
+       fell; a combinational stall would need the pin to reach hundreds
+       of enables.
+     - An elastic buffer ahead of the output register, so that the pin
+       reaches only the output register's enable.
+     - Bench run ``stalls`` and the pair bench.
+   * - S7
+     - serious
+     - With ``LINES`` below the upstream frame's height, upstream pixels
+       past the layer's last pixel waited for the next frame start and the
+       chain stopped.
+     - ``LINES`` must equal the upstream frame's height. The rule is in
+       the interface specification.
+     - None in the bench; a configuration rule.
+   * - S8
+     - serious
+     - A core reset abandoned a pending commit without any trace.
+     - A pending commit abandoned by a core reset, and a commit or mesh
+       write that arrives during one, set RESET_DROPPED. A pending mesh
+       write is completed after the reset.
+     - Bench run ``core_reset``.
+   * - S9
+     - minor
+     - Back-to-back mesh packets at full ring rate arrive before the
+       previous write's handshake has returned.
+     - Packets are assembled apart from the pending word and handed over
+       at their last byte. The controller leaves 8 idle cycles after each
+       mesh packet.
+     - Bench run ``ring``.
+   * - S10
+     - minor
+     - Outcomes where events meet were not stated: a frame start held
+       across a reset release, a status event in the cycle of its clear,
+       a STATUS write during a pending commit, credits while disabled.
+     - Each outcome is stated once in the interface specification.
+     - Bench runs ``core_reset`` and ``ring``.
