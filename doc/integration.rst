@@ -170,7 +170,30 @@ The source has these obligations:
 
 ``row_credit`` is a one-cycle pulse, and several may come in consecutive
 cycles. ``frame_start`` is sampled on ``clk``, and a frame starts at its
-rising edge.
+rising edge. A credit pulse sampled at the frame start edge or before it
+belongs to the old frame, and the block issues none after that edge until
+the new frame has begun.
+
+Layer configuration
+-------------------
+
+The window holds 16 rows, and the software that computes the mesh and the
+pose keeps every frame inside it:
+
+- The first row is the lowest row that line 0 uses, less the guard rows.
+  A first row far above the rows of line 0 makes line 0 read as
+  transparent while the rows between are sent and discarded.
+- The rows that one line spans, plus the rows by which the next line
+  advances, plus the guard rows, must not exceed 14. The throughput
+  figure of the plan holds at 13 or less, since at 14 a line can wait for
+  its last row.
+- ``LINES`` equals the height of the upstream frame. With fewer lines the
+  upstream pixels past the layer's last pixel wait for the next frame
+  start.
+- Each instance on a chain is addressed by its hop count, 0 for the first
+  instance after the ring controller and 1 for the second. The controller
+  leaves an idle cycle between packets and 8 idle cycles after a mesh
+  write packet.
 
 Routing and power
 -----------------
