@@ -32,7 +32,7 @@ module perspective (
 
   typedef logic [TREE_WIDTH-1:0] tree_row_t;
 
-  // seed table
+  // seed table, every entry has bit 15 set
   function automatic logic [4095:0] seed_table();
     logic [4095:0] entries;
     for (int index = 0; index < 256; index++) begin
@@ -303,8 +303,8 @@ module perspective (
   // stage 4: seed
   logic [31:0] stage4_u;
   logic [31:0] stage4_v;
-  logic [23:0] stage4_mantissa;
-  logic [15:0] stage4_seed;
+  logic [22:0] stage4_mantissa;
+  logic [14:0] stage4_seed;
   logic [4:0]  stage4_position;
   logic        stage4_inside;
   logic        stage4_sof;
@@ -313,8 +313,8 @@ module perspective (
   always_ff @(posedge stage_clock[4]) begin
     stage4_u        <= stage3_u;
     stage4_v        <= stage3_v;
-    stage4_mantissa <= {1'b1, stage3_mantissa};
-    stage4_seed     <= SEED[16*stage3_mantissa[22:15] +: 16];
+    stage4_mantissa <= stage3_mantissa;
+    stage4_seed     <= SEED[16*stage3_mantissa[22:15] +: 15];
     stage4_position <= stage3_position;
     stage4_inside   <= stage3_inside;
     stage4_sof      <= stage3_sof;
@@ -328,18 +328,20 @@ module perspective (
   logic [39:0] stage5_carry;
   logic [31:0] stage5_u;
   logic [31:0] stage5_v;
-  logic [15:0] stage5_seed;
+  logic [14:0] stage5_seed;
   logic [4:0]  stage5_position;
   logic        stage5_inside;
   logic        stage5_sof;
   logic        stage5_eol;
 
   always_comb begin
+    logic [15:0] seed;
+    seed = {1'b1, stage4_seed};
     for (int row = 0; row < TREE_ROWS; row++) begin
       seed_rows[row] = '0;
     end
     for (int row = 0; row < 16; row++) begin
-      seed_rows[row] = stage4_seed[row] ? TREE_WIDTH'(stage4_mantissa) << row : '0;
+      seed_rows[row] = seed[row] ? TREE_WIDTH'({1'b1, stage4_mantissa}) << row : '0;
     end
     seed_product = reduce(seed_rows);
   end
@@ -363,7 +365,7 @@ module perspective (
   logic [1:0]  stage6_correction;
   logic [31:0] stage6_u;
   logic [31:0] stage6_v;
-  logic [15:0] stage6_seed;
+  logic [14:0] stage6_seed;
   logic [4:0]  stage6_position;
   logic        stage6_inside;
   logic        stage6_sof;
@@ -397,10 +399,12 @@ module perspective (
   logic        stage7_eol;
 
   always_comb begin
+    logic [15:0] seed;
+    seed = {1'b1, stage6_seed};
     for (int row = 0; row < 16; row++) begin
-      newton_rows[row] = stage6_seed[row] ? TREE_WIDTH'(stage6_error) << row : '0;
+      newton_rows[row] = seed[row] ? TREE_WIDTH'(stage6_error) << row : '0;
     end
-    newton_rows[16] = TREE_WIDTH'(stage6_seed) << stage6_correction[1];
+    newton_rows[16] = TREE_WIDTH'(seed) << stage6_correction[1];
     if (stage6_correction == 2'd0) begin
       newton_rows[16] = '0;
     end
