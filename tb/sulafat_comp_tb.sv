@@ -1,0 +1,908 @@
+`timescale 1ns/1ps
+
+module sulafat_comp_tb;
+
+  import sulafat_tb_pkg::*;
+
+  logic         clk;
+  logic         ring_clk;
+  logic         rst_n;
+  logic         ring_rst_n;
+  longint       cycle;
+  logic         frame_start = 1'b0;
+
+  logic [31:0]  chain_in_data;
+  logic         chain_in_valid;
+  logic         chain_in_ready;
+  logic         chain_in_sof;
+  logic         chain_in_eol;
+  entry_t       offered;
+  logic [31:0]  chain_out_data;
+  logic         chain_out_valid;
+  logic         chain_out_ready;
+  logic         chain_out_sof;
+  logic         chain_out_eol;
+  logic [7:0]   ring_in_data;
+  logic         ring_in_valid;
+  logic [7:0]   ring_out_data;
+  logic         ring_out_valid;
+  logic [127:0] row_tdata;
+  logic         row_tvalid;
+  logic         row_tready;
+  logic         row_tlast;
+  logic         row_tuser;
+  logic         row_credit;
+  logic [7:0]   scan_out;
+
+  clock_reset u_clock (
+    .clk        (clk),
+    .ring_clk   (ring_clk),
+    .rst_n      (rst_n),
+    .ring_rst_n (ring_rst_n),
+    .cycle      (cycle)
+  );
+
+  sulafat_comp dut (
+    .clk             (clk),
+    .ring_clk        (ring_clk),
+    .rst_n           (rst_n),
+    .ring_rst_n      (ring_rst_n),
+    .frame_start     (frame_start),
+    .chain_in_data   (chain_in_data),
+    .chain_in_valid  (chain_in_valid),
+    .chain_in_ready  (chain_in_ready),
+    .chain_in_sof    (chain_in_sof),
+    .chain_in_eol    (chain_in_eol),
+    .chain_out_data  (chain_out_data),
+    .chain_out_valid (chain_out_valid),
+    .chain_out_ready (chain_out_ready),
+    .chain_out_sof   (chain_out_sof),
+    .chain_out_eol   (chain_out_eol),
+    .ring_in_data    (ring_in_data),
+    .ring_in_valid   (ring_in_valid),
+    .ring_out_data   (ring_out_data),
+    .ring_out_valid  (ring_out_valid),
+    .row_tdata       (row_tdata),
+    .row_tvalid      (row_tvalid),
+    .row_tready      (row_tready),
+    .row_tlast       (row_tlast),
+    .row_tuser       (row_tuser),
+    .row_credit      (row_credit),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (8'h00),
+    .scan_out        (scan_out)
+  );
+
+  ring_agent u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid)
+  );
+
+  // the core counts as in reset from the second edge with rst_n low to the
+  // second edge after it rises, which covers its two-flop synchronizer
+  int  core_low_edges = 0;
+  int  core_high_edges = 0;
+  logic core_quiet;
+
+  always @(posedge clk) begin
+    core_low_edges <= rst_n ? 0 : core_low_edges + 1;
+    core_high_edges <= rst_n ? core_high_edges + 1 : 0;
+  end
+
+  assign core_quiet = (!rst_n && core_low_edges >= 1) || (rst_n && core_high_edges < 2);
+
+  row_source u_rows (
+    .clk         (clk),
+    .cycle       (cycle),
+    .core_quiet  (core_quiet),
+    .frame_start (frame_start),
+    .row_tdata   (row_tdata),
+    .row_tvalid  (row_tvalid),
+    .row_tready  (row_tready),
+    .row_tlast   (row_tlast),
+    .row_tuser   (row_tuser),
+    .row_credit  (row_credit)
+  );
+
+  upstream_source u_upstream (
+    .clk            (clk),
+    .chain_in_data  (chain_in_data),
+    .chain_in_valid (chain_in_valid),
+    .chain_in_ready (chain_in_ready),
+    .chain_in_sof   (chain_in_sof),
+    .chain_in_eol   (chain_in_eol),
+    .offered        (offered)
+  );
+
+  downstream_sink u_sink (
+    .clk             (clk),
+    .chain_out_ready (chain_out_ready)
+  );
+
+  chain_checker u_checker (
+    .clk             (clk),
+    .cycle           (cycle),
+    .core_quiet      (core_quiet),
+    .chain_in_data   (chain_in_data),
+    .chain_in_valid  (chain_in_valid),
+    .chain_in_ready  (chain_in_ready),
+    .chain_in_sof    (chain_in_sof),
+    .chain_in_eol    (chain_in_eol),
+    .offered         (offered),
+    .chain_out_data  (chain_out_data),
+    .chain_out_valid (chain_out_valid),
+    .chain_out_ready (chain_out_ready),
+    .chain_out_sof   (chain_out_sof),
+    .chain_out_eol   (chain_out_eol)
+  );
+
+  string test = "workload";
+  int    seed = 1;
+  int    errors = 0;
+  longint frame_edge = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 20) $display("BENCH ERROR %s: edge %0d: %s", test, cycle, text);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + u_ring.errors + u_rows.errors + u_checker.errors;
+  endfunction
+
+  // vectors
+  bit [31:0]  file_words [0:MAX_LINES * COLUMNS - 1];
+  bit [127:0] file_mesh [0:MESH_WORDS - 1];
+  bit [11:0]  file_bases [0:MAX_LINES - 1];
+
+  function automatic vector_case load_case(string name);
+    vector_case c = new();
+    string folder = {"tests/cases/", name, "/"};
+    int handle;
+    c.name = name;
+    handle = $fopen({folder, "expected.hex"}, "r");
+    if (handle == 0) begin
+      fail({"missing vectors in ", folder});
+      return c;
+    end
+    $fclose(handle);
+    for (int i = 0; i < 16; i++) file_words[i] = 32'hdeadbeef;
+    $readmemh({folder, "config.hex"}, file_words, 0, 15);
+    for (int i = 0; i < 16; i++) c.config_word[i] = file_words[i];
+    $readmemh({folder, "mesh_even.hex"}, file_mesh);
+    for (int i = 0; i < MESH_WORDS; i++) c.mesh_even[i] = file_mesh[i];
+    $readmemh({folder, "mesh_odd.hex"}, file_mesh);
+    for (int i = 0; i < MESH_WORDS; i++) c.mesh_odd[i] = file_mesh[i];
+    if (c.config_word[2] == 32'hdeadbeef || c.lines() == 0 || c.lines() > MAX_LINES) begin
+      fail({"unreadable configuration in ", folder});
+      return c;
+    end
+    file_words[c.lines() * COLUMNS - 1] = 32'hdeadbeef;
+    $readmemh({folder, "expected.hex"}, file_words, 0, c.lines() * COLUMNS - 1);
+    if (file_words[c.lines() * COLUMNS - 1] == 32'hdeadbeef) fail({"short expected.hex in ", folder});
+    c.expected = new[c.lines() * COLUMNS];
+    foreach (c.expected[i]) c.expected[i] = file_words[i];
+    $readmemh({folder, "bases.hex"}, file_bases, 0, c.lines() - 1);
+    c.bases = new[c.lines()];
+    foreach (c.bases[i]) c.bases[i] = int'(file_bases[i]);
+    return c;
+  endfunction
+
+  // register access
+  function automatic bit [31:0] register_mask(byte unsigned address);
+    case (address)
+      CONTROL: return 32'h0000_0f01;
+      ROWS: return 32'h07ff_07ff;
+      LINES: return 32'h0000_07ff;
+      8'h08, 8'h09, 8'h0a, 8'h0b, 8'h0c, 8'h0d, 8'h0e, 8'h0f, 8'h10: return 32'h00ff_ffff;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  task automatic check_register(byte unsigned address, bit [31:0] expected);
+    bit [31:0] value;
+    u_ring.read_register(address, value);
+    if (value !== (expected & register_mask(address)))
+      fail($sformatf("register 0x%02h reads 0x%08h, expected 0x%08h", address, value,
+                     expected & register_mask(address)));
+  endtask
+
+  task automatic read_status(output bit [31:0] value);
+    u_ring.read_register(STATUS, value);
+    if (value[31:10] != 0 || value[7:6] != 0) fail($sformatf("STATUS 0x%08h has bits that are not listed", value));
+  endtask
+
+  task automatic expect_status(int position, bit expected, string where);
+    bit [31:0] value;
+    read_status(value);
+    if (value[position] !== expected)
+      fail($sformatf("STATUS bit %0d is %b %s, expected %b (STATUS 0x%03h)", position, value[position], where,
+                     expected, value));
+  endtask
+
+  // a core bit shows in a read issued at least 8 ring cycles after the event
+  task automatic settle_status();
+    u_ring.idle(10);
+  endtask
+
+  task automatic clear_status(bit [31:0] bits);
+    u_ring.write_register(STATUS, bits);
+    settle_status();
+  endtask
+
+  task automatic write_registers(vector_case c, bit check = 1);
+    u_ring.write_register(CONTROL, c.config_word[0]);
+    u_ring.write_register(ROWS, c.config_word[1]);
+    u_ring.write_register(LINES, c.config_word[2]);
+    for (int i = 0; i < 9; i++) u_ring.write_register(8'(POSE + i), c.config_word[3 + i]);
+    if (check) check_registers(c);
+  endtask
+
+  task automatic check_registers(vector_case c);
+    check_register(CONTROL, c.config_word[0]);
+    check_register(ROWS, c.config_word[1]);
+    check_register(LINES, c.config_word[2]);
+    for (int i = 0; i < 9; i++) check_register(8'(POSE + i), c.config_word[3 + i]);
+  endtask
+
+  task automatic load_mesh(vector_case c);
+    for (int i = 0; i < c.even_words(); i++) u_ring.mesh_write(1'b0, 8'(i), c.mesh_even[i]);
+    for (int i = 0; i < c.odd_words(); i++) u_ring.mesh_write(1'b1, 8'(i), c.mesh_odd[i]);
+  endtask
+
+  task automatic configure(vector_case c);
+    load_mesh(c);
+    write_registers(c);
+  endtask
+
+  // frames
+  task automatic pulse_frame_start();
+    @(negedge clk);
+    frame_start = 1'b1;
+    @(posedge clk);
+    frame_edge = cycle;
+    @(negedge clk);
+    frame_start = 1'b0;
+  endtask
+
+  task automatic start_frame(vector_case c);
+    u_rows.next_first_row = c.first_row();
+    u_rows.next_last_row = c.last_row();
+    u_rows.next_seed = c.texel_seed();
+    pulse_frame_start();
+  endtask
+
+  // the commit must pass its synchronizer before the frame start takes it
+  task automatic commit_and_start(vector_case c);
+    u_ring.commit();
+    u_ring.idle(4);
+    expect_status(COMMIT_PENDING, 1, "after a commit");
+    start_frame(c);
+  endtask
+
+  task automatic expect_commit_taken();
+    u_ring.idle(8);
+    expect_status(COMMIT_PENDING, 0, "after the frame start that takes the commit");
+  endtask
+
+  function automatic entry_t frame_entry(vector_case c, int number, int line_offset = 0);
+    entry_t entry;
+    entry.data = upstream_pixel(number, c.upstream_seed());
+    entry.sof = (number == 0);
+    entry.eol = (number % COLUMNS == COLUMNS - 1);
+    entry.expected = c.expected[number];
+    entry.alternative = 32'h0;
+    entry.check_data = 1;
+    entry.has_alternative = 0;
+    entry.strict_latency = 0;
+    return entry;
+  endfunction
+
+  // upstream pixels of a frame, with the model's output as expected
+  function automatic void push_frame(vector_case c, int first = 0, int count = -1);
+    if (count < 0) count = c.lines() * COLUMNS - first;
+    for (int n = first; n < first + count; n++) u_upstream.push(frame_entry(c, n));
+  endfunction
+
+  // upstream pixels that leave the block unblended
+  function automatic void push_unblended(int count, bit [31:0] pixel_seed, bit sof_first = 0, bit strict = 0);
+    entry_t entry;
+    for (int n = 0; n < count; n++) begin
+      entry.data = upstream_pixel(n, pixel_seed);
+      entry.sof = sof_first && n == 0;
+      entry.eol = (n % COLUMNS == COLUMNS - 1);
+      entry.expected = entry.data;
+      entry.alternative = 32'h0;
+      entry.check_data = 1;
+      entry.has_alternative = 0;
+      entry.strict_latency = strict;
+      u_upstream.push(entry);
+    end
+  endfunction
+
+  task automatic wait_drained(int limit = 400000);
+    longint start = cycle;
+    while ((u_upstream.remaining() > 0 || chain_in_valid || u_checker.pending() > 0) && cycle - start < limit)
+      @(posedge clk);
+    if (cycle - start >= limit)
+      fail($sformatf("pixels stuck: %0d to send, %0d in flight", u_upstream.remaining(), u_checker.pending()));
+    @(negedge clk);
+  endtask
+
+  task automatic wait_output_pixels(longint count, int limit = 400000);
+    longint start = cycle;
+    while (u_checker.frame_pixels < count && cycle - start < limit) @(posedge clk);
+    if (cycle - start >= limit) fail($sformatf("frame output stuck at pixel %0d", u_checker.frame_pixels));
+  endtask
+
+  // credits counted up to the first pixel of each output line stay within
+  // the rule for the base of the next line; at the first line every
+  // initial credit has been issued
+  task automatic watch_credits(vector_case c);
+    longint frame = u_rows.frames;
+    int bound;
+    for (int line = 0; line < c.lines(); line++) begin
+      while (u_checker.frame_pixels <= longint'(line) * COLUMNS || u_checker.frame_first_edge < frame_edge) begin
+        @(posedge clk);
+        if (u_rows.frames != frame) return;
+      end
+      if (line + 1 < c.lines()) bound = c.bases[line + 1] + 16;
+      else bound = c.last_row() + 1;
+      if (bound > c.last_row() + 1) bound = c.last_row() + 1;
+      bound -= c.first_row();
+      if (u_rows.credited_rows > bound)
+        fail($sformatf("%0d rows credited by line %0d, the rule allows %0d", u_rows.credited_rows, line, bound));
+      if (line == 0) begin
+        bound = c.last_row() + 1 - c.first_row();
+        if (bound > 16) bound = 16;
+        if (u_rows.credited_rows < bound)
+          fail($sformatf("%0d rows credited at the first output pixel, expected %0d", u_rows.credited_rows, bound));
+      end
+    end
+  endtask
+
+  // one whole frame of a case after a commit
+  task automatic run_frame(vector_case c, bit commit = 1);
+    if (commit) commit_and_start(c);
+    else start_frame(c);
+    push_frame(c);
+    fork
+      watch_credits(c);
+    join_none
+    wait_drained();
+    if (commit) expect_commit_taken();
+  endtask
+
+  task automatic check_miss_bits(vector_case c);
+    bit texel_miss = (c.name == "misses" || c.name == "bottom_edge" || c.name == "row_jump");
+    bit outside = (c.name == "misses");
+    settle_status();
+    expect_status(TEXEL_MISS, texel_miss, {"after case ", c.name});
+    expect_status(OUTSIDE, outside, {"after case ", c.name});
+    expect_status(MARKER_SLIP, 0, {"after case ", c.name});
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    vector_case c = load_case("workload");
+    longint fill;
+    longint span;
+    real pixels_per_cycle;
+    configure(c);
+    run_frame(c);
+    check_miss_bits(c);
+    fill = u_checker.line_edges[0] - frame_edge;
+    span = u_checker.line_edges[40] - u_checker.line_edges[8];
+    pixels_per_cycle = 32.0 * COLUMNS / real'(span);
+    $display("FIGURE pixels_per_cycle %.6f", pixels_per_cycle);
+    $display("FIGURE fill_cycles %0d", fill);
+    $display("FIGURE steady_start_ns %.3f", (real'(u_checker.line_edges[8]) - 0.5) * u_clock.period_ns);
+    $display("FIGURE steady_end_ns %.3f", (real'(u_checker.line_edges[40]) - 0.5) * u_clock.period_ns);
+    if (pixels_per_cycle < 0.95)
+      $display("note: %.6f pixels per cycle is below the 0.95 of the specification", pixels_per_cycle);
+  endtask
+
+  task automatic run_stalls();
+    vector_case identity = load_case("identity");
+    vector_case first_row_20 = load_case("first_row_20");
+    u_sink.stall_percent = 30;
+    u_upstream.stall_percent = 30;
+    u_rows.stall_percent = 30;
+    configure(identity);
+    run_frame(identity);
+    check_miss_bits(identity);
+
+    // long stalls downstream, short ones upstream
+    u_sink.stall_percent = 70;
+    u_upstream.stall_percent = 10;
+    u_rows.stall_percent = 50;
+    configure(first_row_20);
+    run_frame(first_row_20);
+    check_miss_bits(first_row_20);
+  endtask
+
+  task automatic run_ring();
+    vector_case c = load_case("identity");
+    byte unsigned listed [12] = '{CONTROL, ROWS, LINES, 8'h08, 8'h09, 8'h0a, 8'h0b, 8'h0c, 8'h0d, 8'h0e, 8'h0f, 8'h10};
+    byte unsigned unlisted [10] = '{8'h03, 8'h04, 8'h07, 8'h11, 8'h1f, 8'h21, 8'h22, 8'h40, 8'h80, 8'hff};
+    byte unsigned commands [6] = '{8'h00, 8'h05, 8'h06, 8'h7f, 8'h80, 8'hff};
+    bit [31:0] shadow [12];
+    bit [31:0] value;
+
+    // power-up status
+    read_status(value);
+    if (value[5:0] != 0 || value[COMMIT_PENDING] || value[CORE_RESET])
+      fail($sformatf("STATUS 0x%03h after power-up", value));
+
+    // listed bits read back, the others read 0
+    foreach (listed[i]) begin
+      u_ring.write_register(listed[i], 32'hffff_ffff);
+      check_register(listed[i], 32'hffff_ffff);
+      u_ring.write_register(listed[i], 32'h0);
+      check_register(listed[i], 32'h0);
+    end
+    foreach (listed[i]) begin
+      shadow[i] = $urandom;
+      u_ring.write_register(listed[i], shadow[i]);
+    end
+    foreach (listed[i]) check_register(listed[i], shadow[i]);
+
+    // unlisted addresses
+    foreach (unlisted[i]) begin
+      u_ring.write_register(unlisted[i], 32'hffff_ffff);
+      check_register(unlisted[i], 32'h0);
+    end
+
+    // packets for other instances pass with the hop count less one
+    u_ring.write_register(CONTROL, ~shadow[0], 1);
+    u_ring.write_register(ROWS, ~shadow[1], 2);
+    u_ring.write_register(LINES, ~shadow[2], 255);
+    u_ring.read_register(CONTROL, value, 1);
+    u_ring.read_register(STATUS, value, 7);
+
+    // unknown commands are forwarded and change nothing
+    foreach (commands[i]) u_ring.send_packet('{8'h00, commands[i], 8'hff});
+    foreach (listed[i]) check_register(listed[i], shadow[i]);
+
+    // a status write sets nothing
+    u_ring.write_register(STATUS, 32'hffff_ffff);
+    settle_status();
+    read_status(value);
+    if (value[5:0] != 0) fail($sformatf("STATUS 0x%03h after writing ones", value));
+
+    // mesh and registers with gaps inside the packets, then a frame
+    u_ring.gap_percent = 40;
+    configure(c);
+    u_ring.mesh_write(1'b0, 8'd0, ~c.mesh_even[0], 1);
+    u_ring.mesh_write(1'b1, 8'd1, ~c.mesh_odd[1], 3);
+    u_ring.gap_percent = 0;
+    run_frame(c);
+    check_miss_bits(c);
+
+    // writes between a commit and its acknowledge are dropped
+    u_ring.commit();
+    u_ring.idle(4);
+    u_ring.write_register(LINES, 32'd5);
+    u_ring.write_register(8'h0a, 32'h00ab_cdef);
+    check_register(LINES, c.config_word[2]);
+    check_register(8'h0a, c.config_word[5]);
+    expect_status(WRITE_DROPPED, 1, "after a write during a pending commit");
+    expect_status(COMMIT_PENDING, 1, "before the frame start");
+    u_ring.commit();
+    start_frame(c);
+    push_frame(c);
+    wait_drained();
+    expect_commit_taken();
+
+    // sticky bits clear only where a one is written
+    u_ring.write_register(STATUS, 32'h0);
+    expect_status(WRITE_DROPPED, 1, "after writing zero to it");
+    u_ring.write_register(STATUS, 32'h1 << WRITE_DROPPED);
+    expect_status(WRITE_DROPPED, 0, "after clearing it");
+
+    // a write after the acknowledge is taken again
+    u_ring.write_register(LINES, 32'd2);
+    check_register(LINES, 32'd2);
+  endtask
+
+  task automatic run_commit();
+    vector_case identity = load_case("identity");
+    vector_case first_row_20 = load_case("first_row_20");
+
+    configure(identity);
+    run_frame(identity);
+
+    // a new configuration with a new first row, taken at the frame start
+    configure(first_row_20);
+    u_ring.commit();
+    u_ring.idle(4);
+    expect_status(COMMIT_PENDING, 1, "after a commit");
+    u_ring.write_register(LINES, 32'd3);
+    check_register(LINES, first_row_20.config_word[2]);
+    expect_status(WRITE_DROPPED, 1, "after a write during a pending commit");
+    u_ring.commit();
+    start_frame(first_row_20);
+    push_frame(first_row_20);
+    fork
+      watch_credits(first_row_20);
+    join_none
+    wait_drained();
+    expect_commit_taken();
+    clear_status(32'h1 << WRITE_DROPPED);
+    expect_status(WRITE_DROPPED, 0, "after clearing it");
+    check_miss_bits(first_row_20);
+
+    // without a commit the frame keeps the active values
+    write_registers(identity);
+    run_frame(first_row_20, 0);
+
+    load_mesh(identity);
+    run_frame(identity);
+    check_miss_bits(identity);
+  endtask
+
+  task automatic run_core_reset();
+    vector_case c = load_case("identity");
+    longint start;
+    int kept;
+
+    configure(c);
+    commit_and_start(c);
+    push_frame(c);
+    fork
+      watch_credits(c);
+    join_none
+
+    // full downstream stall with a row in progress
+    u_sink.hold = 1;
+    start = cycle;
+    while (!(cycle - frame_edge > 1200 && chain_out_valid && row_tvalid && u_rows.beat > 16 && u_rows.beat < 200)
+           && cycle - start < 20000)
+      @(posedge clk);
+    if (cycle - start >= 20000) fail("no stalled output with a row in progress");
+    $display("core reset at edge %0d, row %0d beat %0d, %0d pixels in flight", cycle, u_rows.row, u_rows.beat,
+             u_checker.pending());
+    u_clock.core_reset_assert();
+
+    // the ring runs on; mesh writes are dropped
+    settle_status();
+    expect_status(CORE_RESET, 1, "during the core reset");
+    u_ring.mesh_write(1'b0, 8'd0, ~c.mesh_even[0]);
+    u_ring.mesh_write(1'b1, 8'd0, ~c.mesh_odd[0]);
+    expect_status(RESET_DROPPED, 1, "after a mesh write during the core reset");
+
+    // after the reset the layer is disabled, so the rest of the upstream
+    // pixels pass unblended from the first cycle on
+    @(negedge clk);
+    kept = u_upstream.pending.size() > 3000 ? 3000 : u_upstream.pending.size();
+    while (u_upstream.pending.size() > kept) void'(u_upstream.pending.pop_back());
+    foreach (u_upstream.pending[i]) begin
+      u_upstream.pending[i].expected = u_upstream.pending[i].data;
+      u_upstream.pending[i].strict_latency = 1;
+    end
+    u_upstream.offered.expected = u_upstream.offered.data;
+    u_upstream.offered.strict_latency = 1;
+    u_checker.flush();
+    rst_n_release_with_sink();
+    wait_drained();
+    if (u_checker.strict_latency_max != 5)
+      fail($sformatf("unblended pass-through of up to %0d cycles, expected 5", u_checker.strict_latency_max));
+    settle_status();
+    expect_status(CORE_RESET, 0, "after the core reset");
+    clear_status(32'h1 << RESET_DROPPED);
+    expect_status(RESET_DROPPED, 0, "after clearing it");
+
+    // the shadows and the mesh are kept
+    check_registers(c);
+    run_frame(c);
+    check_miss_bits(c);
+  endtask
+
+  task automatic rst_n_release_with_sink();
+    u_clock.rst_n = 1'b1;
+    u_sink.hold = 0;
+  endtask
+
+  task automatic run_ring_reset();
+    vector_case c = load_case("identity");
+    vector_case short_frame = load_case("identity");
+    entry_t entry;
+    bit [31:0] value;
+
+    configure(c);
+    commit_and_start(c);
+    push_frame(c);
+    fork
+      watch_credits(c);
+    join_none
+
+    // ring reset in mid-frame; a write sent during it is lost
+    wait_output_pixels(2 * COLUMNS + 100);
+    u_clock.ring_reset_assert();
+    u_ring.idle(1);
+    u_ring.write_register(LINES, 32'd5);
+    u_ring.idle(3);
+    u_clock.ring_reset_release();
+    repeat (2) @(posedge ring_clk);
+    check_register(LINES, c.config_word[2]);
+    wait_drained();
+    check_registers(c);
+    expect_status(COMMIT_PENDING, 0, "after the ring reset");
+
+    // ring reset with a commit pending, then a frame start 1 to 4 cycles
+    // later: the frame follows either the old or the new configuration
+    short_frame.config_word[2] = 32'd2;
+    short_frame.expected = new[2 * COLUMNS] (c.expected);
+    u_ring.write_register(LINES, 32'd2);
+    for (int delay = 0; delay < 4; delay++) begin
+      u_ring.write_register(CONTROL, c.config_word[0] & ~32'h1);
+      commit_and_start(short_frame);
+      push_unblended(COLUMNS, 32'h1000 + delay, 1);
+      wait_drained();
+      expect_commit_taken();
+
+      u_ring.write_register(CONTROL, c.config_word[0]);
+      u_ring.commit();
+      u_ring.idle(4);
+      expect_status(COMMIT_PENDING, 1, "before the ring reset");
+      u_ring.idle(1);
+      u_clock.ring_reset_assert();
+      repeat (delay) @(posedge clk);
+      start_frame(short_frame);
+      $display("ring reset, then frame start %.1f core cycles later", ($realtime - ring_reset_time()) / u_clock.period_ns);
+      for (int n = 0; n < 2 * COLUMNS; n++) begin
+        entry = frame_entry(short_frame, n);
+        entry.alternative = entry.data;
+        entry.has_alternative = 1;
+        u_upstream.push(entry);
+      end
+      u_ring.idle(6);
+      u_clock.ring_reset_release();
+      repeat (2) @(posedge ring_clk);
+      check_register(CONTROL, c.config_word[0]);
+      check_register(LINES, 32'd2);
+      for (int i = 0; i < 9; i++) check_register(8'(POSE + i), c.config_word[3 + i]);
+      wait_drained();
+      settle_status();
+      expect_status(COMMIT_PENDING, 0, "after the ring reset");
+    end
+    u_checker.close_alternative();
+    $display("frames after a ring reset: %0d with the new configuration, %0d with the old",
+             u_checker.primary_frames, u_checker.alternative_frames);
+    if (u_checker.primary_frames + u_checker.alternative_frames != 4)
+      fail("a frame after a ring reset followed neither configuration");
+
+    // the next commit works
+    u_ring.write_register(CONTROL, c.config_word[0]);
+    commit_and_start(short_frame);
+    push_frame(short_frame);
+    wait_drained();
+    expect_commit_taken();
+  endtask
+
+  realtime ring_reset_edge_time = 0;
+  always @(negedge ring_rst_n) ring_reset_edge_time = $realtime;
+
+  function automatic realtime ring_reset_time();
+    return ring_reset_edge_time;
+  endfunction
+
+  task automatic run_misses();
+    string names [2] = '{"misses", "bottom_edge"};
+    foreach (names[i]) begin
+      vector_case c = load_case(names[i]);
+      configure(c);
+      run_frame(c);
+      check_miss_bits(c);
+      u_ring.write_register(STATUS, 32'h0);
+      settle_status();
+      expect_status(TEXEL_MISS, 1, "after writing zero to it");
+      clear_status(32'h3);
+      expect_status(TEXEL_MISS, 0, "after clearing it");
+      expect_status(OUTSIDE, 0, "after clearing it");
+    end
+  endtask
+
+  task automatic run_row_jump();
+    vector_case c = load_case("row_jump");
+    configure(c);
+    run_frame(c);
+    check_miss_bits(c);
+  endtask
+
+  task automatic run_disabled();
+    vector_case identity = load_case("identity");
+    vector_case disabled = load_case("disabled");
+    entry_t entry;
+
+    // an enabled frame whose upstream starts once the own pixels wait
+    configure(identity);
+    commit_and_start(identity);
+    u_upstream.hold = 1;
+    for (int n = 0; n < identity.lines() * COLUMNS; n++) begin
+      entry = frame_entry(identity, n);
+      entry.strict_latency = (n < 24);
+      u_upstream.push(entry);
+    end
+    fork
+      watch_credits(identity);
+    join_none
+    repeat (6000) @(posedge clk);
+    u_upstream.hold = 0;
+    wait_drained();
+    expect_commit_taken();
+    if (u_checker.strict_count < 24) fail("too few pixels met no stall");
+    $display("blended pass-through without a stall: %0d cycles at most", u_checker.strict_latency_max);
+
+    // disabled: every upstream pixel passes in 5 cycles
+    u_checker.strict_latency_max = 0;
+    u_checker.strict_count = 0;
+    write_registers(disabled);
+    commit_and_start(disabled);
+    for (int n = 0; n < disabled.lines() * COLUMNS; n++) begin
+      entry = frame_entry(disabled, n);
+      entry.strict_latency = 1;
+      u_upstream.push(entry);
+    end
+    wait_drained();
+    expect_commit_taken();
+    if (u_checker.strict_latency_max != 5)
+      fail($sformatf("disabled pass-through of up to %0d cycles, expected 5", u_checker.strict_latency_max));
+
+    // markers out of step pass unblended with no slip
+    u_sink.stall_percent = 30;
+    u_upstream.stall_percent = 30;
+    push_unblended(700, 32'h7777, 0);
+    push_unblended(500, 32'h8888, 1);
+    push_frame(disabled);
+    wait_drained();
+    settle_status();
+    expect_status(MARKER_SLIP, 0, "with the layer disabled");
+    expect_status(TEXEL_MISS, 0, "with the layer disabled");
+  endtask
+
+  task automatic run_slips();
+    vector_case c = load_case("identity");
+    longint start;
+
+    // upstream late: pixels ahead of its sof pass unblended
+    configure(c);
+    commit_and_start(c);
+    push_unblended(37, 32'h51ed, 0);
+    push_frame(c);
+    wait_drained();
+    expect_commit_taken();
+    settle_status();
+    expect_status(MARKER_SLIP, 1, "after upstream pixels ahead of the sof");
+    clear_status(32'h1 << MARKER_SLIP);
+    expect_status(MARKER_SLIP, 0, "after clearing it");
+
+    // upstream early: own pixels ahead of the next sof are discarded
+    start_frame(c);
+    push_frame(c, 0, 2 * COLUMNS + 100);
+    push_frame(c);
+    wait_output_pixels(2 * COLUMNS + 100);
+    repeat (3000) @(posedge clk);
+    settle_status();
+    expect_status(MARKER_SLIP, 1, "after own pixels ahead of the upstream sof");
+    start_frame(c);
+    wait_drained();
+    clear_status(32'h1 << MARKER_SLIP);
+    expect_status(MARKER_SLIP, 0, "after clearing it");
+
+    // a clean frame sets no slip
+    start_frame(c);
+    push_frame(c);
+    wait_drained();
+    check_miss_bits(c);
+  endtask
+
+  task automatic restart_frame(vector_case c);
+    @(posedge clk);
+    u_upstream.drop_request = 1;
+    start_frame(c);
+    u_checker.relax();
+    push_frame(c);
+    fork
+      watch_credits(c);
+    join_none
+  endtask
+
+  task automatic run_early_frame();
+    vector_case c = load_case("identity");
+    longint start;
+
+    configure(c);
+    commit_and_start(c);
+    push_frame(c);
+    fork
+      watch_credits(c);
+    join_none
+
+    // mid-frame, mid-row, with credits outstanding
+    start = cycle;
+    while (!(u_checker.frame_pixels > 1000 && u_rows.credits >= 2 && row_tvalid && u_rows.beat > 32 && u_rows.beat < 224)
+           && cycle - start < 30000)
+      @(posedge clk);
+    if (cycle - start >= 30000) fail("no row in progress with credits outstanding");
+    $display("frame start at edge %0d, row %0d beat %0d, %0d credits unused, output pixel %0d", cycle, u_rows.row,
+             u_rows.beat, u_rows.credits - 1, u_checker.frame_pixels);
+    restart_frame(c);
+    wait_drained();
+    expect_commit_taken();
+
+    // again during the fill of the window
+    start_frame(c);
+    push_frame(c);
+    repeat (300) @(posedge clk);
+    restart_frame(c);
+    wait_drained();
+    check_miss_bits(c);
+  endtask
+
+  // watchdog
+  longint limit_cycles = 600000;
+
+  initial begin
+    longint last_seen = 0;
+    longint quiet_since = 0;
+    void'($value$plusargs("limit=%d", limit_cycles));
+    forever begin
+      @(posedge clk);
+      if (u_checker.outputs != last_seen || u_checker.pending() == 0 || !chain_out_ready) begin
+        last_seen = u_checker.outputs;
+        quiet_since = cycle;
+      end
+      if (cycle - quiet_since > 60000) begin
+        $display("BENCH ERROR watchdog: no output for 60000 cycles with %0d pixels in flight at edge %0d",
+                 u_checker.pending(), cycle);
+        finish(1);
+      end
+      if (cycle > limit_cycles) begin
+        $display("BENCH ERROR watchdog: run exceeds %0d cycles", limit_cycles);
+        finish(1);
+      end
+    end
+  end
+
+  function automatic void finish(bit aborted = 0);
+    int total = total_errors();
+    $display("FIGURE cycles %0d", cycle);
+    $display("run %s: %0d pixels out, %0d checked, pass-through %0d to %0d cycles, %0d errors", test,
+             u_checker.outputs, u_checker.checked, u_checker.latency_min, u_checker.latency_max, total);
+    if (aborted || total != 0) $display("BENCH FAIL");
+    else $display("BENCH PASS");
+    $finish;
+  endfunction
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    u_sink.stall_percent = 0;
+    u_clock.power_up();
+    case (test)
+      "workload": run_workload();
+      "stalls": run_stalls();
+      "ring": run_ring();
+      "commit": run_commit();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "misses": run_misses();
+      "row_jump": run_row_jump();
+      "disabled": run_disabled();
+      "slips": run_slips();
+      "early_frame": run_early_frame();
+      default: fail({"unknown test ", test});
+    endcase
+    repeat (20) @(posedge clk);
+    finish();
+  end
+
+endmodule
