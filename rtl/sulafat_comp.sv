@@ -354,7 +354,6 @@ module sulafat_comp #(
     .row_tdata        (row_tdata),
     .row_tvalid       (row_tvalid),
     .row_tready       (row_tready),
-    .row_tlast        (row_tlast),
     .row_tuser        (row_tuser),
     .row_credit       (row_credit),
     .window_base      (window_base),
