@@ -337,7 +337,6 @@ module sulafat_comp #(
     .read_address  (bank_read_address),
     .read_data     (bank_read_data),
     .write_valid   (bank_write_valid),
-    .write_urgent  (bank_write_urgent),
     .write_bank    (bank_write_bank),
     .write_address (bank_write_address),
     .write_data    (bank_write_data),
