@@ -6,6 +6,7 @@ module register_crossing (
 
   input  logic         ring_commit_request,
   output logic         ring_commit_pending,
+  output logic         ring_commit_dropped,
   input  logic [127:0] ring_mesh_word,
   input  logic [8:0]   ring_mesh_address,
   input  logic         ring_mesh_request,
@@ -34,7 +35,7 @@ module register_crossing (
 
   // core side handshake levels
   logic       core_commit_done;
-  logic       core_mesh_active;
+  logic       core_mesh_done;
   logic       core_mesh_pending;
   logic       core_clear_done;
   logic       core_reset_level;
@@ -65,7 +66,7 @@ module register_crossing (
 
   // into the ring
   logic commit_done_synchronized;
-  logic mesh_active_synchronized;
+  logic mesh_done_synchronized;
   logic clear_done_synchronized;
 
   synchronizer u_commit_done_sync (
@@ -74,10 +75,10 @@ module register_crossing (
     .data_out (commit_done_synchronized)
   );
 
-  synchronizer u_mesh_active_sync (
+  synchronizer u_mesh_done_sync (
     .clk      (ring_clk),
-    .data_in  (core_mesh_active),
-    .data_out (mesh_active_synchronized)
+    .data_in  (core_mesh_done),
+    .data_out (mesh_done_synchronized)
   );
 
   synchronizer u_clear_done_sync (
@@ -104,14 +105,18 @@ module register_crossing (
   logic clear_busy;
 
   assign ring_commit_pending = ring_commit_active || commit_done_synchronized;
-  assign ring_mesh_busy = ring_mesh_active || mesh_active_synchronized;
+  assign ring_mesh_busy = ring_mesh_active || mesh_done_synchronized;
   assign clear_busy = ring_clear_active || clear_done_synchronized;
 
   // a commit pending when the ring first sees a core reset is cancelled
   logic core_reset_seen;
   logic core_reset_start;
+  logic commit_accept;
 
   assign core_reset_start = ring_core_in_reset && !core_reset_seen;
+  assign commit_accept = ring_commit_request && !ring_commit_pending && !ring_core_in_reset;
+  assign ring_commit_dropped = (ring_commit_request && ring_core_in_reset)
+                            || (core_reset_start && ring_commit_active);
 
   always_ff @(posedge ring_clk) begin
     core_reset_seen <= ring_core_in_reset;
@@ -120,20 +125,20 @@ module register_crossing (
   always_ff @(posedge ring_clk) begin
     if (ring_reset || core_reset_start) begin
       ring_commit_active <= 1'b0;
-    end else if (ring_commit_request && !ring_commit_pending) begin
+    end else if (commit_accept) begin
       ring_commit_active <= 1'b1;
     end else if (commit_done_synchronized) begin
       ring_commit_active <= 1'b0;
     end
   end
 
-  // the mesh word stays put until the core drops its active level
+  // the mesh word stays put until the core drops its done level
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       ring_mesh_active <= 1'b0;
     end else if (ring_mesh_request) begin
       ring_mesh_active <= 1'b1;
-    end else if (mesh_active_synchronized) begin
+    end else if (mesh_done_synchronized) begin
       ring_mesh_active <= 1'b0;
     end
   end
@@ -168,22 +173,24 @@ module register_crossing (
   end
 
   // core side mesh write
+  // done is raised only once the word is written, so a core reset before
+  // that finds the request still up and writes the word again
   logic mesh_start;
 
-  assign mesh_start = mesh_request_synchronized && !core_mesh_active;
+  assign mesh_start = mesh_request_synchronized && !core_mesh_done && !core_mesh_pending;
   assign mesh_write_request = mesh_start;
   assign mesh_write_address = ring_mesh_address;
   assign mesh_write_data = ring_mesh_word;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      core_mesh_active <= 1'b0;
+      core_mesh_done <= 1'b0;
       core_mesh_pending <= 1'b0;
     end else begin
-      if (mesh_start) begin
-        core_mesh_active <= 1'b1;
-      end else if (!mesh_request_synchronized && !core_mesh_pending) begin
-        core_mesh_active <= 1'b0;
+      if (mesh_write_done) begin
+        core_mesh_done <= 1'b1;
+      end else if (!mesh_request_synchronized) begin
+        core_mesh_done <= 1'b0;
       end
       if (mesh_start) begin
         core_mesh_pending <= 1'b1;

@@ -16,6 +16,7 @@ module ring_interface (
 
   output logic         commit_request,
   input  logic         commit_pending,
+  input  logic         commit_dropped,
 
   output logic [127:0] mesh_word,
   output logic [8:0]   mesh_address,
@@ -42,6 +43,7 @@ module ring_interface (
   localparam int POSE_ENTRIES = 9;
 
   // packet state
+  logic        armed;
   logic [4:0]  byte_index;
   logic        target;
   logic        command_write;
@@ -56,6 +58,7 @@ module ring_interface (
   logic        mesh_dropped;
 
   // byte position
+  logic        byte_valid;
   logic [4:0]  last_index;
   logic        hop_byte;
   logic        command_byte;
@@ -72,13 +75,16 @@ module ring_interface (
     end
   end
 
-  assign hop_byte = ring_in_valid && byte_index == 5'd0;
-  assign command_byte = ring_in_valid && byte_index == 5'd1;
-  assign last_byte = ring_in_valid && byte_index == last_index;
+  assign byte_valid = ring_in_valid && armed;
+  assign hop_byte = byte_valid && byte_index == 5'd0;
+  assign command_byte = byte_valid && byte_index == 5'd1;
+  assign last_byte = byte_valid && byte_index == last_index;
   assign mesh_last_byte = last_byte && target && command_mesh;
 
+  // an idle cycle ends every packet, so a cut one never reaches its last byte
   always_ff @(posedge clk) begin
     if (reset) begin
+      armed <= 1'b0;
       byte_index <= '0;
       target <= 1'b0;
       command_write <= 1'b0;
@@ -86,7 +92,10 @@ module ring_interface (
       command_mesh <= 1'b0;
       command_commit <= 1'b0;
     end else begin
-      if (ring_in_valid) begin
+      if (!ring_in_valid) begin
+        armed <= 1'b1;
+        byte_index <= '0;
+      end else if (armed) begin
         byte_index <= last_byte ? 5'd0 : byte_index + 5'd1;
       end
       if (hop_byte) begin
@@ -103,11 +112,11 @@ module ring_interface (
 
   // address and write data
   always_ff @(posedge clk) begin
-    if (ring_in_valid && target && byte_index == 5'd2) begin
+    if (byte_valid && target && byte_index == 5'd2) begin
       register_address <= ring_in_data;
     end
     for (int lane = 0; lane < 3; lane++) begin
-      if (ring_in_valid && target && command_write && byte_index == 5'(lane + 3)) begin
+      if (byte_valid && target && command_write && byte_index == 5'(lane + 3)) begin
         write_data[8*lane +: 8] <= ring_in_data;
       end
     end
@@ -152,21 +161,31 @@ module ring_interface (
   // mesh packet staging
   logic         mesh_select;
   logic [119:0] mesh_staging;
+  logic         mesh_blocked;
+  logic         mesh_refused;
   logic         mesh_accept;
 
+  // refused whole if the previous write is pending at the command byte
   always_ff @(posedge clk) begin
-    if (ring_in_valid && target && command_mesh && byte_index == 5'd3) begin
+    if (command_byte) begin
+      mesh_blocked <= mesh_busy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (byte_valid && target && command_mesh && byte_index == 5'd3) begin
       mesh_select <= ring_in_data[0];
     end
     for (int lane = 0; lane < 15; lane++) begin
-      if (ring_in_valid && target && command_mesh && byte_index == 5'(lane + 4)) begin
+      if (byte_valid && target && command_mesh && byte_index == 5'(lane + 4)) begin
         mesh_staging[8*lane +: 8] <= ring_in_data;
       end
     end
   end
 
   // handed over whole, so the word stays put while the crossing is busy
-  assign mesh_accept = mesh_last_byte && !mesh_busy && !core_in_reset;
+  assign mesh_refused = mesh_blocked || mesh_busy;
+  assign mesh_accept = mesh_last_byte && !mesh_refused && !core_in_reset;
 
   always_ff @(posedge clk) begin
     if (mesh_accept) begin
@@ -202,12 +221,12 @@ module ring_interface (
       end else if (status_write && write_data[3]) begin
         write_dropped <= 1'b0;
       end
-      if (mesh_last_byte && core_in_reset) begin
+      if (commit_dropped || (mesh_last_byte && core_in_reset)) begin
         reset_dropped <= 1'b1;
       end else if (status_write && write_data[4]) begin
         reset_dropped <= 1'b0;
       end
-      if (mesh_last_byte && !core_in_reset && mesh_busy) begin
+      if (mesh_last_byte && !core_in_reset && mesh_refused) begin
         mesh_dropped <= 1'b1;
       end else if (status_write && write_data[5]) begin
         mesh_dropped <= 1'b0;
@@ -269,8 +288,8 @@ module ring_interface (
       ring_out_valid <= 1'b0;
       ring_out_data <= '0;
     end else begin
-      ring_out_valid <= ring_in_valid;
-      if (ring_in_valid) begin
+      ring_out_valid <= byte_valid;
+      if (byte_valid) begin
         ring_out_data <= forward_data;
       end
     end

@@ -71,6 +71,7 @@ module sulafat_comp #(
   logic [215:0] shadow_pose;
   logic         ring_commit_request;
   logic         ring_commit_pending;
+  logic         ring_commit_dropped;
   logic [127:0] ring_mesh_word;
   logic [8:0]   ring_mesh_address;
   logic         ring_mesh_request;
@@ -95,6 +96,7 @@ module sulafat_comp #(
     .shadow_pose          (shadow_pose),
     .commit_request       (ring_commit_request),
     .commit_pending       (ring_commit_pending),
+    .commit_dropped       (ring_commit_dropped),
     .mesh_word            (ring_mesh_word),
     .mesh_address         (ring_mesh_address),
     .mesh_request         (ring_mesh_request),
@@ -123,6 +125,7 @@ module sulafat_comp #(
     .core_reset                (core_reset),
     .ring_commit_request       (ring_commit_request),
     .ring_commit_pending       (ring_commit_pending),
+    .ring_commit_dropped       (ring_commit_dropped),
     .ring_mesh_word            (ring_mesh_word),
     .ring_mesh_address         (ring_mesh_address),
     .ring_mesh_request         (ring_mesh_request),
