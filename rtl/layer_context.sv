@@ -20,6 +20,7 @@ module layer_context (
   output logic [10:0]  config_last_row,
   output logic [10:0]  config_lines,
   output logic [215:0] config_pose,
+  output logic         frame_starting,
   output logic         frame_begin
 );
 
@@ -42,6 +43,9 @@ module layer_context (
       frame_begin <= frame_edge;
     end
   end
+
+  // covers the cycle of the captured edge, which holds the credit sampled next
+  assign frame_starting = (frame_edge && !reset) || frame_begin;
 
   // copy of the shadows
   logic load;

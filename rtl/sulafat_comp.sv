@@ -152,6 +152,7 @@ module sulafat_comp #(
   logic [10:0]  config_last_row;
   logic [10:0]  config_lines;
   logic [215:0] config_pose;
+  logic         frame_starting;
   logic         frame_begin;
 
   layer_context u_context (
@@ -173,6 +174,7 @@ module sulafat_comp #(
     .config_last_row    (config_last_row),
     .config_lines       (config_lines),
     .config_pose        (config_pose),
+    .frame_starting     (frame_starting),
     .frame_begin        (frame_begin)
   );
 
