@@ -1,7 +1,5 @@
-# port environment
+# port drivers
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 3 [get_ports {chain_in_ready chain_out_data* chain_out_valid chain_out_sof chain_out_eol ring_out_data* ring_out_valid}]
-set_load 10 [get_ports {row_tready row_credit scan_out*}]
 
 # on-chip variation
 set_timing_derate -early 0.95

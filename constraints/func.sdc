@@ -15,6 +15,10 @@ if {[info exists ::env(SCAN_ENABLE_FREE)]} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
+# port loads, light where the neighbour abuts
+set_load 3 [get_ports {chain_in_ready chain_out_data* chain_out_valid chain_out_sof chain_out_eol ring_out_data* ring_out_valid}]
+set_load 10 [get_ports {row_tready row_credit scan_out*}]
+
 source constraints/common.sdc
 
 # reset pins

@@ -10,6 +10,9 @@ set_case_analysis 1 [get_ports scan_en]
 # test_mode is held high with scan_en, which opens every clock gate and bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 
+# port loads
+set_load 10 [all_outputs]
+
 source constraints/common.sdc
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
