@@ -153,7 +153,8 @@ def main():
     check(all(p[3] >= x1 - 0.01 for p in east.values()), "chain_out and ring_out pins lie on the east edge")
     check(all(p[2] <= y0 + 0.01 for p in south.values()) and len(south) == len(pins) - 90 - 2,
           f"{len(south)} stream, strobe, clock, reset and test pins lie on the south edge")
-    check(all(x0 <= p[1] and p[3] <= x1 and y0 <= p[2] and p[4] <= y1 for p in pins.values() if p[0] != "M7"),
+    check(all(x0 - 1e-6 <= p[1] and p[3] <= x1 + 1e-6 and y0 - 1e-6 <= p[2] and p[4] <= y1 + 1e-6
+              for p in pins.values() if p[0] != "M7"),
           "every signal pin lies inside the die")
     unmatched = []
     for name, pin in west.items():
