@@ -8,11 +8,9 @@ foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5
 }
 read_def $def_file
 
-gui::set_display_controls "Layers/*" visible false
-foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-    gui::set_display_controls "Layers/$layer" visible true
-}
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Instances/*" visible true
-save_image -resolution 0.25 $image
+# cells and macros, without the grid and the blocked M7 tracks over them
+save_image -resolution 0.2 \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Layers/M5 false} -display_option {Layers/M6 false} -display_option {Layers/M7 false} \
+    -display_option {Blockages/Routing false} \
+    $image
