@@ -59,12 +59,15 @@ module row_refill (
   logic [127:0] beat_data;
   logic         beat_user;
 
-  assign beat_valid = (skid_count != 2'd0) || input_valid;
-  assign beat_data = (skid_count != 2'd0) ? skid_data[skid_head] : input_data;
-  assign beat_user = (skid_count != 2'd0) ? skid_user[skid_head] : input_user;
+  // a copy of the occupancy for the control, apart from the wide data select
+  logic skid_occupied;
 
-  assign skid_push = input_valid && !(take && skid_count == 2'd0);
-  assign skid_pop = take && skid_count != 2'd0;
+  assign beat_valid = skid_occupied || input_valid;
+  assign beat_data = (skid_count != 2'd0) ? skid_data[skid_head] : input_data;
+  assign beat_user = skid_occupied ? skid_user[skid_head] : input_user;
+
+  assign skid_push = input_valid && !(take && !skid_occupied);
+  assign skid_pop = take && skid_occupied;
   assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
 
   for (genvar entry = 0; entry < 2; entry++) begin : gen_skid
@@ -90,10 +93,12 @@ module row_refill (
   always_ff @(posedge clk) begin
     if (reset) begin
       skid_count <= 2'd0;
+      skid_occupied <= 1'b0;
       skid_head <= 1'b0;
       skid_tail <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
+      skid_occupied <= skid_count_next != 2'd0;
       skid_head <= skid_head ^ skid_pop;
       skid_tail <= skid_tail ^ skid_push;
     end
@@ -129,6 +134,7 @@ module row_refill (
   logic         queue_space;
 
   // beat acceptance
+  logic [10:0] base;
   logic [11:0] window_end;
   logic        skip;
   logic        row_start;
@@ -137,10 +143,15 @@ module row_refill (
   logic        keep_beat;
   logic        accept;
 
-  assign window_end = {1'b0, window_base} + 12'd16;
+  // the base comes from the far side of the line buffer, and a cycle late is still safe
+  always_ff @(posedge clk) begin
+    base <= window_base;
+  end
+
+  assign window_end = {1'b0, base} + 12'd16;
   assign skip = hunting && !beat_user;
   assign row_start = beat_index == 8'd0 && !skip;
-  assign row_below = row_number < {1'b0, window_base};
+  assign row_below = row_number < {1'b0, base};
   assign row_open = row_number < window_end;
   assign queue_space = beat_index[0] || queue_count != 2'(QUEUE_DEPTH);
   assign keep_beat = row_start ? !row_below : row_keep;
@@ -295,12 +306,8 @@ module row_refill (
   always_ff @(posedge clk) begin
     if (reset || frame_begin) begin
       filled_end <= {1'b0, config_first_row};
-    end else if (queue_push && beat_index == 8'd255) begin
-      filled_end <= row_number;
-    end else if (write_done && write_last) begin
-      filled_end <= row_number;
-    end else if (!tail_pending) begin
-      filled_end <= row_number;
+    end else begin
+      filled_end <= tail_pending ? row_number - 12'd1 : row_number;
     end
   end
 
