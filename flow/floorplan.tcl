@@ -113,6 +113,23 @@ foreach inst $mesh {
     set x [expr {$x + $mesh_width + $mesh_channel}]
 }
 
+# Every macro lies inside the core and clear of the others.
+set macros [concat $banks $mesh]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core_box xMin] || [$box yMin] < [$core_box yMin] ||
+        [$box xMax] > [$core_box xMax] || [$box yMax] > [$core_box yMax]} {
+        error "floorplan: [$inst getName] leaves the core"
+    }
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set next [$other getBBox]
+        if {[$box xMin] < [$next xMax] && [$next xMin] < [$box xMax] && [$box yMin] < [$next yMax] && [$next yMin] < [$box yMax]} {
+            error "floorplan: [$inst getName] overlaps [$other getName]"
+        }
+    }
+}
+
 # rows, keep-outs and taps
 # Rows within 2 um of a macro are cut, and what remains of a row beside a macro under 14 um long gets
 # no tap, so such pieces are cut as well.
@@ -122,7 +139,7 @@ foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box xMax] - [$box xMin] < 14.0 * $dbu} { odb::dbRow_destroy $row }
 }
-foreach inst [concat $banks $mesh] {
+foreach inst $macros {
     set box [$inst getBBox]
     set h [expr {round($halo * $dbu)}]
     odb::dbBlockage_create $block [expr {[$box xMin] - $h}] [expr {[$box yMin] - $h}] \

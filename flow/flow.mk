@@ -43,6 +43,7 @@ define stage
 $(FLOW_DIR)/$(1).odb: $(STAMPS)/$(1).sha
 	@mkdir -p $(FLOW_DIR)/logs
 	$(PNR) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+	@! grep -E "WARNING STA-[0-9]+\] .* not found" $(FLOW_DIR)/logs/$(1).log || { echo "a constraint matches nothing"; exit 1; }
 endef
 $(foreach name,floorplan pdn scan_swap global_place scan_stitch place,$(eval $(call stage,$(name))))
 

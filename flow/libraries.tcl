@@ -32,3 +32,41 @@ proc save_stage {name} {
 
 # cells kept out of every repair, as in synthesis
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* SDF* ICG*}
+
+# Every cell added since the grid gets its supplies here, and none may be left without.
+proc check_supplies {} {
+    global_connect
+    set missing {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend missing [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    if {[llength $missing]} {
+        error "[llength $missing] supply pins are unconnected, such as [lrange $missing 0 4]"
+    }
+}
+
+# Nothing may stay unconstrained but what the flow leaves free on purpose: the scan enable pins,
+# which no sign-off mode times, and the reset pins with the flops that they reach, which only
+# set_max_delay bounds.
+proc check_constrained {} {
+    set bounded {rst_n ring_rst_n}
+    foreach pin [get_fanout -from [get_ports {rst_n ring_rst_n}] -endpoints_only] {
+        lappend bounded [get_full_name $pin]
+    }
+    with_output_to_variable report {check_setup -verbose}
+    set findings {}
+    set heading ""
+    foreach line [split $report "\n"] {
+        if {[regexp {^Warning: (.*)$} $line -> heading]} continue
+        set name [string trim $line]
+        if {$name eq "" || [string match */SE $name] || $name in $bounded} continue
+        lappend findings "$heading $name"
+    }
+    if {[llength $findings]} {
+        error "constraints leave [llength $findings] items open, such as [lrange $findings 0 3]"
+    }
+}

@@ -14,6 +14,8 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement -verbose
+check_supplies
+check_constrained
 
 # reports at SS with the derates of the constraints
 set report_dir $build_dir/reports

@@ -178,5 +178,10 @@ foreach chain $description {
 puts $out "\n\]\}"
 close $out
 
+# checks of the flow through global placement
+check_supplies
+read_constraints
+check_constrained
+
 write_verilog $build_dir/scan_stitch.v
 save_stage scan_stitch

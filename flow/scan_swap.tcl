@@ -25,4 +25,5 @@ foreach inst [$block getInsts] {
 }
 puts "scan swap: $swapped flops swapped, $left flops or latches left without scan"
 
+check_supplies
 save_stage scan_swap
