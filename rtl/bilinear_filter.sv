@@ -10,13 +10,11 @@ module bilinear_filter (
   input  logic [7:0]   quad_fx,
   input  logic [7:0]   quad_fy,
   input  logic         quad_sof,
-  input  logic         quad_eol,
 
   output logic         filtered_valid,
   input  logic         filtered_ready,
   output logic [31:0]  filtered_pixel,
-  output logic         filtered_sof,
-  output logic         filtered_eol
+  output logic         filtered_sof
 );
 
   // a + (((b - a) * f + 128) >>> 8), given a and the difference b - a
@@ -82,7 +80,7 @@ module bilinear_filter (
   logic signed [8:0] bottom_difference [4];
   logic [7:0]        fx_first;
   logic [7:0]        fy_first;
-  logic [1:0]        markers_first;
+  logic              sof_first;
 
   always_ff @(posedge stage_clk[0]) begin
     for (int channel = 0; channel < 4; channel++) begin
@@ -95,14 +93,14 @@ module bilinear_filter (
     end
     fx_first <= quad_fx;
     fy_first <= quad_fy;
-    markers_first <= {quad_eol, quad_sof};
+    sof_first <= quad_sof;
   end
 
   // horizontal lerps
   logic [7:0] top [4];
   logic [7:0] bottom [4];
   logic [7:0] fy_second;
-  logic [1:0] markers_second;
+  logic       sof_second;
 
   always_ff @(posedge stage_clk[1]) begin
     for (int channel = 0; channel < 4; channel++) begin
@@ -110,14 +108,14 @@ module bilinear_filter (
       bottom[channel] <= lerp(bottom_left[channel], bottom_difference[channel], fx_first);
     end
     fy_second <= fy_first;
-    markers_second <= markers_first;
+    sof_second <= sof_first;
   end
 
   // vertical difference
   logic [7:0]        upper [4];
   logic signed [8:0] vertical_difference [4];
   logic [7:0]        fy_third;
-  logic [1:0]        markers_third;
+  logic              sof_third;
 
   always_ff @(posedge stage_clk[2]) begin
     for (int channel = 0; channel < 4; channel++) begin
@@ -125,23 +123,22 @@ module bilinear_filter (
       vertical_difference[channel] <= $signed({1'b0, bottom[channel]}) - $signed({1'b0, top[channel]});
     end
     fy_third <= fy_second;
-    markers_third <= markers_second;
+    sof_third <= sof_second;
   end
 
   // vertical lerp
   logic [31:0] pixel;
-  logic [1:0]  markers_fourth;
+  logic        sof_fourth;
 
   always_ff @(posedge stage_clk[3]) begin
     for (int channel = 0; channel < 4; channel++) begin
       pixel[8*channel +: 8] <= lerp(upper[channel], vertical_difference[channel], fy_third);
     end
-    markers_fourth <= markers_third;
+    sof_fourth <= sof_third;
   end
 
   assign filtered_valid = valid[3];
   assign filtered_pixel = pixel;
-  assign filtered_sof = markers_fourth[0];
-  assign filtered_eol = markers_fourth[1];
+  assign filtered_sof = sof_fourth;
 
 endmodule

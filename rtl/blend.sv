@@ -8,7 +8,6 @@ module blend (
   output logic        own_ready,
   input  logic [31:0] own_pixel,
   input  logic        own_sof,
-  input  logic        own_eol,
 
   input  logic [31:0] chain_in_data,
   input  logic        chain_in_valid,

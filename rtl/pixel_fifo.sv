@@ -10,13 +10,11 @@ module pixel_fifo #(
   output logic        in_ready,
   input  logic [31:0] in_pixel,
   input  logic        in_sof,
-  input  logic        in_eol,
 
   output logic        out_valid,
   input  logic        out_ready,
   output logic [31:0] out_pixel,
-  output logic        out_sof,
-  output logic        out_eol
+  output logic        out_sof
 );
 
   // the output register holds one of the DEPTH entries
@@ -26,12 +24,12 @@ module pixel_fifo #(
   localparam logic [POINTER_BITS-1:0] LAST_SLOT = POINTER_BITS'(STORE - 1);
   localparam logic [COUNT_BITS-1:0] FULL_STORE = COUNT_BITS'(STORE);
 
-  logic [33:0]             entry [STORE];
+  logic [32:0]             entry [STORE];
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   stored;
   logic [COUNT_BITS-1:0]   stored_next;
-  logic [33:0]             head;
+  logic [32:0]             head;
 
   logic push;
   logic head_free;
@@ -54,7 +52,7 @@ module pixel_fifo #(
   // storage
   for (genvar slot = 0; slot < STORE; slot++) begin : g_slot
     logic        slot_clk;
-    logic [33:0] data;
+    logic [32:0] data;
 
     clock_gate u_slot_gate (
       .clk         (clk),
@@ -64,7 +62,7 @@ module pixel_fifo #(
     );
 
     always_ff @(posedge slot_clk) begin
-      data <= {in_eol, in_sof, in_pixel};
+      data <= {in_sof, in_pixel};
     end
 
     assign entry[slot] = data;
@@ -101,7 +99,7 @@ module pixel_fifo #(
   );
 
   always_ff @(posedge head_clk) begin
-    head <= bypass ? {in_eol, in_sof, in_pixel} : entry[read_pointer];
+    head <= bypass ? {in_sof, in_pixel} : entry[read_pointer];
   end
 
   always_ff @(posedge clk) begin
@@ -114,6 +112,5 @@ module pixel_fifo #(
 
   assign out_pixel = head[31:0];
   assign out_sof = head[32];
-  assign out_eol = head[33];
 
 endmodule

@@ -4,6 +4,7 @@ module row_refill (
   input  logic         test_enable,
 
   input  logic         frame_begin,
+  input  logic         frame_starting,
   input  logic [10:0]  config_first_row,
   input  logic [10:0]  config_last_row,
 
@@ -316,7 +317,9 @@ module row_refill (
   logic        frame_active;
   logic        credit_issue;
 
-  assign credit_issue = frame_active && !frame_begin
+  // no credit from the frame_start edge until the frame has begun, so the
+  // source can tell old credits from new ones
+  assign credit_issue = frame_active && !frame_starting
                         && credit_row < window_end
                         && credit_row <= {1'b0, config_last_row};
 

@@ -295,7 +295,6 @@ module sulafat_comp #(
   logic [7:0]   quad_fx;
   logic [7:0]   quad_fy;
   logic         quad_sof;
-  logic         quad_eol;
 
   texel_fetch u_texel_fetch (
     .clk               (clk),
@@ -329,7 +328,6 @@ module sulafat_comp #(
     .quad_fx           (quad_fx),
     .quad_fy           (quad_fy),
     .quad_sof          (quad_sof),
-    .quad_eol          (quad_eol),
     .event_texel_miss  (event_texel_miss),
     .event_outside     (event_outside)
   );
@@ -353,6 +351,7 @@ module sulafat_comp #(
     .reset            (core_reset),
     .test_enable      (test_enable),
     .frame_begin      (frame_begin),
+    .frame_starting   (frame_starting),
     .config_first_row (config_first_row),
     .config_last_row  (config_last_row),
     .row_tdata        (row_tdata),
@@ -377,7 +376,6 @@ module sulafat_comp #(
   logic        filtered_ready;
   logic [31:0] filtered_pixel;
   logic        filtered_sof;
-  logic        filtered_eol;
 
   bilinear_filter u_bilinear_filter (
     .clk            (clk),
@@ -390,19 +388,16 @@ module sulafat_comp #(
     .quad_fx        (quad_fx),
     .quad_fy        (quad_fy),
     .quad_sof       (quad_sof),
-    .quad_eol       (quad_eol),
     .filtered_valid (filtered_valid),
     .filtered_ready (filtered_ready),
     .filtered_pixel (filtered_pixel),
-    .filtered_sof   (filtered_sof),
-    .filtered_eol   (filtered_eol)
+    .filtered_sof   (filtered_sof)
   );
 
   logic        own_valid;
   logic        own_ready;
   logic [31:0] own_pixel;
   logic        own_sof;
-  logic        own_eol;
 
   pixel_fifo #(
     .DEPTH (PIXEL_FIFO_DEPTH)
@@ -415,12 +410,10 @@ module sulafat_comp #(
     .in_ready    (filtered_ready),
     .in_pixel    (filtered_pixel),
     .in_sof      (filtered_sof),
-    .in_eol      (filtered_eol),
     .out_valid   (own_valid),
     .out_ready   (own_ready),
     .out_pixel   (own_pixel),
-    .out_sof     (own_sof),
-    .out_eol     (own_eol)
+    .out_sof     (own_sof)
   );
 
   blend u_blend (
@@ -432,7 +425,6 @@ module sulafat_comp #(
     .own_ready         (own_ready),
     .own_pixel         (own_pixel),
     .own_sof           (own_sof),
-    .own_eol           (own_eol),
     .chain_in_data     (chain_in_data),
     .chain_in_valid    (chain_in_valid),
     .chain_in_ready    (chain_in_ready),

@@ -35,7 +35,6 @@ module texel_fetch (
   output logic [7:0]    quad_fx,
   output logic [7:0]    quad_fy,
   output logic          quad_sof,
-  output logic          quad_eol,
 
   output logic          event_texel_miss,
   output logic          event_outside
@@ -63,7 +62,6 @@ module texel_fetch (
     logic [7:0]   fx;
     logic [7:0]   fy;
     logic         sof;
-    logic         eol;
   } quad_t;
 
   logic flush;
@@ -388,7 +386,6 @@ module texel_fetch (
     logic [7:0] fx;
     logic [7:0] fy;
     logic       sof;
-    logic       eol;
   } stage_t;
 
   stage_t stage [1:4];
@@ -397,7 +394,7 @@ module texel_fetch (
     stage[1] <= '{valid: fire, texel_ok: texel_ok, bank_used: bank_used, lane: decision_lane,
                   row_class: decision_class, parity: decision_parity,
                   parity_next: decision_parity_next, fx: decision_fx, fy: decision_fy,
-                  sof: decision_sof, eol: decision_eol};
+                  sof: decision_sof};
     stage[2] <= stage[1];
     stage[3] <= stage[2];
     stage[4] <= stage[3];
@@ -454,7 +451,6 @@ module texel_fetch (
   assign merged.fx = stage[4].fx;
   assign merged.fy = stage[4].fy;
   assign merged.sof = stage[4].sof;
-  assign merged.eol = stage[4].eol;
 
   // output queue, head always in entry 0
   quad_t               queue_entry [0:CAPACITY-1];
@@ -518,7 +514,6 @@ module texel_fetch (
   assign quad_fx = queue_entry[0].fx;
   assign quad_fy = queue_entry[0].fy;
   assign quad_sof = queue_entry[0].sof;
-  assign quad_eol = queue_entry[0].eol;
 
   // credits for the fixed path
   logic [2:0] outstanding;
