@@ -47,7 +47,16 @@
   ],
   "bench": {
     "top": "sulafat_comp_tb",
-    "files": [],
+    "files": [
+      "tb/sulafat_tb_pkg.sv",
+      "tb/clock_reset.sv",
+      "tb/ring_agent.sv",
+      "tb/row_source.sv",
+      "tb/upstream_source.sv",
+      "tb/downstream_sink.sv",
+      "tb/chain_checker.sv",
+      "tb/sulafat_comp_tb.sv"
+    ],
     "inc": [],
     "data": [
       "tests/cases"
