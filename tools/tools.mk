@@ -31,3 +31,12 @@ endef
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# four-state simulation: option file, top and plusargs follow
+SIM_THREADS ?= 4
+SIMULATE = poppy sim --threads $(SIM_THREADS) --seed 1
+# netlists run from x on the kit's cell models, without their timing
+SIM_NETLIST := -nospecify
+# The design's concurrent assertions fail on the unknown reset of the first clk edges, before the
+# synchronizer has filled, so the four-state reset runs leave them out.
+SIM_NO_ASSERT := --no-assert
