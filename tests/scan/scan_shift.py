@@ -1,0 +1,73 @@
+"""Shift patterns through every scan chain of a netlist in the simulator and judge scan_out."""
+
+import argparse
+import glob
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+
+
+# The kit ships models for its RVT cells only. The LVT and SLVT cells have the same function,
+# so each file is copied under their suffixes.
+def cell_models(kit_dir, work):
+    target = os.path.join(work, "cells")
+    os.makedirs(target, exist_ok=True)
+    sources = sorted(glob.glob(os.path.join(kit_dir, "asap7sc7p5t_*.v"))) + [os.path.join(kit_dir, "empty.v")]
+    written = []
+    for threshold in ("L", "SL"):
+        for source in sources:
+            text = re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_" + threshold, open(source).read())
+            path = os.path.join(target, threshold + "_" + os.path.basename(source))
+            open(path, "w").write(text)
+            written.append(path)
+    return written
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--cells", required=True, help="folder of the kit's cell models")
+    parser.add_argument("--macros", nargs="+", required=True, help="models of the SRAM macros")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--simulator", required=True, help="command that takes -f, --top and plusargs")
+    args = parser.parse_args()
+
+    os.makedirs(args.work, exist_ok=True)
+    name = os.path.splitext(os.path.basename(args.netlist))[0]
+    chains = json.load(open(args.chains))["chains"]
+    if len(chains) != 8:
+        sys.exit(f"scan shift: {args.chains} describes {len(chains)} chains, not 8")
+
+    files = cell_models(args.cells, args.work) + args.macros + [args.netlist, os.path.join(HERE, "scan_tb.sv")]
+    file_list = os.path.join(args.work, name + ".f")
+    open(file_list, "w").write("\n".join(files) + "\n")
+
+    plusargs = []
+    for chain in chains:
+        plusargs += [f"+length{chain['chain']}={chain['length']}",
+                     f"+inverting{chain['chain']}={chain['inverting_stages']}"]
+
+    log = os.path.join(args.work, name + ".log")
+    command = shlex.split(args.simulator) + ["-f", file_list, "--top", "scan_tb"] + plusargs
+    with open(log, "w") as out:
+        status = subprocess.call(command, stdout=out, stderr=subprocess.STDOUT)
+
+    text = open(log).read()
+    for line in text.splitlines():
+        if re.match(r"chain \d: (pass|FAIL),", line):
+            print(f"{name}: {line}")
+    passed = status == 0 and "SCAN SHIFT PASS" in text
+    print(f"{name}: scan shift {'pass' if passed else 'FAIL'} (log {log})")
+    if not passed and not re.search(r"chain \d: (pass|FAIL),", text):
+        print("\n".join(text.splitlines()[-15:]))
+    sys.exit(0 if passed else 1)
+
+
+if __name__ == "__main__":
+    main()
