@@ -1,0 +1,45 @@
+ifndef SIMULATE
+include tools/tools.mk
+endif
+
+FLOW_DIR ?= build/flow
+TESTS_DIR ?= build/tests
+CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODELS := $(wildcard rtl/models/*.sv)
+TEST_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	$(MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_L.sv
+
+.PHONY: scan_shift scan_shift_broken reset_x reset_x_broken
+
+# scan shift on the stitched netlist and on every later one that exists
+SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.json
+SCAN_NETLISTS ?= $(FLOW_DIR)/scan_stitch.v $(wildcard $(FLOW_DIR)/place.v $(FLOW_DIR)/cts.v $(FLOW_DIR)/route.v $(FLOW_DIR)/final.v)
+scan_run = python3 tests/scan/scan_shift.py --netlist $(1) --chains $(SCAN_CHAINS) --cells $(CELL_MODELS) \
+	--macros $(MACRO_MODELS) --work $(TESTS_DIR)/scan --simulator "$(SIMULATE) $(SIM_NETLIST)"
+
+scan_shift:
+	@failed=0; for netlist in $(SCAN_NETLISTS); do $(call scan_run,$$netlist) || failed=1; done; exit $$failed
+
+# the same check must fail on a copy with two scan inputs of chain 3 swapped
+scan_shift_broken:
+	@mkdir -p $(TESTS_DIR)/scan
+	python3 tests/scan/break_chain.py --netlist $(FLOW_DIR)/scan_stitch.v --chains $(SCAN_CHAINS) --chain 3 \
+		--out $(TESTS_DIR)/scan/broken_chain.v
+	@if $(call scan_run,$(TESTS_DIR)/scan/broken_chain.v); then echo "scan shift passed a broken chain"; exit 1; \
+	else echo "scan shift caught the broken chain"; fi
+
+# four-state reset runs of the RTL
+reset_x:
+	@SIMULATE="$(SIMULATE) $(SIM_NO_ASSERT)" tests/reset/reset_x.sh $(TESTS_DIR)/reset/rtl $(TEST_RTL)
+
+# the same runs must fail on a copy of the RTL whose refill leaves frame_active out of the reset
+BROKEN_RTL := $(TESTS_DIR)/reset/broken_rtl
+reset_x_broken:
+	@rm -rf $(BROKEN_RTL) && mkdir -p $(BROKEN_RTL)
+	@cp $(TEST_RTL) $(BROKEN_RTL)/
+	@sed -i "/^ *frame_active <= 1'b0;$$/d" $(BROKEN_RTL)/row_refill.sv
+	@! cmp -s rtl/row_refill.sv $(BROKEN_RTL)/row_refill.sv || { echo "the reset to remove was not found"; exit 1; }
+	@diff rtl/row_refill.sv $(BROKEN_RTL)/row_refill.sv || true
+	@if SIMULATE="$(SIMULATE) $(SIM_NO_ASSERT)" tests/reset/reset_x.sh $(TESTS_DIR)/reset/broken \
+		$(addprefix $(BROKEN_RTL)/,$(notdir $(TEST_RTL))); then echo "reset check passed a missing reset"; exit 1; \
+	else echo "reset check caught the missing reset"; fi
