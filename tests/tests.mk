@@ -4,33 +4,53 @@ endif
 
 FLOW_DIR ?= build/flow
 TESTS_DIR ?= build/tests
-CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := $(wildcard rtl/models/*.sv)
 TEST_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
 	$(MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_L.sv
+NETLISTS ?= $(FLOW_DIR)/scan_stitch.v $(wildcard $(FLOW_DIR)/place.v $(FLOW_DIR)/cts.v $(FLOW_DIR)/route.v $(FLOW_DIR)/final.v)
 
 .PHONY: scan_shift scan_shift_broken reset_x reset_x_broken
 
+# cell models
+# The kit has models of its RVT cells alone. The LVT and SLVT cells have the same functions, so
+# each file is copied under their names.
+KIT_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
+	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+CELL_MODELS := $(foreach vt,L SL,$(addprefix $(TESTS_DIR)/cells/$(vt)_,$(notdir $(KIT_MODELS))))
+$(TESTS_DIR)/cells/L_%.v: $(FLOW_HOME)/platforms/asap7/verilog/stdcell/%.v
+	@mkdir -p $(@D)
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+$(TESTS_DIR)/cells/SL_%.v: $(FLOW_HOME)/platforms/asap7/verilog/stdcell/%.v
+	@mkdir -p $(@D)
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
 # scan shift on the stitched netlist and on every later one that exists
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.json
-SCAN_NETLISTS ?= $(FLOW_DIR)/scan_stitch.v $(wildcard $(FLOW_DIR)/place.v $(FLOW_DIR)/cts.v $(FLOW_DIR)/route.v $(FLOW_DIR)/final.v)
 scan_run = python3 tests/scan/scan_shift.py --netlist $(1) --chains $(SCAN_CHAINS) --cells $(CELL_MODELS) \
 	--macros $(MACRO_MODELS) --work $(TESTS_DIR)/scan --simulator "$(SIMULATE) $(SIM_NETLIST)"
 
-scan_shift:
-	@failed=0; for netlist in $(SCAN_NETLISTS); do $(call scan_run,$$netlist) || failed=1; done; exit $$failed
+scan_shift: $(CELL_MODELS)
+	@failed=0; for netlist in $(NETLISTS); do $(call scan_run,$$netlist) || failed=1; done; exit $$failed
 
 # the same check must fail on a copy with two scan inputs of chain 3 swapped
-scan_shift_broken:
+scan_shift_broken: $(CELL_MODELS)
 	@mkdir -p $(TESTS_DIR)/scan
 	python3 tests/scan/break_chain.py --netlist $(FLOW_DIR)/scan_stitch.v --chains $(SCAN_CHAINS) --chain 3 \
 		--out $(TESTS_DIR)/scan/broken_chain.v
 	@if $(call scan_run,$(TESTS_DIR)/scan/broken_chain.v); then echo "scan shift passed a broken chain"; exit 1; \
 	else echo "scan shift caught the broken chain"; fi
 
-# four-state reset runs of the RTL
-reset_x:
-	@SIMULATE="$(SIMULATE) $(SIM_NO_ASSERT)" tests/reset/reset_x.sh $(TESTS_DIR)/reset/rtl $(TEST_RTL)
+# four-state reset runs of the RTL, then of each netlist in functional mode
+reset_x: $(CELL_MODELS)
+	@failed=0; \
+	echo "== rtl"; \
+	SIMULATE="$(SIMULATE) $(SIM_NO_ASSERT)" tests/reset/reset_x.sh $(TESTS_DIR)/reset/rtl $(TEST_RTL) \
+		tests/reset/gate_bind.sv || failed=1; \
+	for netlist in $(NETLISTS); do \
+		name=$$(basename $$netlist .v); echo "== $$name"; \
+		SIMULATE="$(SIMULATE) $(SIM_NO_ASSERT) $(SIM_NETLIST)" tests/reset/reset_x.sh $(TESTS_DIR)/reset/$$name \
+			$(CELL_MODELS) $(MACRO_MODELS) $$netlist || failed=1; \
+	done; exit $$failed
 
 # the same runs must fail on a copy of the RTL whose refill leaves frame_active out of the reset
 BROKEN_RTL := $(TESTS_DIR)/reset/broken_rtl
@@ -41,5 +61,5 @@ reset_x_broken:
 	@! cmp -s rtl/row_refill.sv $(BROKEN_RTL)/row_refill.sv || { echo "the reset to remove was not found"; exit 1; }
 	@diff rtl/row_refill.sv $(BROKEN_RTL)/row_refill.sv || true
 	@if SIMULATE="$(SIMULATE) $(SIM_NO_ASSERT)" tests/reset/reset_x.sh $(TESTS_DIR)/reset/broken \
-		$(addprefix $(BROKEN_RTL)/,$(notdir $(TEST_RTL))); then echo "reset check passed a missing reset"; exit 1; \
-	else echo "reset check caught the missing reset"; fi
+		$(addprefix $(BROKEN_RTL)/,$(notdir $(TEST_RTL))) tests/reset/gate_bind.sv; \
+	then echo "reset check passed a missing reset"; exit 1; else echo "reset check caught the missing reset"; fi

@@ -17,12 +17,10 @@ module reset_gate_check (
   always @(posedge clk) begin
     if (gates_checked && $isunknown(enable | test_enable)) begin
       gate_errors++;
-      if (gate_errors <= 10) $error("clock gate %m: enable unknown at %0t", $time);
+      if (gate_errors <= 10) $error("clock gate %m: enable unknown");
     end
   end
 endmodule
-
-bind clock_gate reset_gate_check u_reset_gate_check (.*);
 
 module reset_tb;
   import reset_check_pkg::*;

@@ -1,7 +1,6 @@
 """Shift patterns through every scan chain of a netlist in the simulator and judge scan_out."""
 
 import argparse
-import glob
 import json
 import os
 import re
@@ -12,27 +11,11 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 
 
-# The kit ships models for its RVT cells only. The LVT and SLVT cells have the same function,
-# so each file is copied under their suffixes.
-def cell_models(kit_dir, work):
-    target = os.path.join(work, "cells")
-    os.makedirs(target, exist_ok=True)
-    sources = sorted(glob.glob(os.path.join(kit_dir, "asap7sc7p5t_*.v"))) + [os.path.join(kit_dir, "empty.v")]
-    written = []
-    for threshold in ("L", "SL"):
-        for source in sources:
-            text = re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_" + threshold, open(source).read())
-            path = os.path.join(target, threshold + "_" + os.path.basename(source))
-            open(path, "w").write(text)
-            written.append(path)
-    return written
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True)
-    parser.add_argument("--cells", required=True, help="folder of the kit's cell models")
+    parser.add_argument("--cells", nargs="+", required=True, help="models of the standard cells")
     parser.add_argument("--macros", nargs="+", required=True, help="models of the SRAM macros")
     parser.add_argument("--work", required=True)
     parser.add_argument("--simulator", required=True, help="command that takes -f, --top and plusargs")
@@ -44,7 +27,7 @@ def main():
     if len(chains) != 8:
         sys.exit(f"scan shift: {args.chains} describes {len(chains)} chains, not 8")
 
-    files = cell_models(args.cells, args.work) + args.macros + [args.netlist, os.path.join(HERE, "scan_tb.sv")]
+    files = args.cells + args.macros + [args.netlist, os.path.join(HERE, "scan_tb.sv")]
     file_list = os.path.join(args.work, name + ".f")
     open(file_list, "w").write("\n".join(files) + "\n")
 
