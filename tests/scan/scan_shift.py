@@ -27,6 +27,26 @@ def main():
     if len(chains) != 8:
         sys.exit(f"scan shift: {args.chains} describes {len(chains)} chains, not 8")
 
+    # Every flop of a chain must be in the netlist, and each SDFH flop, which has QN alone, is one
+    # inverting stage.
+    cells = {}
+    for match in re.finditer(r"^\s*(\w+)\s+\\?(\S+)\s*\(", open(args.netlist).read(), re.MULTILINE):
+        cells[match.group(2)] = match.group(1)
+    for chain in chains:
+        missing = [flop for flop in chain["flops"] if flop not in cells]
+        if missing or len(chain["flops"]) != chain["length"]:
+            sys.exit(f"scan shift: chain {chain['chain']} of the description does not match {args.netlist} "
+                     f"({len(missing)} flops missing, first {missing[:1]})")
+        inverting = sum(cells[flop].startswith("SDFH") for flop in chain["flops"])
+        if inverting != chain["inverting_stages"]:
+            sys.exit(f"scan shift: chain {chain['chain']} has {inverting} SDFH flops, the description "
+                     f"{chain['inverting_stages']} inverting stages")
+
+    chained = {flop for chain in chains for flop in chain["flops"]}
+    unchained = sorted(name for name, cell in cells.items() if cell.startswith(("SDF", "DFF")) and name not in chained)
+    if unchained:
+        sys.exit(f"scan shift: {len(unchained)} flops of {args.netlist} are on no chain, first {unchained[0]}")
+
     files = args.cells + args.macros + [args.netlist, os.path.join(HERE, "scan_tb.sv")]
     file_list = os.path.join(args.work, name + ".f")
     open(file_list, "w").write("\n".join(files) + "\n")
