@@ -7,7 +7,7 @@ TESTS_DIR ?= build/tests
 MACRO_MODELS := $(wildcard rtl/models/*.sv)
 TEST_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
 	$(MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_L.sv
-NETLISTS ?= $(FLOW_DIR)/scan_stitch.v $(wildcard $(FLOW_DIR)/place.v $(FLOW_DIR)/cts.v $(FLOW_DIR)/route.v $(FLOW_DIR)/final.v)
+NETLISTS ?= $(FLOW_DIR)/scan_stitch.v $(wildcard $(FLOW_DIR)/place.v $(FLOW_DIR)/finish.v)
 
 .PHONY: scan_shift scan_shift_broken reset_x reset_x_broken
 
