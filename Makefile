@@ -20,3 +20,4 @@ include tools/tools.mk
 include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
+include tests/tests.mk
