@@ -63,10 +63,18 @@ proc macros_of {master_name} {
     return [lsort -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $found]
 }
 
+# The macro pins are M4 stubs at the M4 track pitch. The router reaches them only on a track, so
+# each macro is moved down until its clock pin is centred on one.
 proc put_macro {inst x y orient} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     $inst setOrient $orient
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    set pin [[$inst findITerm clk] getBBox]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set track_offset [expr {round(0.012 * $dbu)}]
+    set track_pitch [expr {round(0.048 * $dbu)}]
+    set off_track [expr {($pin_y - $track_offset) % $track_pitch}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu) - $off_track}]
     $inst setPlacementStatus FIRM
 }
 
