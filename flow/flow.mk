@@ -9,7 +9,7 @@ STAMPS := $(FLOW_DIR)/stamps
 export SYNTH_BUILD := $(SYNTH_DIR)
 export FLOW_BUILD := $(FLOW_DIR)
 
-.PHONY: synth floorplan global_place place picture eqcheck early check_floorplan signoff_design ci FORCE
+.PHONY: synth floorplan global_place place cts global_route route gds check_routed picture eqcheck early check_floorplan signoff_design ci FORCE
 
 # content stamps
 # A stamp is rewritten only when the sums of its inputs change, so a stage reruns on a change of
@@ -29,6 +29,10 @@ $(eval $(call stamp,scan_swap,flow/scan_swap.tcl flow/libraries.tcl $(FLOW_DIR)/
 $(eval $(call stamp,global_place,flow/global_place.tcl $(FLOW_COMMON) $(FLOW_DIR)/scan_swap.odb))
 $(eval $(call stamp,scan_stitch,flow/scan_stitch.tcl flow/libraries.tcl $(FLOW_DIR)/global_place.odb))
 $(eval $(call stamp,place,flow/place.tcl $(FLOW_COMMON) $(FLOW_DIR)/scan_stitch.odb))
+$(eval $(call stamp,cts,flow/cts.tcl $(FLOW_COMMON) $(FLOW_DIR)/place.odb))
+$(eval $(call stamp,global_route,flow/global_route.tcl $(FLOW_COMMON) $(FLOW_DIR)/cts.odb))
+$(eval $(call stamp,route,flow/route.tcl $(FLOW_COMMON) $(FLOW_DIR)/global_route.odb))
+$(eval $(call stamp,finish,flow/finish.tcl $(FLOW_COMMON) $(FLOW_DIR)/route.odb))
 
 # synthesis
 synth: $(SYNTH_DIR)/sulafat_comp.v
@@ -45,11 +49,33 @@ $(FLOW_DIR)/$(1).odb: $(STAMPS)/$(1).sha
 	$(PNR) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 	@! grep -E "WARNING STA-[0-9]+\] .* not found" $(FLOW_DIR)/logs/$(1).log || { echo "a constraint matches nothing"; exit 1; }
 endef
-$(foreach name,floorplan pdn scan_swap global_place scan_stitch place,$(eval $(call stage,$(name))))
+$(foreach name,floorplan pdn scan_swap global_place scan_stitch place cts global_route route finish,$(eval $(call stage,$(name))))
 
 floorplan: $(FLOW_DIR)/scan_swap.odb
 global_place: $(FLOW_DIR)/scan_stitch.odb
 place: $(FLOW_DIR)/place.odb
+cts: $(FLOW_DIR)/cts.odb
+global_route: $(FLOW_DIR)/global_route.odb
+route: $(FLOW_DIR)/route.odb
+
+# GDS of the filled block, streamed with the kit's cell layouts
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
+gds: $(FLOW_DIR)/sulafat_comp.gds
+$(FLOW_DIR)/sulafat_comp.gds: $(FLOW_DIR)/finish.odb flow/stream_gds.py
+	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $(FLOW_DIR)/finish.def --top sulafat_comp --out $@ \
+		> $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
+
+# the plan's targets on the routed block: floorplan, pins, layers, fill, Vt mix and clocks
+check_routed: $(FLOW_DIR)/finish.odb
+	@status=0; \
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/finish.def --floorplan-def $(FLOW_DIR)/scan_swap.def \
+		--chains $(FLOW_DIR)/scan_chains.json || status=1; \
+	python3 scripts/check_routed.py --def $(FLOW_DIR)/finish.def || status=1; \
+	CHECK_DB=$(FLOW_DIR)/finish.odb CHECK_SPEF=$(FLOW_DIR)/finish.spef $(PNR) scripts/check_clocks.tcl \
+		> $(FLOW_DIR)/logs/check_clocks.log 2>&1; clocks=$$?; \
+	grep -E "^(ok|FAIL|FIGURE|PASS)|^ +(west|east)" $(FLOW_DIR)/logs/check_clocks.log; \
+	test $$clocks -eq 0 || status=1; \
+	exit $$status
 
 # picture of the placed block
 picture: $(FLOW_DIR)/place.png

@@ -9,15 +9,21 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeram7_256x256.lef
 read_lef $platform/lef/fakeram_256x128.lef
 
-# timing at SS
-foreach group {AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz OA_LVT_SS_nldm_211120.lib.gz
-               SEQ_LVT_SS_nldm_220123.lib SIMPLE_LVT_SS_nldm_211120.lib.gz
-               AO_SLVT_SS_nldm_211120.lib.gz INVBUF_SLVT_SS_nldm_220122.lib.gz OA_SLVT_SS_nldm_211120.lib.gz
-               SIMPLE_SLVT_SS_nldm_211120.lib.gz} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_$group
+# timing at SS, and at FF too where a stage sets corners before sourcing this file
+if {![info exists corners]} { set corners SS }
+if {[llength $corners] > 1} { define_corners {*}$corners }
+foreach corner $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach group {AO_LVT_@_nldm_211120.lib.gz INVBUF_LVT_@_nldm_220122.lib.gz OA_LVT_@_nldm_211120.lib.gz
+                   SEQ_LVT_@_nldm_220123.lib SIMPLE_LVT_@_nldm_211120.lib.gz
+                   AO_SLVT_@_nldm_211120.lib.gz INVBUF_SLVT_@_nldm_220122.lib.gz OA_SLVT_@_nldm_211120.lib.gz
+                   SIMPLE_SLVT_@_nldm_211120.lib.gz} {
+        read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_[string map [list @ $corner] $group]
+    }
+    # the SRAMs have a typical view only, which serves every corner
+    read_liberty {*}$scope $platform/lib/NLDM/fakeram7_256x256.lib
+    read_liberty {*}$scope $platform/lib/NLDM/fakeram_256x128.lib
 }
-read_liberty $platform/lib/NLDM/fakeram7_256x256.lib
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 
 proc read_constraints {} {
     set ::env(SCAN_ENABLE_FREE) 1
@@ -64,6 +70,10 @@ proc check_constrained {} {
         if {[regexp {^Warning: (.*)$} $line -> heading]} continue
         set name [string trim $line]
         if {$name eq "" || [string match */SE $name] || $name in $bounded} continue
+        # an input that drives nothing ends no path
+        set port [get_ports -quiet $name]
+        if {$port ne "" && [get_property $port direction] eq "input" &&
+            [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} continue
         lappend findings "$heading $name"
     }
     if {[llength $findings]} {

@@ -1,0 +1,56 @@
+set corners {SS FF}
+source flow/libraries.tcl
+read_db $build_dir/place.odb
+read_constraints
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The tree runs on M5 to M7, so its wires are estimated with M5's RC in place of the platform's
+# 51 ohm/um, which would ask for a deeper tree than the routed one needs.
+set_wire_rc -clock -layer M5
+
+# tree
+# The SRAM clock pins stay on clk and are balanced as sinks of the register tree. Taken off before
+# the tree and joined to leaves after it, they came 40 ps later than the latest register, and the
+# skew rose from 35 to 59 ps.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+    -sink_clustering_buffer BUFx12f_ASAP7_75t_L \
+    -no_inverters -max_skew 20 -max_slew 75
+
+estimate_parasitics -placement
+repair_clock_tree -max_skew 20
+detailed_placement
+check_supplies
+
+# Port budgets count from the tree's mean arrival, which the constraints read once the tree stands.
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# repair, setup at SS and hold at FF
+# The SRAM inputs need 50 ps of hold at every corner. The hold margin keeps a few ps for the
+# difference between placement estimates and extracted wires.
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 8
+detailed_placement
+check_placement -verbose
+check_supplies
+check_constrained
+
+save_stage cts
+
+# reports, setup and hold over both corners
+set report_dir $build_dir/reports
+file mkdir $report_dir
+report_worst_slack -max > $report_dir/cts_wns.txt
+report_tns > $report_dir/cts_tns.txt
+report_worst_slack -min > $report_dir/cts_hold.txt
+report_checks -path_delay max -corner SS -group_path_count 10 -endpoint_path_count 1 -format end > $report_dir/cts_endpoints.txt
+report_checks -path_delay min -corner FF -group_path_count 10 -endpoint_path_count 1 -format end > $report_dir/cts_hold_endpoints.txt
+report_clock_latency -corner SS > $report_dir/cts_latency.txt
+report_clock_skew -corner SS > $report_dir/cts_skew.txt
+report_design_area > $report_dir/cts_area.txt
+foreach name {wns tns hold latency area} { puts "cts: [exec cat $report_dir/cts_$name.txt]" }
