@@ -1,0 +1,103 @@
+# Insertion delay at SS on both clocks, and the chain port registers against the mean arrival.
+# Run in the layout tool: CHECK_DB names the database, CHECK_SPEF its extracted parasitics (else
+# they are extracted here, or estimated for a database that is not routed).
+source flow/libraries.tcl
+read_db $::env(CHECK_DB)
+set ::clock_tree_built 1
+read_constraints
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    read_spef $::env(CHECK_SPEF)
+} elseif {[[ord::get_db_block] designIsRouted]} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef [file join $build_dir check_clocks.spef]
+    write_spef $spef
+    read_spef $spef
+} else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
+
+set insertion_limit 350.0
+set port_skew_target 10.0
+set failures 0
+proc check {condition message} {
+    puts "[expr {$condition ? {ok  } : {FAIL}}]  $message"
+    if {!$condition} { incr ::failures }
+}
+
+# Arrival midway between the early and the late edge, which takes the derates out again.
+proc arrival {pin clock} {
+    with_output_to_variable text {report_arrival -digits 3 $pin}
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        return ""
+    }
+    return [list [expr {($early + $late) / 2}] $late]
+}
+
+# sinks
+# Registers of the tree's mean are the rising-edge flops; macros count for the insertion delay alone.
+foreach clock {clk ring_clk} {
+    set registers {}
+    set worst {0 0 ""}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        set outputs [get_pins -of_objects $cell -filter "direction == output"]
+        if {1 in [lmap out $outputs { sta::is_clock $out }]} continue
+        set times [arrival $pin $clock]
+        if {$times eq ""} continue
+        lassign $times middle late
+        if {![get_property $cell is_macro]} { dict set registers [get_full_name $pin] $middle }
+        if {$middle > [lindex $worst 0]} { set worst [list $middle $late [get_full_name $pin]] }
+    }
+    set values [dict values $registers]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set means $clock $mean
+    lassign $worst latest late name
+    check [expr {$latest <= $insertion_limit}] [format \
+        "%s insertion delay %.1f ps at %s (%.1f ps with the late derate; mean %.1f, earliest %.1f; limit %.0f)" \
+        $clock $latest $name $late $mean [tcl::mathfunc::min {*}$values] $insertion_limit]
+    puts [format "FIGURE insertion_delay_%s_ps %.1f" $clock $latest]
+}
+
+# chain port registers
+# The west registers take chain_in and chain_out_ready, the east ones drive chain_out and chain_in_ready.
+set west {}
+foreach pin [get_fanout -from [get_ports {chain_in_* chain_out_ready}] -endpoints_only] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro]} continue
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+    if {$clock_pin ne ""} { dict set west [get_full_name $clock_pin] 1 }
+}
+set east {}
+foreach pin [get_fanin -to [get_ports {chain_out_* chain_in_ready}] -startpoints_only] {
+    if {[get_property $pin direction] ne "input"} continue
+    set cell [$pin instance]
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+    if {$clock_pin ne ""} { dict set east [get_full_name $clock_pin] 1 }
+}
+set mean [dict get $means clk]
+set worst_skew 0.0
+set worst_name ""
+foreach {side pins} [list west $west east $east] {
+    set offsets {}
+    foreach name [dict keys $pins] {
+        set times [arrival [get_pins $name] clk]
+        if {$times eq ""} continue
+        set offset [expr {[lindex $times 0] - $mean}]
+        lappend offsets $offset
+        if {abs($offset) > abs($worst_skew)} { set worst_skew $offset; set worst_name $name }
+    }
+    check [expr {[llength $offsets] > 0}] "[llength $offsets] $side chain port registers found"
+    if {[llength $offsets]} {
+        puts [format "      %s: from %+.1f to %+.1f ps against the mean of %.1f ps" $side \
+            [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
+    }
+}
+check [expr {abs($worst_skew) <= $port_skew_target}] [format \
+    "chain port registers within %.0f ps of the mean arrival (worst %+.1f ps at %s)" $port_skew_target $worst_skew $worst_name]
+puts [format "FIGURE chain_port_skew_ps %.1f" $worst_skew]
+
+puts "[expr {$failures ? {FAIL} : {PASS}}]: $failures of the clock checks failed"
+if {$failures} { exit 1 }
