@@ -21,3 +21,17 @@ include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
 include tests/tests.mk
+
+# sign-off
+# The block is rebuilt from synthesis to GDS, the project's own checks of the routed block run, and
+# then the sign-off command. Every part runs even when an earlier one fails.
+.PHONY: signoff
+signoff:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+	$(MAKE) --no-print-directory gds
+	@status=0; \
+	for check in check_routed scan_shift reset_x; do \
+		echo "== $$check"; $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
+	done; \
+	signoff run signoff/sulafat_comp.toml || status=1; \
+	exit $$status
