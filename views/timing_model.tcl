@@ -1,0 +1,61 @@
+source views/libraries.tcl
+source views/constraints.tcl
+read_layouts
+read_corner_libraries $corner
+read_db $::env(VIEW_DB)
+set block [ord::get_db_block]
+
+set ::clock_tree_built [expr {[llength [[[$block findBTerm clk] getNet] getITerms]] < 64}]
+
+# The chip's own buffer drives the clock pin, so a driving cell here would count twice in every arc.
+set sdc_file $views_dir/sulafat_comp.views.sdc
+derive_constraints constraints/func.sdc $sdc_file {{set_driving_cell *}}
+read_sdc $sdc_file
+source $platform/setRC.tcl
+if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
+
+proc routed {block} {
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} { return 1 }
+    }
+    return 0
+}
+
+proc globally_routed {block} {
+    foreach net [$block getNets] {
+        if {[llength [$net getGuides]]} { return 1 }
+    }
+    return 0
+}
+
+# parasitics: sign-off's extraction, else the routed wires, the global routes or the placement
+# Sign-off's extraction serves only when it was made after the database.
+set signoff_spef [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : ""}]
+if {$signoff_spef ne "" && [file mtime $signoff_spef] < [file mtime $::env(VIEW_DB)]} {
+    puts "timing model $corner: $signoff_spef is older than $::env(VIEW_DB) and is not read"
+    set signoff_spef ""
+}
+set spef_file $views_dir/sulafat_comp_$corner.spef
+if {$signoff_spef ne ""} {
+    read_spef $signoff_spef
+    set source "sign-off parasitics $signoff_spef"
+    file copy -force $signoff_spef $spef_file
+} elseif {[routed $block]} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef_file
+    read_spef $spef_file
+    set source "extracted wires"
+} elseif {[globally_routed $block]} {
+    estimate_parasitics -global_routing -spef_file $spef_file
+    set source "global route estimate"
+} else {
+    estimate_parasitics -placement -spef_file $spef_file
+    set source "placement estimate"
+}
+if {$corner eq "SS"} { write_verilog $views_dir/sulafat_comp.v }
+
+# model
+puts "timing model $corner: $source, clock [expr {$::clock_tree_built ? "propagated" : "ideal"}]"
+report_worst_slack -max
+report_worst_slack -min
+write_timing_model -library_name sulafat_comp_$corner -cell_name sulafat_comp $views_dir/sulafat_comp_$corner.lib
