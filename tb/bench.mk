@@ -6,6 +6,7 @@ BENCH_DIR     ?= build/bench
 BENCH_PERIOD  ?= 0.941
 VERILATOR     ?= verilator
 BENCH_JOBS    ?= 4
+BENCH_EXTRA   ?=
 
 BENCH_RTL     := $(filter-out %/sulafat_comp.sv,$(wildcard rtl/*.sv)) rtl/sulafat_comp.sv \
                  $(wildcard rtl/models/*.sv) tb/cells/ICGx1_ASAP7_75t_L.sv
@@ -36,9 +37,9 @@ bench: bench-build
 	  [ -z "$$args" ] && continue; \
 	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_DIR)/main/sulafat_comp_tb $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/logs/$$name.log 2>&1; \
+	  $(BENCH_DIR)/main/sulafat_comp_tb $$args $(BENCH_EXTRA) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/logs/$$name.log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  last=$$(tail -n 1 $(BENCH_DIR)/logs/$$name.log); \
+	  last=$$(grep -v '^- ' $(BENCH_DIR)/logs/$$name.log | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)/logs/$$name.log; then \
 	    printf '%-28s pass %6.2f s\n' "$$name" "$$seconds"; \
 	  else \
@@ -53,7 +54,7 @@ pair: pair-build
 	@mkdir -p $(BENCH_DIR)/logs
 	@for seed in 1 2; do \
 	  $(BENCH_DIR)/pair/pair_tb +seed=$$seed +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/logs/pair_seed=$$seed.log 2>&1; \
-	  last=$$(tail -n 1 $(BENCH_DIR)/logs/pair_seed=$$seed.log); \
+	  last=$$(grep -v '^- ' $(BENCH_DIR)/logs/pair_seed=$$seed.log | tail -n 1); \
 	  echo "pair seed=$$seed: $$last"; \
 	  [ "$$last" = "BENCH PASS" ] || exit 1; \
 	done

@@ -27,6 +27,8 @@ module chain_checker
   flight_t in_flight [$];
 
   int     errors = 0;
+  int     shown = 20;
+  initial void'($value$plusargs("shown=%d", shown));
   longint inputs = 0;
   longint outputs = 0;
   longint checked = 0;
@@ -57,7 +59,7 @@ module chain_checker
 
   function automatic void fail(string text);
     errors++;
-    if (errors <= 20) $display("BENCH ERROR chain: edge %0d: %s", cycle, text);
+    if (errors <= shown) $display("BENCH ERROR chain: edge %0d: %s", cycle, text);
   endfunction
 
   // pixels in the pipeline when the core was reset are lost
@@ -85,6 +87,8 @@ module chain_checker
     int latency;
 
     if (!chain_out_ready) last_ready_low = cycle;
+    if (core_quiet && chain_out_valid) fail("chain_out_valid high while the core is in reset");
+    if (core_quiet && chain_in_ready) fail("chain_in_ready high while the core is in reset");
 
     // hold rule
     if (stalled && !core_quiet) begin

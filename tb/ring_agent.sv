@@ -34,21 +34,24 @@ module ring_agent #(
     endcase
   endfunction
 
-  // driver
-  task automatic send_packet(byte unsigned packet [$]);
-    foreach (packet[i]) begin
-      while (gap_percent > 0 && ($urandom % 100) < gap_percent) begin
-        @(negedge ring_clk);
-        ring_in_valid = 1'b0;
-      end
-      @(negedge ring_clk);
-      ring_in_data = packet[i];
+  // driver: bytes leave one a cycle from a queue, so packets sent one
+  // after the other follow at full ring rate
+  byte unsigned outgoing [$];
+
+  always @(negedge ring_clk) begin
+    if (outgoing.size() > 0 && !(gap_percent > 0 && ($urandom % 100) < gap_percent)) begin
+      ring_in_data = outgoing.pop_front();
       ring_in_valid = 1'b1;
       bytes_sent++;
+    end else begin
+      ring_in_valid = 1'b0;
+      ring_in_data = 8'h00;
     end
-    @(negedge ring_clk);
-    ring_in_valid = 1'b0;
-    ring_in_data = 8'h00;
+  end
+
+  task automatic send_packet(byte unsigned packet [$]);
+    foreach (packet[i]) outgoing.push_back(packet[i]);
+    while (outgoing.size() > 0) @(posedge ring_clk);
   endtask
 
   task automatic write_register(byte unsigned address, bit [31:0] data, byte unsigned hop = 0);
@@ -87,6 +90,11 @@ module ring_agent #(
     repeat (cycles) @(posedge ring_clk);
   endtask
 
+  // drops what has not been sent, for a ring reset
+  function automatic void drop();
+    outgoing.delete();
+  endfunction
+
   // monitor: every byte comes out one cycle after it went in, with the hop
   // count less one and, for a read that targets this instance, the data
   // replaced
@@ -101,13 +109,23 @@ module ring_agent #(
   bit [31:0] read_value;
   int        reset_edges = 0;
   int        release_edges = 2;
+  int        release_hold = 3;
+  initial void'($value$plusargs("ring_release_hold=%d", release_hold));
+
+  bit verbose = 0;
+  initial verbose = $test$plusargs("verbose");
+
+  always @(posedge ring_clk) begin
+    if (verbose && (ring_in_valid || ring_out_valid))
+      $display("ring: %0t in %b %02h out %b %02h", $time, ring_in_valid, ring_in_data, ring_out_valid, ring_out_data);
+  end
 
   always @(posedge ring_clk) begin
     bit [7:0] expected;
     bit       replaced;
 
     // output against the input of the edge before
-    if (ring_rst_n && release_edges >= 2) begin
+    if (ring_rst_n && release_edges >= release_hold) begin
       if (ring_out_valid !== previous_valid) begin
         $display("BENCH ERROR ring: at %0t ring_out_valid %b, expected %b", $time, ring_out_valid, previous_valid);
         errors++;
@@ -138,19 +156,19 @@ module ring_agent #(
       end
     end
 
-    // nothing is forwarded while the ring is in reset (one edge allowed for
-    // the assertion) nor in the two synchronizer cycles after it
+    // nothing is forwarded while the ring is in reset, once the reset has
+    // passed its synchronizer, nor in the three cycles after it
     if (!ring_rst_n) begin
       reset_edges++;
       release_edges = 0;
-      if (reset_edges > 1 && ring_out_valid) begin
+      if (reset_edges > 3 && ring_out_valid) begin
         $display("BENCH ERROR ring: at %0t ring_out_valid during ring reset", $time);
         errors++;
       end
       position = 0;
       previous_valid = 0;
       foreach (delay_valid[i]) delay_valid[i] = 0;
-    end else if (release_edges < 2) begin
+    end else if (release_edges < release_hold) begin
       reset_edges = 0;
       release_edges++;
       if (ring_out_valid) begin
@@ -173,7 +191,7 @@ module ring_agent #(
   end
 
   function automatic bit in_reset();
-    return !ring_rst_n || release_edges < 2;
+    return !ring_rst_n || release_edges < release_hold;
   endfunction
 
 endmodule

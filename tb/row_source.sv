@@ -84,6 +84,16 @@ module row_source
     frame_start_previous = frame_start;
   end
 
+  bit verbose = 0;
+  initial verbose = $test$plusargs("verbose");
+
+  always @(posedge clk) begin
+    if (verbose && frame_start && !frame_start_previous) $display("rows: edge %0d frame start", cycle);
+    if (verbose && row_credit) $display("rows: edge %0d credit, %0d credited, row %0d beat %0d", cycle, credited_rows, row, beat);
+    if (verbose && row_tvalid && row_tready && (beat == 0 || beat == 255))
+      $display("rows: edge %0d row %0d beat %0d user %b", cycle, row, beat, row_tuser);
+  end
+
   always @(negedge clk) begin
     if (restart) begin
       restart = 0;

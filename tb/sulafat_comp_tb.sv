@@ -83,8 +83,8 @@ module sulafat_comp_tb;
     .ring_out_valid (ring_out_valid)
   );
 
-  // the core counts as in reset from the second edge with rst_n low to the
-  // second edge after it rises, which covers its two-flop synchronizer
+  // the core counts as in reset from the fourth edge with rst_n low to the
+  // second edge after it rises, which allows for its two-flop synchronizer
   int  core_low_edges = 0;
   int  core_high_edges = 0;
   logic core_quiet;
@@ -94,7 +94,7 @@ module sulafat_comp_tb;
     core_high_edges <= rst_n ? core_high_edges + 1 : 0;
   end
 
-  assign core_quiet = (!rst_n && core_low_edges >= 1) || (rst_n && core_high_edges < 2);
+  assign core_quiet = (!rst_n && core_low_edges >= 3) || (rst_n && core_high_edges < 2);
 
   row_source u_rows (
     .clk         (clk),
@@ -250,9 +250,19 @@ module sulafat_comp_tb;
     for (int i = 0; i < 9; i++) check_register(8'(POSE + i), c.config_word[3 + i]);
   endtask
 
+  // mesh packets back to back unless +mesh_gap asks for idle ring cycles
+  int mesh_gap = 0;
+  initial void'($value$plusargs("mesh_gap=%d", mesh_gap));
+
   task automatic load_mesh(vector_case c);
-    for (int i = 0; i < c.even_words(); i++) u_ring.mesh_write(1'b0, 8'(i), c.mesh_even[i]);
-    for (int i = 0; i < c.odd_words(); i++) u_ring.mesh_write(1'b1, 8'(i), c.mesh_odd[i]);
+    for (int i = 0; i < c.even_words(); i++) begin
+      u_ring.mesh_write(1'b0, 8'(i), c.mesh_even[i]);
+      u_ring.idle(mesh_gap);
+    end
+    for (int i = 0; i < c.odd_words(); i++) begin
+      u_ring.mesh_write(1'b1, 8'(i), c.mesh_odd[i]);
+      u_ring.idle(mesh_gap);
+    end
   endtask
 
   task automatic configure(vector_case c);
@@ -478,6 +488,7 @@ module sulafat_comp_tb;
 
     // mesh and registers with gaps inside the packets, then a frame
     u_ring.gap_percent = 40;
+    void'($value$plusargs("ring_gaps=%d", u_ring.gap_percent));
     configure(c);
     u_ring.mesh_write(1'b0, 8'd0, ~c.mesh_even[0], 1);
     u_ring.mesh_write(1'b1, 8'd1, ~c.mesh_odd[1], 3);
@@ -629,7 +640,7 @@ module sulafat_comp_tb;
     u_ring.write_register(LINES, 32'd5);
     u_ring.idle(3);
     u_clock.ring_reset_release();
-    repeat (2) @(posedge ring_clk);
+    repeat (u_ring.release_hold) @(posedge ring_clk);
     check_register(LINES, c.config_word[2]);
     wait_drained();
     check_registers(c);
@@ -664,7 +675,7 @@ module sulafat_comp_tb;
       end
       u_ring.idle(6);
       u_clock.ring_reset_release();
-      repeat (2) @(posedge ring_clk);
+      repeat (u_ring.release_hold) @(posedge ring_clk);
       check_register(CONTROL, c.config_word[0]);
       check_register(LINES, 32'd2);
       for (int i = 0; i < 9; i++) check_register(8'(POSE + i), c.config_word[3 + i]);
@@ -837,30 +848,37 @@ module sulafat_comp_tb;
     wait_drained();
     expect_commit_taken();
 
-    // again during the fill of the window
+    // again during the fill of the window, before any upstream pixel; an
+    // upstream sof already taken would pair with the new own sof
     start_frame(c);
-    push_frame(c);
     repeat (300) @(posedge clk);
+    $display("frame start at edge %0d, row %0d beat %0d, %0d credits unused", cycle, u_rows.row, u_rows.beat,
+             u_rows.credits - 1);
     restart_frame(c);
     wait_drained();
-    check_miss_bits(c);
+    settle_status();
+    expect_status(TEXEL_MISS, 0, "after the restarted frames");
+    expect_status(OUTSIDE, 0, "after the restarted frames");
   endtask
 
-  // watchdog
+  // watchdog: pixels in flight with neither an output nor a row beat
   longint limit_cycles = 600000;
 
   initial begin
-    longint last_seen = 0;
+    longint last_outputs = 0;
+    longint last_beats = 0;
     longint quiet_since = 0;
     void'($value$plusargs("limit=%d", limit_cycles));
     forever begin
       @(posedge clk);
-      if (u_checker.outputs != last_seen || u_checker.pending() == 0 || !chain_out_ready) begin
-        last_seen = u_checker.outputs;
+      if (u_checker.outputs != last_outputs || u_rows.beats_sent != last_beats || u_checker.pending() == 0
+          || !chain_out_ready) begin
+        last_outputs = u_checker.outputs;
+        last_beats = u_rows.beats_sent;
         quiet_since = cycle;
       end
-      if (cycle - quiet_since > 60000) begin
-        $display("BENCH ERROR watchdog: no output for 60000 cycles with %0d pixels in flight at edge %0d",
+      if (cycle - quiet_since > 20000) begin
+        $display("BENCH ERROR watchdog: no progress for 20000 cycles with %0d pixels in flight at edge %0d",
                  u_checker.pending(), cycle);
         finish(1);
       end

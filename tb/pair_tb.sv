@@ -1,0 +1,343 @@
+`timescale 1ns/1ps
+
+module pair_tb;
+
+  import sulafat_tb_pkg::*;
+
+  logic         clk;
+  logic         ring_clk;
+  logic         rst_n;
+  logic         ring_rst_n;
+  longint       cycle;
+  logic         frame_start = 1'b0;
+
+  // upstream into the west instance, downstream out of the east one
+  logic [31:0]  chain_in_data;
+  logic         chain_in_valid;
+  logic         chain_in_ready;
+  logic         chain_in_sof;
+  logic         chain_in_eol;
+  entry_t       offered;
+  logic [31:0]  chain_out_data;
+  logic         chain_out_valid;
+  logic         chain_out_ready;
+  logic         chain_out_sof;
+  logic         chain_out_eol;
+
+  // the abutted link
+  logic [31:0]  link_data;
+  logic         link_valid;
+  logic         link_ready;
+  logic         link_sof;
+  logic         link_eol;
+  logic [7:0]   link_ring_data;
+  logic         link_ring_valid;
+
+  logic [7:0]   ring_in_data;
+  logic         ring_in_valid;
+  logic [7:0]   ring_out_data;
+  logic         ring_out_valid;
+
+  logic [127:0] west_tdata;
+  logic         west_tvalid;
+  logic         west_tready;
+  logic         west_tlast;
+  logic         west_tuser;
+  logic         west_credit;
+  logic [127:0] east_tdata;
+  logic         east_tvalid;
+  logic         east_tready;
+  logic         east_tlast;
+  logic         east_tuser;
+  logic         east_credit;
+  logic [7:0]   west_scan_out;
+  logic [7:0]   east_scan_out;
+
+  clock_reset u_clock (
+    .clk        (clk),
+    .ring_clk   (ring_clk),
+    .rst_n      (rst_n),
+    .ring_rst_n (ring_rst_n),
+    .cycle      (cycle)
+  );
+
+  sulafat_comp u_west (
+    .clk             (clk),
+    .ring_clk        (ring_clk),
+    .rst_n           (rst_n),
+    .ring_rst_n      (ring_rst_n),
+    .frame_start     (frame_start),
+    .chain_in_data   (chain_in_data),
+    .chain_in_valid  (chain_in_valid),
+    .chain_in_ready  (chain_in_ready),
+    .chain_in_sof    (chain_in_sof),
+    .chain_in_eol    (chain_in_eol),
+    .chain_out_data  (link_data),
+    .chain_out_valid (link_valid),
+    .chain_out_ready (link_ready),
+    .chain_out_sof   (link_sof),
+    .chain_out_eol   (link_eol),
+    .ring_in_data    (ring_in_data),
+    .ring_in_valid   (ring_in_valid),
+    .ring_out_data   (link_ring_data),
+    .ring_out_valid  (link_ring_valid),
+    .row_tdata       (west_tdata),
+    .row_tvalid      (west_tvalid),
+    .row_tready      (west_tready),
+    .row_tlast       (west_tlast),
+    .row_tuser       (west_tuser),
+    .row_credit      (west_credit),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (8'h00),
+    .scan_out        (west_scan_out)
+  );
+
+  sulafat_comp u_east (
+    .clk             (clk),
+    .ring_clk        (ring_clk),
+    .rst_n           (rst_n),
+    .ring_rst_n      (ring_rst_n),
+    .frame_start     (frame_start),
+    .chain_in_data   (link_data),
+    .chain_in_valid  (link_valid),
+    .chain_in_ready  (link_ready),
+    .chain_in_sof    (link_sof),
+    .chain_in_eol    (link_eol),
+    .chain_out_data  (chain_out_data),
+    .chain_out_valid (chain_out_valid),
+    .chain_out_ready (chain_out_ready),
+    .chain_out_sof   (chain_out_sof),
+    .chain_out_eol   (chain_out_eol),
+    .ring_in_data    (link_ring_data),
+    .ring_in_valid   (link_ring_valid),
+    .ring_out_data   (ring_out_data),
+    .ring_out_valid  (ring_out_valid),
+    .row_tdata       (east_tdata),
+    .row_tvalid      (east_tvalid),
+    .row_tready      (east_tready),
+    .row_tlast       (east_tlast),
+    .row_tuser       (east_tuser),
+    .row_credit      (east_credit),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (8'h00),
+    .scan_out        (east_scan_out)
+  );
+
+  ring_agent #(.INSTANCES(2)) u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid)
+  );
+
+  int   core_low_edges = 0;
+  int   core_high_edges = 0;
+  logic core_quiet;
+
+  always @(posedge clk) begin
+    core_low_edges <= rst_n ? 0 : core_low_edges + 1;
+    core_high_edges <= rst_n ? core_high_edges + 1 : 0;
+  end
+
+  assign core_quiet = (!rst_n && core_low_edges >= 3) || (rst_n && core_high_edges < 2);
+
+  row_source u_west_rows (
+    .clk         (clk),
+    .cycle       (cycle),
+    .core_quiet  (core_quiet),
+    .frame_start (frame_start),
+    .row_tdata   (west_tdata),
+    .row_tvalid  (west_tvalid),
+    .row_tready  (west_tready),
+    .row_tlast   (west_tlast),
+    .row_tuser   (west_tuser),
+    .row_credit  (west_credit)
+  );
+
+  row_source u_east_rows (
+    .clk         (clk),
+    .cycle       (cycle),
+    .core_quiet  (core_quiet),
+    .frame_start (frame_start),
+    .row_tdata   (east_tdata),
+    .row_tvalid  (east_tvalid),
+    .row_tready  (east_tready),
+    .row_tlast   (east_tlast),
+    .row_tuser   (east_tuser),
+    .row_credit  (east_credit)
+  );
+
+  upstream_source u_upstream (
+    .clk            (clk),
+    .chain_in_data  (chain_in_data),
+    .chain_in_valid (chain_in_valid),
+    .chain_in_ready (chain_in_ready),
+    .chain_in_sof   (chain_in_sof),
+    .chain_in_eol   (chain_in_eol),
+    .offered        (offered)
+  );
+
+  downstream_sink u_sink (
+    .clk             (clk),
+    .chain_out_ready (chain_out_ready)
+  );
+
+  chain_checker u_checker (
+    .clk             (clk),
+    .cycle           (cycle),
+    .core_quiet      (core_quiet),
+    .chain_in_data   (chain_in_data),
+    .chain_in_valid  (chain_in_valid),
+    .chain_in_ready  (chain_in_ready),
+    .chain_in_sof    (chain_in_sof),
+    .chain_in_eol    (chain_in_eol),
+    .offered         (offered),
+    .chain_out_data  (chain_out_data),
+    .chain_out_valid (chain_out_valid),
+    .chain_out_ready (chain_out_ready),
+    .chain_out_sof   (chain_out_sof),
+    .chain_out_eol   (chain_out_eol)
+  );
+
+  // the link between the instances keeps the same hold rule
+  bit          link_stalled = 0;
+  bit   [33:0] link_held;
+  int          errors = 0;
+  longint      link_transfers = 0;
+
+  always @(posedge clk) begin
+    if (link_stalled && !core_quiet) begin
+      if (!link_valid || {link_sof, link_eol, link_data} !== link_held) begin
+        errors++;
+        $display("BENCH ERROR link: edge %0d: west output changed before a transfer", cycle);
+      end
+    end
+    link_stalled = link_valid && !link_ready && !core_quiet;
+    link_held = {link_sof, link_eol, link_data};
+    if (link_valid && link_ready) link_transfers++;
+  end
+
+  int seed = 1;
+
+  function automatic void fail(string text);
+    errors++;
+    $display("BENCH ERROR pair: edge %0d: %s", cycle, text);
+  endfunction
+
+  bit [31:0]  file_words [0:MAX_LINES * COLUMNS - 1];
+  bit [127:0] file_mesh [0:MESH_WORDS - 1];
+
+  function automatic vector_case load_case(string name);
+    vector_case c = new();
+    string folder = {"tests/cases/", name, "/"};
+    c.name = name;
+    for (int i = 0; i < 16; i++) file_words[i] = 32'hdeadbeef;
+    $readmemh({folder, "config.hex"}, file_words, 0, 15);
+    for (int i = 0; i < 16; i++) c.config_word[i] = file_words[i];
+    if (c.config_word[2] == 32'hdeadbeef || c.lines() == 0 || c.lines() > MAX_LINES) begin
+      fail({"unreadable vectors in ", folder});
+      return c;
+    end
+    $readmemh({folder, "mesh_even.hex"}, file_mesh);
+    for (int i = 0; i < MESH_WORDS; i++) c.mesh_even[i] = file_mesh[i];
+    $readmemh({folder, "mesh_odd.hex"}, file_mesh);
+    for (int i = 0; i < MESH_WORDS; i++) c.mesh_odd[i] = file_mesh[i];
+    $readmemh({folder, "expected.hex"}, file_words, 0, c.lines() * COLUMNS - 1);
+    c.expected = new[c.lines() * COLUMNS];
+    foreach (c.expected[i]) c.expected[i] = file_words[i];
+    return c;
+  endfunction
+
+  task automatic configure(vector_case c, byte unsigned hop, bit enable);
+    bit [31:0] value;
+    if (enable) begin
+      for (int i = 0; i < c.even_words(); i++) u_ring.mesh_write(1'b0, 8'(i), c.mesh_even[i], hop);
+      for (int i = 0; i < c.odd_words(); i++) u_ring.mesh_write(1'b1, 8'(i), c.mesh_odd[i], hop);
+    end
+    u_ring.write_register(CONTROL, (c.config_word[0] & ~32'h1) | 32'(enable), hop);
+    u_ring.write_register(ROWS, c.config_word[1], hop);
+    u_ring.write_register(LINES, c.config_word[2], hop);
+    for (int i = 0; i < 9; i++) u_ring.write_register(8'(POSE + i), c.config_word[3 + i], hop);
+    u_ring.read_register(LINES, value, hop);
+    if (value !== c.config_word[2]) fail($sformatf("LINES of hop %0d reads 0x%08h", hop, value));
+    u_ring.read_register(CONTROL, value, hop);
+    if (value[0] !== enable) fail($sformatf("CONTROL of hop %0d reads 0x%08h", hop, value));
+    u_ring.commit(hop);
+  endtask
+
+  // one instance blends the case, the other passes it on
+  task automatic run_pair_frame(vector_case c, bit east_blends);
+    entry_t entry;
+    longint start;
+    configure(c, 8'(east_blends), 1);
+    configure(c, 8'(!east_blends), 0);
+    u_ring.idle(6);
+    u_west_rows.next_first_row = c.first_row();
+    u_west_rows.next_last_row = c.last_row();
+    u_west_rows.next_seed = c.texel_seed();
+    u_east_rows.next_first_row = c.first_row();
+    u_east_rows.next_last_row = c.last_row();
+    u_east_rows.next_seed = c.texel_seed();
+    @(negedge clk);
+    frame_start = 1'b1;
+    @(negedge clk);
+    frame_start = 1'b0;
+    for (int n = 0; n < c.lines() * COLUMNS; n++) begin
+      entry.data = upstream_pixel(n, c.upstream_seed());
+      entry.sof = (n == 0);
+      entry.eol = (n % COLUMNS == COLUMNS - 1);
+      entry.expected = c.expected[n];
+      entry.alternative = 0;
+      entry.check_data = 1;
+      entry.has_alternative = 0;
+      entry.strict_latency = 0;
+      u_upstream.push(entry);
+    end
+    start = cycle;
+    while ((u_upstream.remaining() > 0 || chain_in_valid || u_checker.pending() > 0) && cycle - start < 200000)
+      @(posedge clk);
+    if (cycle - start >= 200000) fail("pixels stuck in the pair");
+  endtask
+
+  initial begin
+    vector_case identity;
+    vector_case first_row_20;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    u_clock.power_up();
+    identity = load_case("identity");
+    first_row_20 = load_case("first_row_20");
+
+    u_upstream.stall_percent = 30;
+    u_sink.stall_percent = 30;
+    u_west_rows.stall_percent = 20;
+    u_east_rows.stall_percent = 20;
+    run_pair_frame(identity, 0);
+    u_sink.stall_percent = 60;
+    u_upstream.stall_percent = 5;
+    run_pair_frame(first_row_20, 1);
+    u_sink.stall_percent = 10;
+    u_upstream.stall_percent = 50;
+    run_pair_frame(identity, 1);
+
+    repeat (20) @(posedge clk);
+    $display("FIGURE cycles %0d", cycle);
+    $display("pair: %0d pixels out, %0d checked, %0d link transfers, pass-through %0d to %0d cycles",
+             u_checker.outputs, u_checker.checked, link_transfers, u_checker.latency_min, u_checker.latency_max);
+    if (errors + u_checker.errors + u_ring.errors + u_west_rows.errors + u_east_rows.errors != 0) $display("BENCH FAIL");
+    else $display("BENCH PASS");
+    $finish;
+  end
+
+  initial begin
+    #2ms;
+    $display("BENCH ERROR watchdog: the pair bench ran out of time");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
