@@ -1,12 +1,20 @@
 set corners {SS FF}
 source flow/libraries.tcl
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set ::clock_tree_built 1
 read_constraints
 
 # fill every gap in the rows, taps kept
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# Decap cells first keep the count of fill instances near a tenth of what the narrow fillers alone
+# give. Their M1 shapes come after routing, so the router checks and mends the result.
+set fill_masters {}
+foreach vt {L SL} {
+    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_masters ${size}_ASAP7_75t_$vt }
+}
+filler_placement $fill_masters
 check_supplies
+set report_dir $build_dir/reports
+detailed_route -output_drc $report_dir/finish_drc.rpt -verbose 1
 check_placement -verbose
 set block [ord::get_db_block]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -24,7 +32,6 @@ save_stage finish
 write_verilog $build_dir/finish.v
 
 # reports on extracted wires, setup and hold over both corners
-set report_dir $build_dir/reports
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/finish.spef
 read_spef $build_dir/finish.spef

@@ -32,7 +32,8 @@ $(eval $(call stamp,place,flow/place.tcl $(FLOW_COMMON) $(FLOW_DIR)/scan_stitch.
 $(eval $(call stamp,cts,flow/cts.tcl $(FLOW_COMMON) $(FLOW_DIR)/place.odb))
 $(eval $(call stamp,global_route,flow/global_route.tcl $(FLOW_COMMON) $(FLOW_DIR)/cts.odb))
 $(eval $(call stamp,route,flow/route.tcl $(FLOW_COMMON) $(FLOW_DIR)/global_route.odb))
-$(eval $(call stamp,finish,flow/finish.tcl $(FLOW_COMMON) $(FLOW_DIR)/route.odb))
+$(eval $(call stamp,eco,flow/eco.tcl $(FLOW_COMMON) $(FLOW_DIR)/route.odb))
+$(eval $(call stamp,finish,flow/finish.tcl $(FLOW_COMMON) $(FLOW_DIR)/eco.odb))
 
 # synthesis
 synth: $(SYNTH_DIR)/sulafat_comp.v
@@ -49,7 +50,7 @@ $(FLOW_DIR)/$(1).odb: $(STAMPS)/$(1).sha
 	$(PNR) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 	@! grep -E "WARNING STA-[0-9]+\] .* not found" $(FLOW_DIR)/logs/$(1).log || { echo "a constraint matches nothing"; exit 1; }
 endef
-$(foreach name,floorplan pdn scan_swap global_place scan_stitch place cts global_route route finish,$(eval $(call stage,$(name))))
+$(foreach name,floorplan pdn scan_swap global_place scan_stitch place cts global_route route eco finish,$(eval $(call stage,$(name))))
 
 floorplan: $(FLOW_DIR)/scan_swap.odb
 global_place: $(FLOW_DIR)/scan_stitch.odb
