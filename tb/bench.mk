@@ -53,7 +53,7 @@ bench: bench-build
 pair: pair-build
 	@mkdir -p $(BENCH_DIR)/logs
 	@for seed in 1 2; do \
-	  $(BENCH_DIR)/pair/pair_tb +seed=$$seed +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/logs/pair_seed=$$seed.log 2>&1; \
+	  $(BENCH_DIR)/pair/pair_tb +seed=$$seed $(BENCH_EXTRA) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/logs/pair_seed=$$seed.log 2>&1; \
 	  last=$$(grep -v '^- ' $(BENCH_DIR)/logs/pair_seed=$$seed.log | tail -n 1); \
 	  echo "pair seed=$$seed: $$last"; \
 	  [ "$$last" = "BENCH PASS" ] || exit 1; \

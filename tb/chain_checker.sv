@@ -6,6 +6,7 @@ module chain_checker
   input  logic        clk,
   input  longint      cycle,
   input  logic        core_quiet,
+  input  logic        core_armed,
   input  logic [31:0] chain_in_data,
   input  logic        chain_in_valid,
   input  logic        chain_in_ready,
@@ -82,7 +83,7 @@ module chain_checker
     end
   endfunction
 
-  always @(posedge clk) begin
+  always @(posedge clk) if (core_armed) begin
     flight_t item;
     int latency;
 

@@ -138,9 +138,13 @@ module pair_tb;
   int   core_high_edges = 0;
   logic core_quiet;
 
+  // nothing is judged before the power-up reset has acted
+  logic core_armed = 1'b0;
+
   always @(posedge clk) begin
     core_low_edges <= rst_n ? 0 : core_low_edges + 1;
     core_high_edges <= rst_n ? core_high_edges + 1 : 0;
+    if (!rst_n && core_low_edges >= 3) core_armed <= 1'b1;
   end
 
   assign core_quiet = (!rst_n && core_low_edges >= 3) || (rst_n && core_high_edges < 2);
@@ -149,6 +153,7 @@ module pair_tb;
     .clk         (clk),
     .cycle       (cycle),
     .core_quiet  (core_quiet),
+    .core_armed  (core_armed),
     .frame_start (frame_start),
     .row_tdata   (west_tdata),
     .row_tvalid  (west_tvalid),
@@ -162,6 +167,7 @@ module pair_tb;
     .clk         (clk),
     .cycle       (cycle),
     .core_quiet  (core_quiet),
+    .core_armed  (core_armed),
     .frame_start (frame_start),
     .row_tdata   (east_tdata),
     .row_tvalid  (east_tvalid),
@@ -190,6 +196,7 @@ module pair_tb;
     .clk             (clk),
     .cycle           (cycle),
     .core_quiet      (core_quiet),
+    .core_armed      (core_armed),
     .chain_in_data   (chain_in_data),
     .chain_in_valid  (chain_in_valid),
     .chain_in_ready  (chain_in_ready),
@@ -210,7 +217,7 @@ module pair_tb;
   longint      link_transfers = 0;
 
   always @(posedge clk) begin
-    if (link_stalled && !core_quiet) begin
+    if (link_stalled && core_armed && !core_quiet) begin
       if (!link_valid || {link_sof, link_eol, link_data} !== link_held) begin
         errors++;
         $display("BENCH ERROR link: edge %0d: west output changed before a transfer", cycle);
@@ -252,11 +259,20 @@ module pair_tb;
     return c;
   endfunction
 
+  int mesh_gap = 0;
+  initial void'($value$plusargs("mesh_gap=%d", mesh_gap));
+
   task automatic configure(vector_case c, byte unsigned hop, bit enable);
     bit [31:0] value;
     if (enable) begin
-      for (int i = 0; i < c.even_words(); i++) u_ring.mesh_write(1'b0, 8'(i), c.mesh_even[i], hop);
-      for (int i = 0; i < c.odd_words(); i++) u_ring.mesh_write(1'b1, 8'(i), c.mesh_odd[i], hop);
+      for (int i = 0; i < c.even_words(); i++) begin
+        u_ring.mesh_write(1'b0, 8'(i), c.mesh_even[i], hop);
+        u_ring.idle(mesh_gap);
+      end
+      for (int i = 0; i < c.odd_words(); i++) begin
+        u_ring.mesh_write(1'b1, 8'(i), c.mesh_odd[i], hop);
+        u_ring.idle(mesh_gap);
+      end
     end
     u_ring.write_register(CONTROL, (c.config_word[0] & ~32'h1) | 32'(enable), hop);
     u_ring.write_register(ROWS, c.config_word[1], hop);

@@ -6,6 +6,7 @@ module row_source
   input  logic         clk,
   input  longint       cycle,
   input  logic         core_quiet,
+  input  logic         core_armed,
   input  logic         frame_start,
   output logic [127:0] row_tdata,
   output logic         row_tvalid,
@@ -66,11 +67,11 @@ module row_source
       rows_sent = 0;
       accepted = 0;
     end else begin
-      if (row_tvalid && row_tready) begin
+      if (row_tvalid && row_tready && core_armed) begin
         if (core_quiet) fail("row beat accepted while the core is in reset");
         accepted = 1;
       end
-      if (row_credit) begin
+      if (row_credit && core_armed) begin
         if (core_quiet) fail("row_credit while the core is in reset");
         if (cycle > frame_edge) credits++;
         if (cycle > frame_edge + 1) begin
@@ -79,7 +80,7 @@ module row_source
             fail($sformatf("credit for row %0d, past the last row %0d", first_row + credited_rows - 1, last_row));
         end
       end
-      if (core_quiet && row_tready) fail("row_tready high while the core is in reset");
+      if (core_armed && core_quiet && row_tready) fail("row_tready high while the core is in reset");
     end
     frame_start_previous = frame_start;
   end

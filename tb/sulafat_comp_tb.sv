@@ -89,9 +89,13 @@ module sulafat_comp_tb;
   int  core_high_edges = 0;
   logic core_quiet;
 
+  // nothing is judged before the power-up reset has acted
+  logic core_armed = 1'b0;
+
   always @(posedge clk) begin
     core_low_edges <= rst_n ? 0 : core_low_edges + 1;
     core_high_edges <= rst_n ? core_high_edges + 1 : 0;
+    if (!rst_n && core_low_edges >= 3) core_armed <= 1'b1;
   end
 
   assign core_quiet = (!rst_n && core_low_edges >= 3) || (rst_n && core_high_edges < 2);
@@ -100,6 +104,7 @@ module sulafat_comp_tb;
     .clk         (clk),
     .cycle       (cycle),
     .core_quiet  (core_quiet),
+    .core_armed  (core_armed),
     .frame_start (frame_start),
     .row_tdata   (row_tdata),
     .row_tvalid  (row_tvalid),
@@ -128,6 +133,7 @@ module sulafat_comp_tb;
     .clk             (clk),
     .cycle           (cycle),
     .core_quiet      (core_quiet),
+    .core_armed      (core_armed),
     .chain_in_data   (chain_in_data),
     .chain_in_valid  (chain_in_valid),
     .chain_in_ready  (chain_in_ready),
@@ -620,7 +626,13 @@ module sulafat_comp_tb;
     u_sink.hold = 0;
   endtask
 
+  // the ring reset pin is asynchronous, so it may fall at a core edge
+  function automatic void ring_rst_n_force(bit value);
+    u_clock.ring_rst_n = value;
+  endfunction
+
   task automatic run_ring_reset();
+    int delays [5] = '{1, 2, 3, 4, 40};
     vector_case c = load_case("identity");
     vector_case short_frame = load_case("identity");
     entry_t entry;
@@ -646,15 +658,16 @@ module sulafat_comp_tb;
     check_registers(c);
     expect_status(COMMIT_PENDING, 0, "after the ring reset");
 
-    // ring reset with a commit pending, then a frame start 1 to 4 cycles
-    // later: the frame follows either the old or the new configuration
+    // ring reset with a commit pending, then a frame start at the first to
+    // fourth core edge after it: the frame follows either the old or the new
+    // configuration; forty cycles later the commit is lost
     short_frame.config_word[2] = 32'd2;
     short_frame.expected = new[2 * COLUMNS] (c.expected);
     u_ring.write_register(LINES, 32'd2);
-    for (int delay = 0; delay < 4; delay++) begin
+    foreach (delays[k]) begin
       u_ring.write_register(CONTROL, c.config_word[0] & ~32'h1);
       commit_and_start(short_frame);
-      push_unblended(COLUMNS, 32'h1000 + delay, 1);
+      push_unblended(COLUMNS, 32'h1000 + k, 1);
       wait_drained();
       expect_commit_taken();
 
@@ -662,15 +675,23 @@ module sulafat_comp_tb;
       u_ring.commit();
       u_ring.idle(4);
       expect_status(COMMIT_PENDING, 1, "before the ring reset");
-      u_ring.idle(1);
-      u_clock.ring_reset_assert();
-      repeat (delay) @(posedge clk);
-      start_frame(short_frame);
-      $display("ring reset, then frame start %.1f core cycles later", ($realtime - ring_reset_time()) / u_clock.period_ns);
+      u_rows.next_first_row = short_frame.first_row();
+      u_rows.next_last_row = short_frame.last_row();
+      u_rows.next_seed = short_frame.texel_seed();
+      @(negedge clk);
+      ring_rst_n_force(1'b0);
+      repeat (delays[k] - 1) @(negedge clk);
+      frame_start = 1'b1;
+      @(negedge clk);
+      frame_start = 1'b0;
       for (int n = 0; n < 2 * COLUMNS; n++) begin
         entry = frame_entry(short_frame, n);
-        entry.alternative = entry.data;
-        entry.has_alternative = 1;
+        if (delays[k] > 4) begin
+          entry.expected = entry.data;
+        end else begin
+          entry.alternative = entry.data;
+          entry.has_alternative = 1;
+        end
         u_upstream.push(entry);
       end
       u_ring.idle(6);
@@ -696,13 +717,6 @@ module sulafat_comp_tb;
     wait_drained();
     expect_commit_taken();
   endtask
-
-  realtime ring_reset_edge_time = 0;
-  always @(negedge ring_rst_n) ring_reset_edge_time = $realtime;
-
-  function automatic realtime ring_reset_time();
-    return ring_reset_edge_time;
-  endfunction
 
   task automatic run_misses();
     string names [2] = '{"misses", "bottom_edge"};
