@@ -28,18 +28,24 @@ proc globally_routed {block} {
     return 0
 }
 
-# parasitics: sign-off's extraction, else the routed wires, the global routes or the placement
+# parasitics: sign-off's extraction, else the stage's own, the routed wires, the global routes or
+# the placement
 # Sign-off's extraction serves only when it was made after the database.
 set signoff_spef [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : ""}]
 if {$signoff_spef ne "" && [file mtime $signoff_spef] < [file mtime $::env(VIEW_DB)]} {
     puts "timing model $corner: $signoff_spef is older than $::env(VIEW_DB) and is not read"
     set signoff_spef ""
 }
+set stage_spef [expr {[info exists ::env(VIEW_STAGE_SPEF)] ? $::env(VIEW_STAGE_SPEF) : ""}]
 set spef_file $views_dir/sulafat_comp_$corner.spef
 if {$signoff_spef ne ""} {
     read_spef $signoff_spef
     set source "sign-off parasitics $signoff_spef"
     file copy -force $signoff_spef $spef_file
+} elseif {$stage_spef ne "" && [file exists $stage_spef]} {
+    read_spef $stage_spef
+    set source "the flow's parasitics $stage_spef"
+    file copy -force $stage_spef $spef_file
 } elseif {[routed $block]} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef_file

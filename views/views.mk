@@ -2,27 +2,37 @@ VIEWS_DIR ?= build/views
 VIEW_CORNERS := SS TT FF
 export VIEWS_BUILD := $(VIEWS_DIR)
 
-# the furthest layout stage built, and sign-off's parasitics when they are newer than it
-VIEW_STAGES := place cts global_route detail_route route fill final
+# the furthest layout stage built, and sign-off's parasitics, read when they are newer than it
+VIEW_STAGES := place cts global_route route finish
 VIEW_DB ?= $(lastword $(wildcard $(foreach stage,$(VIEW_STAGES),$(FLOW_DIR)/$(stage).odb)))
 SIGNOFF_PARASITICS ?= build/signoff/sulafat_comp/parasitics
 signoff_spef = $(firstword $(wildcard $(SIGNOFF_PARASITICS)/$(1).spef $(SIGNOFF_PARASITICS)/$(call lower,$(1)).spef))
 lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 VIEW_SCRIPTS := views/libraries.tcl views/constraints.tcl constraints/func.sdc constraints/common.sdc
 
-.PHONY: views
+.PHONY: views views_force
+
+# The views follow the database through a stamp of its name, size and date, never through the flow's
+# own rules, so that making a view never starts a layout stage.
+VIEW_STAMP := $(VIEWS_DIR)/stamps/database.txt
+$(VIEW_STAMP): views_force
+	@mkdir -p $(dir $@)
+	@test -f "$(VIEW_DB)" || { echo "views: no layout database in $(FLOW_DIR)"; exit 1; }
+	@ls -l --time-style=full-iso $(VIEW_DB) $(wildcard $(VIEW_DB:.odb=.spef) $(SIGNOFF_PARASITICS)/*.spef) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 views: $(VIEWS_DIR)/sulafat_comp.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/sulafat_comp_$(corner).lib)
 
-$(VIEWS_DIR)/sulafat_comp.lef: $(VIEW_DB) views/abstract.tcl views/libraries.tcl
+$(VIEWS_DIR)/sulafat_comp.lef: $(VIEW_STAMP) views/abstract.tcl views/libraries.tcl
 	@mkdir -p $(VIEWS_DIR)/logs
 	VIEW_DB=$(VIEW_DB) $(PNR) views/abstract.tcl > $(VIEWS_DIR)/logs/abstract.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/abstract.log; exit 1; }
 	@grep "^abstract:" $(VIEWS_DIR)/logs/abstract.log
 
 # one corner a session, or the fast model takes the slow clock-to-output
-$(VIEWS_DIR)/sulafat_comp_%.lib: $(VIEW_DB) views/timing_model.tcl $(VIEW_SCRIPTS)
+$(VIEWS_DIR)/sulafat_comp_%.lib: $(VIEW_STAMP) views/timing_model.tcl $(VIEW_SCRIPTS)
 	@mkdir -p $(VIEWS_DIR)/logs
-	VIEW_CORNER=$* VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(call signoff_spef,$*) $(PNR) views/timing_model.tcl \
+	VIEW_CORNER=$* VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(call signoff_spef,$*) VIEW_STAGE_SPEF=$(VIEW_DB:.odb=.spef) \
+		$(PNR) views/timing_model.tcl \
 		> $(VIEWS_DIR)/logs/timing_model_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/timing_model_$*.log; exit 1; }
 	@grep -A2 "^timing model" $(VIEWS_DIR)/logs/timing_model_$*.log
 
