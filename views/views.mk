@@ -1,6 +1,8 @@
 VIEWS_DIR ?= build/views
 VIEW_CORNERS := SS TT FF
+VIEW_LIMIT_PS := 10
 export VIEWS_BUILD := $(VIEWS_DIR)
+STA ?= sta -no_splash -exit
 
 # the furthest layout stage built, and sign-off's parasitics, read when they are newer than it
 VIEW_STAGES := place cts global_route route finish
@@ -10,7 +12,7 @@ signoff_spef = $(firstword $(wildcard $(SIGNOFF_PARASITICS)/$(1).spef $(SIGNOFF_
 lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 VIEW_SCRIPTS := views/libraries.tcl views/constraints.tcl constraints/func.sdc constraints/common.sdc
 
-.PHONY: views views_force
+.PHONY: views check_views views_force
 
 # The views follow the database through a stamp of its name, size and date, never through the flow's
 # own rules, so that making a view never starts a layout stage.
@@ -37,3 +39,14 @@ $(VIEWS_DIR)/sulafat_comp_%.lib: $(VIEW_STAMP) views/timing_model.tcl $(VIEW_SCR
 	@grep -A2 "^timing model" $(VIEWS_DIR)/logs/timing_model_$*.log
 
 $(VIEWS_DIR)/sulafat_comp.lef $(VIEWS_DIR)/sulafat_comp_%.lib: THREADS = 4
+
+# model port timing against the block at each corner
+# A table that can't be made is left missing, and the comparison fails on it.
+$(VIEWS_DIR)/check/ports_%.txt: $(VIEWS_DIR)/sulafat_comp_SS.lib $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/sulafat_comp_$(corner).lib) views/port_timing.tcl views/netlists.tcl
+	@mkdir -p $(VIEWS_DIR)/logs
+	-VIEW_CORNER=$(firstword $(subst _, ,$*)) CHECK_SIDE=$(lastword $(subst _, ,$*)) \
+		CHECK_SPEF=$(VIEWS_DIR)/sulafat_comp_$(firstword $(subst _, ,$*)).spef $(STA) views/port_timing.tcl \
+		> $(VIEWS_DIR)/logs/ports_$*.log 2>&1 || { rm -f $@; tail -5 $(VIEWS_DIR)/logs/ports_$*.log; }
+
+check_views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/check/ports_$(corner)_block.txt $(VIEWS_DIR)/check/ports_$(corner)_model.txt)
+	tclsh views/compare_ports.tcl $(VIEWS_DIR)/check $(VIEW_LIMIT_PS) $(VIEW_CORNERS)
