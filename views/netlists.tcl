@@ -30,3 +30,41 @@ proc write_harness {ports target} {
     puts $file "endmodule"
     close $file
 }
+
+# Two abutted instances: every chain_out_* and ring_out_* port of the west one drives or takes the
+# chain_in_* or ring_in_* port of the east one on a net named link_*. The clocks and the test
+# controls are shared top ports, and the remaining ports are left open. Each link is returned with
+# the instance pin that receives it.
+proc write_pair {ports target} {
+    set shared {clk ring_clk scan_en test_mode}
+    set kinds {}
+    foreach port $ports { dict set kinds [lindex $port 2] [lrange $port 0 1] }
+    set links {}
+    foreach port $ports {
+        lassign $port direction range name
+        if {![regexp {^(chain|ring)_out_(.+)$} $name -> bus suffix]} continue
+        set partner ${bus}_in_$suffix
+        if {![dict exists $kinds $partner]} { error "pair: $name has no partner $partner" }
+        lassign [dict get $kinds $partner] partner_direction partner_range
+        if {$partner_range ne $range || $partner_direction eq $direction} {
+            error "pair: $name ($direction $range) does not fit $partner ($partner_direction $partner_range)"
+        }
+        set receiver [expr {$direction eq "output" ? "u_east/$partner" : "u_west/$name"}]
+        lappend links [list link_${bus}_$suffix $range $name $partner $receiver]
+    }
+    set file [open $target w]
+    puts $file "module sulafat_pair ([join $shared {, }]);"
+    foreach name $shared { puts $file "  input $name;" }
+    foreach link $links {
+        lassign $link net range
+        puts $file "  wire $range $net;"
+    }
+    foreach {instance side} {u_west 2 u_east 3} {
+        set connections [lmap name $shared {format ".%s(%s)" $name $name}]
+        foreach link $links { lappend connections [format ".%s(%s)" [lindex $link $side] [lindex $link 0]] }
+        puts $file "  sulafat_comp $instance ([join $connections {, }]);"
+    }
+    puts $file "endmodule"
+    close $file
+    return [lmap link $links {list [lindex $link 0] [lindex $link 4]}]
+}

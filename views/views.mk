@@ -12,7 +12,7 @@ signoff_spef = $(firstword $(wildcard $(SIGNOFF_PARASITICS)/$(1).spef $(SIGNOFF_
 lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 VIEW_SCRIPTS := views/libraries.tcl views/constraints.tcl constraints/func.sdc constraints/common.sdc
 
-.PHONY: views check_views views_force
+.PHONY: views check_views check_pair views_force
 
 # The views follow the database through a stamp of its name, size and date, never through the flow's
 # own rules, so that making a view never starts a layout stage.
@@ -50,3 +50,16 @@ $(VIEWS_DIR)/check/ports_%.txt: $(VIEWS_DIR)/sulafat_comp_SS.lib $(foreach corne
 
 check_views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/check/ports_$(corner)_block.txt $(VIEWS_DIR)/check/ports_$(corner)_model.txt)
 	tclsh views/compare_ports.tcl $(VIEWS_DIR)/check $(VIEW_LIMIT_PS) $(VIEW_CORNERS)
+
+# the abutted pair through the models and flat, setup at SS and hold at FF
+check_pair: $(VIEWS_DIR)/sulafat_comp_SS.lib $(VIEWS_DIR)/sulafat_comp_FF.lib views/pair_timing.tcl views/netlists.tcl
+	@mkdir -p $(VIEWS_DIR)/logs
+	@status=0; \
+	for run in model:SS model:FF flat:SS flat:FF; do \
+		source=$${run%%:*}; corner=$${run##*:}; \
+		PAIR_SOURCE=$$source VIEW_CORNER=$$corner PAIR_SPEF=$(VIEWS_DIR)/sulafat_comp_$$corner.spef $(STA) views/pair_timing.tcl \
+			> $(VIEWS_DIR)/logs/pair_$${source}_$$corner.log 2>&1 || status=1; \
+		grep -E "^(PASS|FAIL) pair" $(VIEWS_DIR)/logs/pair_$${source}_$$corner.log || { echo "FAIL pair $$source $$corner: no verdict"; status=1; }; \
+	done; \
+	tclsh views/pair_summary.tcl $(foreach run,model_SS model_FF flat_SS flat_FF,$(VIEWS_DIR)/logs/pair_$(run).log); \
+	exit $$status
