@@ -5,6 +5,38 @@ read_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# port buffers
+# Timing repair took out the buffer that placement put on the ring reset, which then met logic
+# straight from the pin. Every port that is no clock gets a buffer, and all are kept from repair.
+foreach port [get_ports -filter "direction == input"] {
+    if {[get_name $port] in {clk ring_clk}} continue
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} continue
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set buffers [lmap load $loads { expr {[string match BUF* [get_property [$load instance] ref_name]] ? [$load instance] : [continue]} }]
+    if {[llength $buffers] == [llength $loads]} {
+        foreach buffer $buffers { set_dont_touch $buffer }
+        continue
+    }
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+    puts "cts: buffer on [get_name $port]"
+}
+foreach port [get_ports -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} continue
+    if {[string match BUF* [get_property [$driver instance] ref_name]]} {
+        set_dont_touch [$driver instance]
+        continue
+    }
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+    puts "cts: buffer on [get_name $port]"
+}
+detailed_placement
+
 # The tree runs on M5 to M7, so its wires are estimated with M5's RC in place of the platform's
 # 51 ohm/um, which would ask for a deeper tree than the routed one needs.
 set_wire_rc -clock -layer M5

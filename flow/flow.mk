@@ -30,7 +30,8 @@ $(eval $(call stamp,global_place,flow/global_place.tcl $(FLOW_COMMON) $(FLOW_DIR
 $(eval $(call stamp,scan_stitch,flow/scan_stitch.tcl flow/libraries.tcl $(FLOW_DIR)/global_place.odb))
 $(eval $(call stamp,place,flow/place.tcl $(FLOW_COMMON) $(FLOW_DIR)/scan_stitch.odb))
 $(eval $(call stamp,cts,flow/cts.tcl $(FLOW_COMMON) $(FLOW_DIR)/place.odb))
-$(eval $(call stamp,global_route,flow/global_route.tcl $(FLOW_COMMON) $(FLOW_DIR)/cts.odb))
+$(eval $(call stamp,shift_hold,flow/shift_hold.tcl $(FLOW_COMMON) constraints/shift.sdc $(FLOW_DIR)/cts.odb))
+$(eval $(call stamp,global_route,flow/global_route.tcl $(FLOW_COMMON) $(FLOW_DIR)/shift_hold.odb))
 $(eval $(call stamp,route,flow/route.tcl $(FLOW_COMMON) $(FLOW_DIR)/global_route.odb))
 $(eval $(call stamp,eco,flow/eco.tcl $(FLOW_COMMON) $(FLOW_DIR)/route.odb))
 $(eval $(call stamp,finish,flow/finish.tcl $(FLOW_COMMON) $(FLOW_DIR)/eco.odb))
@@ -50,7 +51,7 @@ $(FLOW_DIR)/$(1).odb: $(STAMPS)/$(1).sha
 	$(PNR) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 	@! grep -E "WARNING STA-[0-9]+\] .* not found" $(FLOW_DIR)/logs/$(1).log || { echo "a constraint matches nothing"; exit 1; }
 endef
-$(foreach name,floorplan pdn scan_swap global_place scan_stitch place cts global_route route eco finish,$(eval $(call stage,$(name))))
+$(foreach name,floorplan pdn scan_swap global_place scan_stitch place cts shift_hold global_route route eco finish,$(eval $(call stage,$(name))))
 
 floorplan: $(FLOW_DIR)/scan_swap.odb
 global_place: $(FLOW_DIR)/scan_stitch.odb

@@ -1,6 +1,6 @@
 set corners {SS FF}
 source flow/libraries.tcl
-read_db $build_dir/cts.odb
+read_db $build_dir/shift_hold.odb
 set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/sulafat_comp.v"
-def = "build/flow/place.def"
+def = "build/flow/finish.def"
+gds = "build/flow/sulafat_comp.gds"
 
 [[mode]]
 name = "func"
@@ -20,6 +21,11 @@ model = ["rtl/models/fakeram7_256x256.sv"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
+
+[[allow]]
+what = "unread_input"
+names = ["row_tlast"]
+reason = "the block counts 256 beats to a row, and the stream's last marker, expected on beat 255, is not read"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
