@@ -8,8 +8,7 @@ STA ?= sta -no_splash -exit
 VIEW_STAGES := place cts global_route route finish
 VIEW_DB ?= $(lastword $(wildcard $(foreach stage,$(VIEW_STAGES),$(FLOW_DIR)/$(stage).odb)))
 SIGNOFF_PARASITICS ?= build/signoff/sulafat_comp/parasitics
-signoff_spef = $(firstword $(wildcard $(SIGNOFF_PARASITICS)/$(1).spef $(SIGNOFF_PARASITICS)/$(call lower,$(1)).spef))
-lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+signoff_spef = $(wildcard $(SIGNOFF_PARASITICS)/$(1).spef)
 VIEW_SCRIPTS := views/libraries.tcl views/constraints.tcl constraints/func.sdc constraints/common.sdc
 
 .PHONY: views check_views check_pair views_force
@@ -42,7 +41,7 @@ $(VIEWS_DIR)/sulafat_comp.lef $(VIEWS_DIR)/sulafat_comp_%.lib: THREADS = 4
 
 # model port timing against the block at each corner
 # A table that can't be made is left missing, and the comparison fails on it.
-$(VIEWS_DIR)/check/ports_%.txt: $(VIEWS_DIR)/sulafat_comp_SS.lib $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/sulafat_comp_$(corner).lib) views/port_timing.tcl views/netlists.tcl
+$(VIEWS_DIR)/check/ports_%.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/sulafat_comp_$(corner).lib) views/port_timing.tcl views/netlists.tcl
 	@mkdir -p $(VIEWS_DIR)/logs
 	-VIEW_CORNER=$(firstword $(subst _, ,$*)) CHECK_SIDE=$(lastword $(subst _, ,$*)) \
 		CHECK_SPEF=$(VIEWS_DIR)/sulafat_comp_$(firstword $(subst _, ,$*)).spef $(STA) views/port_timing.tcl \
