@@ -24,6 +24,10 @@ module row_source
   int stall_percent = 0;
   int errors = 0;
 
+  // stray credits, added to the first credit of the next frame
+  int stray_credits = 0;
+  int stray_pending = 0;
+
   int        first_row = 0;
   int        last_row = -1;
   bit [31:0] seed = 0;
@@ -63,6 +67,8 @@ module row_source
       last_row = next_last_row;
       seed = next_seed;
       credits = 0;
+      stray_pending = stray_credits;
+      stray_credits = 0;
       credited_rows = 0;
       rows_sent = 0;
       accepted = 0;
@@ -73,7 +79,10 @@ module row_source
       end
       if (row_credit && core_armed) begin
         if (core_quiet) fail("row_credit while the core is in reset");
-        if (cycle > frame_edge) credits++;
+        if (cycle > frame_edge) begin
+          credits += 1 + stray_pending;
+          stray_pending = 0;
+        end
         if (cycle > frame_edge + 1) begin
           credited_rows++;
           if (credited_rows > last_row + 1 - first_row)

@@ -821,11 +821,19 @@ module sulafat_comp_tb;
     clear_status(32'h1 << MARKER_SLIP);
     expect_status(MARKER_SLIP, 0, "after clearing it");
 
-    // a clean frame sets no slip
+    // a clean frame sets no slip; two stray credits with the first one of
+    // the frame make the source send rows 16 and 17 while the held upstream
+    // keeps rows 0 and 1 in use, so they must wait
+    u_rows.stray_credits = 2;
+    u_upstream.hold = 1;
     start_frame(c);
     push_frame(c);
+    repeat (6000) @(posedge clk);
+    if (u_rows.rows_sent > 16) fail("a row was taken into a slot that is still in use");
+    u_upstream.hold = 0;
     wait_drained();
     check_miss_bits(c);
+    if (u_rows.rows_sent < 18) fail($sformatf("only %0d rows sent with two stray credits", u_rows.rows_sent));
   endtask
 
   task automatic restart_frame(vector_case c);
