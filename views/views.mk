@@ -5,7 +5,7 @@ export VIEWS_BUILD := $(VIEWS_DIR)
 STA ?= sta -no_splash -exit
 
 # the furthest layout stage built, and sign-off's parasitics, read when they are newer than it
-VIEW_STAGES := place cts global_route route finish
+VIEW_STAGES := place cts shift_hold global_route route eco finish
 VIEW_DB ?= $(lastword $(wildcard $(foreach stage,$(VIEW_STAGES),$(FLOW_DIR)/$(stage).odb)))
 SIGNOFF_PARASITICS ?= build/signoff/sulafat_comp/parasitics
 signoff_spef = $(wildcard $(SIGNOFF_PARASITICS)/$(1).spef)
