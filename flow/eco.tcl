@@ -1,3 +1,4 @@
+set corners {SS FF}
 source flow/libraries.tcl
 read_db $build_dir/route.odb
 set ::clock_tree_built 1
@@ -13,7 +14,7 @@ proc extract_for_timing {} {
 
 # arrival at SS midway between the early and the late edge
 proc arrival {pin} {
-    with_output_to_variable text {report_arrival -digits 3 $pin}
+    with_output_to_variable text {report_arrival -scene SS -digits 3 $pin}
     set at [string first "(clk ^) r " $text]
     if {$at < 0 || [scan [string range $text [expr {$at + 10}] end] %f:%f early late] != 2} { return "" }
     return [expr {($early + $late) / 2}]
@@ -111,6 +112,10 @@ if {[llength $inserted]} {
     }
     global_route -end_incremental
     detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+
+    # The later capture eats into the hold margin of the chain inputs, which hold repair restores.
+    repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+        -setup_margin 5 -hold_margin 5 -route_args [list -output_drc $build_dir/reports/eco_drc.rpt]
     extract_for_timing
     port_offsets
 }

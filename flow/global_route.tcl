@@ -10,7 +10,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # any other blockage, so nothing beyond the layer range is set here.
 set report_dir $build_dir/reports
 file mkdir $report_dir
-global_route -congestion_report_file $report_dir/global_route_congestion.rpt -critical_nets_percentage 10
+global_route -congestion_report_file $report_dir/global_route_congestion.rpt -critical_nets_percentage 10 -verbose
 
 # repair on global routes, setup at SS and hold at FF
 estimate_parasitics -global_routing

@@ -27,6 +27,10 @@ what = "unread_input"
 names = ["row_tlast"]
 reason = "the block counts 256 beats to a row, and the stream's last marker, expected on beat 255, is not read"
 
+[[retimed]]
+registers = ["u_blend.partial_carry*", "u_blend.product*"]
+reason = "synthesis moves bits between the blend's partial carry and product registers, and the equivalence checker proves the stitched netlist equal to the RTL with registers free"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
