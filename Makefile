@@ -21,6 +21,7 @@ include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
 include tests/tests.mk
+include views/views.mk
 
 # sign-off
 # The block is rebuilt from synthesis to GDS, the project's own checks of the routed block run, and
