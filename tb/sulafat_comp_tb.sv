@@ -85,6 +85,7 @@ module sulafat_comp_tb;
 
   // the core counts as in reset from the fourth edge with rst_n low to the
   // second edge after it rises, which allows for its two-flop synchronizer
+  // and the registered ports
   int  core_low_edges = 0;
   int  core_high_edges = 0;
   logic core_quiet;
@@ -98,7 +99,10 @@ module sulafat_comp_tb;
     if (!rst_n && core_low_edges >= 3) core_armed <= 1'b1;
   end
 
-  assign core_quiet = (!rst_n && core_low_edges >= 3) || (rst_n && core_high_edges < 2);
+  int reset_slack = 3;
+  initial void'($value$plusargs("reset_slack=%d", reset_slack));
+
+  assign core_quiet = (!rst_n && core_low_edges >= reset_slack) || (rst_n && core_high_edges < 2);
 
   row_source u_rows (
     .clk         (clk),
