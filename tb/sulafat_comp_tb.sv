@@ -277,6 +277,7 @@ module sulafat_comp_tb;
 
   task automatic configure(vector_case c);
     load_mesh(c);
+    expect_status(MESH_DROPPED, 0, {"after loading the mesh of ", c.name});
     write_registers(c);
   endtask
 
