@@ -311,7 +311,7 @@ module sulafat_comp_tb;
     expect_status(COMMIT_PENDING, 0, "after the frame start that takes the commit");
   endtask
 
-  function automatic entry_t frame_entry(vector_case c, int number, int line_offset = 0);
+  function automatic entry_t frame_entry(vector_case c, int number);
     entry_t entry;
     entry.data = upstream_pixel(number, c.upstream_seed());
     entry.sof = (number == 0);
@@ -574,12 +574,18 @@ module sulafat_comp_tb;
     longint start;
     int kept;
 
+    // a few upstream pixels ahead of the sof set MARKER_SLIP, which the
+    // core reset clears
     configure(c);
     commit_and_start(c);
+    push_unblended(5, 32'h5eed, 0);
     push_frame(c);
     fork
       watch_credits(c);
     join_none
+    while (u_checker.outputs < 5) @(posedge clk);
+    settle_status();
+    expect_status(MARKER_SLIP, 1, "after upstream pixels ahead of the sof");
 
     // full downstream stall with a row in progress
     u_sink.hold = 1;
@@ -617,6 +623,7 @@ module sulafat_comp_tb;
       fail($sformatf("unblended pass-through of up to %0d cycles, expected 5", u_checker.strict_latency_max));
     settle_status();
     expect_status(CORE_RESET, 0, "after the core reset");
+    expect_status(MARKER_SLIP, 0, "after the core reset");
     clear_status(32'h1 << RESET_DROPPED);
     expect_status(RESET_DROPPED, 0, "after clearing it");
 
@@ -641,7 +648,6 @@ module sulafat_comp_tb;
     vector_case c = load_case("identity");
     vector_case short_frame = load_case("identity");
     entry_t entry;
-    bit [31:0] value;
 
     configure(c);
     commit_and_start(c);
@@ -799,7 +805,6 @@ module sulafat_comp_tb;
 
   task automatic run_slips();
     vector_case c = load_case("identity");
-    longint start;
 
     // upstream late: pixels ahead of its sof pass unblended
     configure(c);
