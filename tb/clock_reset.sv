@@ -38,7 +38,7 @@ module clock_reset (
   task automatic power_up();
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    repeat (4) @(posedge ring_clk);
+    repeat (8) @(posedge ring_clk);
     @(negedge clk);
     rst_n = 1'b1;
     @(negedge ring_clk);
