@@ -34,5 +34,5 @@ signoff:
 	for check in check_routed scan_shift reset_x; do \
 		echo "== $$check"; $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
 	done; \
-	signoff run signoff/sulafat_comp.toml || status=1; \
+	signoff run -j 8 signoff/sulafat_comp.toml || status=1; \
 	exit $$status
