@@ -433,7 +433,11 @@ Resets
        commit pending when the ring is reset is lost, and a mesh write in
        progress is either completed or dropped whole.
 
-No port accepts a transfer while the logic behind it is in reset. An access
+Each reset pin passes a two-flop synchronizer, so a reset takes effect
+from the third edge of its clock after the pin falls at the latest, and
+ends at the third edge after the pin rises. "While it is asserted" in the
+table above counts from those edges. No port accepts a transfer while the
+logic behind it is in reset. An access
 in the first cycle after a reset ends is accepted by the rules above.
 ``frame_start`` held high while the core reset ends does not start a frame;
 the next rising edge does.

@@ -259,7 +259,7 @@ module pair_tb;
     return c;
   endfunction
 
-  int mesh_gap = 0;
+  int mesh_gap = 8;
   initial void'($value$plusargs("mesh_gap=%d", mesh_gap));
 
   task automatic configure(vector_case c, byte unsigned hop, bit enable);

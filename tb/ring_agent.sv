@@ -34,12 +34,13 @@ module ring_agent #(
     endcase
   endfunction
 
-  // driver: bytes leave one a cycle from a queue, so packets sent one
-  // after the other follow at full ring rate
+  // driver: the bytes of a packet leave on consecutive cycles, and each
+  // packet is followed by at least one idle cycle; gap_percent adds random
+  // idle cycles between packets
   byte unsigned outgoing [$];
 
   always @(negedge ring_clk) begin
-    if (outgoing.size() > 0 && !(gap_percent > 0 && ($urandom % 100) < gap_percent)) begin
+    if (outgoing.size() > 0) begin
       ring_in_data = outgoing.pop_front();
       ring_in_valid = 1'b1;
       bytes_sent++;
@@ -52,6 +53,15 @@ module ring_agent #(
   task automatic send_packet(byte unsigned packet [$]);
     foreach (packet[i]) outgoing.push_back(packet[i]);
     while (outgoing.size() > 0) @(posedge ring_clk);
+    @(posedge ring_clk);
+    while (gap_percent > 0 && ($urandom % 100) < gap_percent) @(posedge ring_clk);
+  endtask
+
+  // a packet cut short by an idle cycle, which its target must discard
+  task automatic send_truncated(byte unsigned packet [$], int keep);
+    for (int i = 0; i < keep; i++) outgoing.push_back(packet[i]);
+    while (outgoing.size() > 0) @(posedge ring_clk);
+    @(posedge ring_clk);
   endtask
 
   task automatic write_register(byte unsigned address, bit [31:0] data, byte unsigned hop = 0);
@@ -108,6 +118,7 @@ module ring_agent #(
   bit [7:0]  command;
   bit [31:0] read_value;
   int        reset_edges = 0;
+  bit        resync = 0;
   int        release_edges = 2;
   int        release_hold = 3;
   initial void'($value$plusargs("ring_release_hold=%d", release_hold));
@@ -153,6 +164,9 @@ module ring_agent #(
           packets_seen++;
           position = 0;
         end
+      end else begin
+        // an idle cycle ends any packet
+        position = 0;
       end
     end
 
@@ -167,10 +181,13 @@ module ring_agent #(
       end
       position = 0;
       previous_valid = 0;
+      resync = 1;
       foreach (delay_valid[i]) delay_valid[i] = 0;
     end else if (release_edges < release_hold) begin
       reset_edges = 0;
       release_edges++;
+      // an idle cycle once the reset has passed its synchronizer counts
+      if (release_edges >= 2 && !ring_in_valid) resync = 0;
       if (ring_out_valid) begin
         $display("BENCH ERROR ring: at %0t ring_out_valid while leaving ring reset", $time);
         errors++;
@@ -179,7 +196,9 @@ module ring_agent #(
       previous_valid = 0;
       foreach (delay_valid[i]) delay_valid[i] = 0;
     end else begin
-      delay_valid[INSTANCES - 1] = ring_in_valid;
+      // after a reset nothing is forwarded up to the first idle cycle
+      if (resync && !ring_in_valid) resync = 0;
+      delay_valid[INSTANCES - 1] = ring_in_valid && !resync;
       delay_data[INSTANCES - 1] = ring_in_data;
       previous_valid = delay_valid[0];
       previous_data = delay_data[0];

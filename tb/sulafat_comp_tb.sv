@@ -260,8 +260,8 @@ module sulafat_comp_tb;
     for (int i = 0; i < 9; i++) check_register(8'(POSE + i), c.config_word[3 + i]);
   endtask
 
-  // mesh packets back to back unless +mesh_gap asks for idle ring cycles
-  int mesh_gap = 0;
+  // the controller leaves 8 idle ring cycles after each mesh packet
+  int mesh_gap = 8;
   initial void'($value$plusargs("mesh_gap=%d", mesh_gap));
 
   task automatic load_mesh(vector_case c);
@@ -497,7 +497,13 @@ module sulafat_comp_tb;
     read_status(value);
     if (value[5:0] != 0) fail($sformatf("STATUS 0x%03h after writing ones", value));
 
-    // mesh and registers with gaps inside the packets, then a frame
+    // a packet cut short by an idle cycle writes nothing
+    u_ring.send_truncated('{8'h00, 8'h01, LINES, 8'h07, 8'h00, 8'h00, 8'h00}, 5);
+    u_ring.send_truncated('{8'h00, 8'h01, CONTROL, 8'h00, 8'h00, 8'h00, 8'h00}, 6);
+    check_register(LINES, shadow[2]);
+    check_register(CONTROL, shadow[0]);
+
+    // mesh and registers with random idle cycles between the packets, then a frame
     u_ring.gap_percent = 40;
     void'($value$plusargs("ring_gaps=%d", u_ring.gap_percent));
     configure(c);
@@ -668,6 +674,28 @@ module sulafat_comp_tb;
     wait_drained();
     check_registers(c);
     expect_status(COMMIT_PENDING, 0, "after the ring reset");
+
+    // ring reset in the middle of a mesh packet: the fragment after the
+    // release is neither forwarded nor decoded, and the next packet is
+    begin
+      bit sent = 0;
+      fork
+        begin
+          u_ring.mesh_write(1'b0, 8'd200, {4{32'h0801_0000}});
+          sent = 1;
+        end
+      join_none
+      repeat (4) @(posedge ring_clk);
+      u_clock.ring_reset_assert();
+      repeat (6) @(posedge ring_clk);
+      u_clock.ring_reset_release();
+      wait (sent);
+    end
+    u_ring.idle(8);
+    u_ring.write_register(LINES, 32'd6);
+    check_register(LINES, 32'd6);
+    u_ring.write_register(LINES, c.config_word[2]);
+    expect_status(MESH_DROPPED, 0, "after a mesh packet cut by a ring reset");
 
     // ring reset with a commit pending, then a frame start at the first to
     // fourth core edge after it: the frame follows either the old or the new
