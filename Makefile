@@ -24,6 +24,7 @@ include tests/tests.mk
 include views/views.mk
 
 # sign-off
+SIGNOFF_FLAGS ?=
 # The block is rebuilt from synthesis to GDS, the project's own checks of the routed block run, and
 # then the sign-off command. Every part runs even when an earlier one fails.
 .PHONY: signoff
@@ -34,5 +35,8 @@ signoff:
 	for check in check_routed scan_shift reset_x; do \
 		echo "== $$check"; $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
 	done; \
-	signoff run -j 8 signoff/sulafat_comp.toml || status=1; \
+	signoff run -j 8 $(SIGNOFF_FLAGS) signoff/sulafat_comp.toml || status=1; \
+	for check in views check_views check_pair; do \
+		echo "== $$check"; $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
+	done; \
 	exit $$status

@@ -63,8 +63,20 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=ring",
+      "+test=commit",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=misses",
+      "+test=row_jump",
+      "+test=disabled",
+      "+test=slips",
+      "+test=early_frame",
+      "+test=stalls +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/sulafat_model.py",

@@ -135,7 +135,7 @@ module blend (
   end
 
   // the registered ready leaves room for every pixel in flight
-  assert property (@(posedge clk) disable iff (reset) !(skid_count == 2'd2 && input_valid && !take));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(skid_count == 2'd2 && input_valid && !take));
 
   // pairing by markers
   logic advance;

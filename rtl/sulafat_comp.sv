@@ -1,5 +1,5 @@
 module sulafat_comp #(
-  parameter int PIXEL_FIFO_DEPTH = 32
+  parameter int PIXEL_FIFO_DEPTH = 48
 ) (
   input  logic         clk,
   input  logic         ring_clk,

@@ -74,3 +74,8 @@ scheme = "qualified"
 from = ["u_ring_interface.mesh_word", "u_ring_interface.mesh_address"]
 to = ["u_mesh_store.u_mesh_even.u_macro", "u_mesh_store.u_mesh_odd.u_macro"]
 reason = "the mesh word register is held while a write is in flight, and the mesh SRAMs take it only in the cycle that the synchronized write request starts"
+
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
