@@ -30,3 +30,15 @@ proc derive_constraints {source target drop {keep {}}} {
     }
     return $text
 }
+
+# The reset pins' bound ignores clock latency in the block, but a model's clock pin carries the
+# tree's delay, so the same bound reads one insertion delay apart in the two. The views and their
+# check therefore bound the reset pins from the clock edge at the pin.
+proc bound_resets_from_pin {sdc_file} {
+    set file [open $sdc_file]
+    set text [read $file]
+    close $file
+    set file [open $sdc_file w]
+    puts -nonewline $file [string map {"-ignore_clock_latency -from \[get_ports rst_n\]" "-from \[get_ports rst_n\]" "-ignore_clock_latency -from \[get_ports ring_rst_n\]" "-from \[get_ports ring_rst_n\]"} $text]
+    close $file
+}

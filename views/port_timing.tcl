@@ -31,6 +31,7 @@ if {$side eq "block"} {
 }
 set sdc_file $check_dir/ports_${corner}_$side.sdc
 derive_constraints constraints/func.sdc $sdc_file $drop
+bound_resets_from_pin $sdc_file
 read_sdc $sdc_file
 
 # The model's clock pins carry the tree's delay, which counts only on a propagated clock.

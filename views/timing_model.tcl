@@ -10,6 +10,7 @@ set ::clock_tree_built [expr {[llength [[[$block findBTerm clk] getNet] getITerm
 # The chip's own buffer drives the clock pin, so a driving cell here would count twice in every arc.
 set sdc_file $views_dir/sulafat_comp.views.sdc
 derive_constraints constraints/func.sdc $sdc_file {{set_driving_cell *}}
+bound_resets_from_pin $sdc_file
 read_sdc $sdc_file
 source $platform/setRC.tcl
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
