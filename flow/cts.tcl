@@ -45,8 +45,11 @@ set_wire_rc -clock -layer M5
 # The SRAM clock pins stay on clk and are balanced as sinks of the register tree. Taken off before
 # the tree and joined to leaves after it, they came 40 ps later than the latest register, and the
 # skew rose from 35 to 59 ps.
+# Only the two largest buffers build the tree. With BUFx4 and BUFx8 allowed, a BUFx8 drove the
+# 280 um trunk from the root to the three branches with a slew of 100 ps, and each stage below it
+# took 75 ps, which put the latest register at 350 ps when routed.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+    -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
     -sink_clustering_buffer BUFx12f_ASAP7_75t_L \
     -no_inverters -max_skew 20 -max_slew 75
 
