@@ -53,6 +53,16 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
     -sink_clustering_buffer BUFx12f_ASAP7_75t_L \
     -no_inverters -max_skew 20 -max_slew 75
 
+# root beside the clock pin
+# The tree builder put the root buffer 110 um from the pin, into the west channel, so the port's
+# weak driver charged that wire with a slew of 65 ps and the root took 47 ps. Next to the pin the
+# root drives the wire itself.
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root [$block findInst clkbuf_0_clk]
+$root setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$pin_box yMax]
+$root setPlacementStatus PLACED
+detailed_placement
+
 estimate_parasitics -placement
 repair_clock_tree -max_skew 20
 detailed_placement
