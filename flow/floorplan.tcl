@@ -26,23 +26,16 @@ foreach inst [$block getInsts] {
         set scan_growth [expr {$scan_growth + ([$twin getWidth] - [$master getWidth]) * [$master getHeight] / double($dbu * $dbu)}]
     }
 }
-set utilization 0.52
-set core_area [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
-
-# The die width is a whole number of M7 groups of 48 tracks (3.072 um), and its height 1.4 times
-# the width. The core keeps a margin for the pins; the width is taken nearest to the utilization.
+# The outline was sized for 52% utilization of cells, scan growth and macros, and fixed at RTL
+# freeze from the synthesis of run 04: 70 groups of 48 M7 tracks (3.072 um) wide, and 1.4 times
+# that high. The core keeps a margin for the pins.
 set group 3.072
+set die_groups 70
 set margin_x 1.944
 set margin_y 2.16
-set best {}
-for {set groups 40} {$groups < 120} {incr groups} {
-    set width [expr {$groups * $group}]
-    set height [expr {1.4 * $width}]
-    set core [expr {($width - 2 * $margin_x) * ($height - 2 * $margin_y)}]
-    set miss [expr {abs($core - $core_area)}]
-    if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $width $height] }
-}
-lassign $best -> die_width die_height
+set die_width [expr {$die_groups * $group}]
+set die_height [expr {1.4 * $die_width}]
+set utilization [expr {($cell_area + $scan_growth + $macro_area) / (($die_width - 2 * $margin_x) * ($die_height - 2 * $margin_y))}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]] \
     -site asap7sc7p5t
@@ -52,8 +45,8 @@ set core_left [expr {[$core_box xMin] / double($dbu)}]
 set core_right [expr {[$core_box xMax] / double($dbu)}]
 set core_bottom [expr {[$core_box yMin] / double($dbu)}]
 set core_top [expr {[$core_box yMax] / double($dbu)}]
-puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, macros %.1f um2, die %.3f x %.3f um, core %.1f um2" \
-    $cell_area $scan_growth $macro_area $die_width $die_height [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]]
+puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, macros %.1f um2, die %.3f x %.3f um, core %.1f um2, utilization %.1f%%" \
+    $cell_area $scan_growth $macro_area $die_width $die_height [expr {($core_right - $core_left) * ($core_top - $core_bottom)}] [expr {100 * $utilization}]]
 
 proc macros_of {master_name} {
     set found {}
