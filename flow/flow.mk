@@ -96,9 +96,9 @@ check_floorplan: $(FLOW_DIR)/scan_stitch.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/scan_stitch.def --floorplan-def $(FLOW_DIR)/scan_swap.def \
 		--chains $(FLOW_DIR)/scan_chains.json
 
-CI_CHECKS := signoff_design global_place eqcheck early check_floorplan
+CI_CHECKS := model signoff_design global_place eqcheck early check_floorplan
 signoff_design:
-	signoff run signoff/sulafat_comp.toml --only lock,design,bench
+	signoff run signoff/sulafat_comp.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 
 ci:
 	@passed=0; failed=0; \
