@@ -1,0 +1,58 @@
+Runs
+====
+
+Each run that decided something has a record below. Setup slack is at SS
+and hold slack at FF, both in ps. Figures before the sign-off rest on the
+flow's own estimates or extraction, and every figure that passes through
+the SRAMs rests on their typical-only views and is an estimate.
+``signoff.csv`` holds the figures of the last recorded sign-off run, which
+the sign-off's record check compares with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - `01 <01-first-synthesis.rst>`_
+     - ``f2be9ab``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 35,917 cells
+   * - `02 <02-first-placement.rst>`_
+     - ``fac3c84``
+     - placement
+     - +27.1
+     - 0
+     -
+     -
+     -
+     - 53% of 211.968 x 296.755 um
+   * - `03 <03-first-route.rst>`_
+     - ``5f633f8``
+     - sign-off, FAIL (bench)
+     - +84.4
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 55.1% of 211.968 x 296.755 um
+   * - `04 <04-fifo48-signoff.rst>`_
+     - ``2a4bec1``
+     - sign-off, FAIL (stale pending rows, clock check)
+     - +76.0
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 54.0% of 215.040 x 301.056 um
