@@ -6,8 +6,9 @@ Sulafat-COMP is a layer compositor. It warps one layer through a lens mesh
 and a head pose, filters it bilinearly and blends it over a pixel stream
 that arrives from a neighbouring instance. It is hardened as one macro,
 ``sulafat_comp``, in ASAP7 at 941 ps (1.0625 GHz) at the SS corner, with
-about 50,000 standard cells and ten SRAM macros. What is seen at its ports
-and registers is specified in the interface specification.
+36,695 standard cells after synthesis (run 04) and ten SRAM macros. What
+is seen at its ports and registers is specified in the interface
+specification.
 
 Context
 =======
@@ -29,36 +30,46 @@ Units and pipeline
 Every unit is one module in its own file. SRAMs, clock gates and
 synchronizers are reached only through the wrappers ``sram_256x256``,
 ``sram_256x128``, ``clock_gate``, ``synchronizer`` and
-``reset_synchronizer``.
+``reset_synchronizer``. The configuration unit of the core is the module
+``layer_context`` (instance ``u_context``), because ``context`` is a
+reserved word in SystemVerilog.
+
+The cell counts are the estimates made before design and those of the
+first synthesis, with the pixel FIFO at 32 entries (run 01).
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 8 60 14
+   :widths: 18 8 50 12 12
 
    * - Module
      - Domain
      - Function
-     - Cells (estimate)
+     - Cells, estimate
+     - Cells, run 01
    * - ``ring_interface``
      - ring
      - Ring stage from ``ring_in`` to ``ring_out``, packet decode by hop
        count, read data inserted in passing, configuration and pose
        shadow registers, assembly of 128-bit mesh words.
      - 3,000
+     - 1,649
    * - ``register_crossing``
      - both
      - Commit of the shadow registers at ``frame_start``, the one-word
        mesh write handshake and the status snapshot back to the ring.
      - 1,500
-   * - ``context``
+     - 81
+   * - ``layer_context``
      - core
      - Active configuration and pose, loaded from the shadows at a frame
        start that follows a commit.
      - 1,500
+     - 514
    * - ``mesh_store``
      - core
      - Two 256x128 SRAMs, one for even and one for odd grid rows.
      - 500
+     - 554
    * - ``span_setup``
      - core
      - For each 32-pixel span, reads the bracketing vertices of both grid
@@ -66,47 +77,72 @@ synchronizers are reached only through the wrappers ``sram_256x256``,
        the end points of U, V and Q. Double-buffered, one span in 32
        cycles or less.
      - 7,000
+     - 3,533
    * - ``perspective``
      - core
      - Steps U, V and Q, normalizes Q, looks up the reciprocal seed, makes
        one Newton-Raphson step and forms the texel coordinates. One pixel
        per cycle in about 12 stages.
      - 12,000
+     - 10,713
    * - ``texel_fetch``
      - core
      - Window check, bank and address of the four texels, held-word tags,
        bank requests, texel extraction and merge.
      - 9,000
+     - 7,155
    * - ``line_buffer``
      - core
      - Eight 256x256 SRAM banks, read and write arbitration and a 256-bit
        read capture register for each bank.
      - 3,000
+     - 2,417
    * - ``row_refill``
      - core
      - Stream receiver with its skid buffer, two beats to one 256-bit
        word, a write buffer of a few words, row slot state and
        ``row_credit``.
      - 2,500
+     - 2,807
    * - ``bilinear_filter``
      - core
      - Three lerps for each channel in about 4 stages.
      - 4,500
+     - 2,330
    * - ``pixel_fifo``
      - core
      - Own-layer pixels with their markers, ``PIXEL_FIFO_DEPTH`` entries.
      - 3,000
+     - 1,831
    * - ``blend``
      - core
      - Chain input register and skid buffer, source-over blend, marker
        alignment and the chain output register.
      - 2,500
+     - 1,707
+   * - top level
+     -
+     - The reset synchronizers and the top level's own logic.
+     -
+     - 626
+   * - total
+     -
+     -
+     - 50,000
+     - 35,917
 
-The units add up to about 50,000 cells and 9,000 flip-flops before scan.
-``PIXEL_FIFO_DEPTH`` is 32 by default and may be set between 16 and 48
-after the first synthesis to bring the count nearest 50,000. The
-throughput figure holds for a depth of 32. The locked ceiling is 100,000
-cells.
+The estimate also counted about 9,000 flip-flops before scan, and the
+first synthesis gave 10,959. Span setup shares one multiplier over the end
+points of a line and needs about half the cells planned.
+``PIXEL_FIFO_DEPTH`` accepts 16 to 48 and was to be chosen after the first
+synthesis to bring the count nearest 50,000. It is set to 48, the top of
+that range, and the frozen RTL synthesizes to 36,695 cells (run 04). No
+function is added to close the remaining gap. The locked ceiling is
+100,000 cells.
+
+The throughput is specified at a FIFO depth of 32. The testbench measured
+0.999 pixels per cycle at 32 entries (commit ``e624cab``) and at 48
+entries (run 04).
 
 The own-layer path runs from span setup through the perspective stage,
 the fetch and the filter into the pixel FIFO. It runs ahead of the blend
@@ -300,10 +336,10 @@ count of each chain.
    * - 0 to 6
      - ``clk``
      - The core domain's flip-flops, balanced within 10% of each other
-       (about 1,200 each from the estimate).
+       (1,556 or 1,557 each, run 04).
    * - 7
      - ``ring_clk``
-     - The ring domain's flip-flops.
+     - The ring domain's flip-flops (594, run 04).
 
 No chain crosses between clocks. The SRAMs are not in the chains. Scan
 shift runs at 100 MHz in mode ``shift``, with 3.0 ns of input and output
@@ -323,11 +359,16 @@ Floorplan
 Outline
 -------
 
-The outline is a rectangle whose height is 1.4 times its width, sized
-for 52% utilization of standard cells and macros together. Its width is
-a multiple of 3.072 um, which is one group of 48 M7 tracks at the 64 nm
+The outline is a rectangle whose height is 1.4 times its width. Its width
+is a whole number of groups of 48 M7 tracks, 3.072 um each at the 64 nm
 M7 pitch, so that the free M7 tracks repeat identically across abutted
-instances. The die size follows from the estimate:
+instances. The core keeps a margin for the pins of 1.944 um at the west
+and east edges and 2.16 um at the south and north edges.
+
+The width is the smallest number of groups at which the synthesized
+cells, their growth at the scan swap and the macros fill at most 52% of
+the core. It was computed from the synthesis of the frozen RTL and is
+fixed in the floorplan script at 70 groups:
 
 .. list-table::
    :header-rows: 1
@@ -335,24 +376,29 @@ instances. The die size follows from the estimate:
 
    * - Quantity
      - Value
-   * - standard cells after scan (estimate)
-     - about 7,000 um2
+   * - standard cells after synthesis
+     - 6,170.4 um2 (run 04)
+   * - growth at the scan swap, SDFH over DFFHQN
+     - 837.6 um2 (run 04)
    * - macros
      - 25,153 um2
-   * - area at 52%
-     - (7,000 + 25,153) / 0.52 = 61,833 um2
-   * - width for height 1.4 x width
-     - sqrt(61,833 / 1.4) = 210.2 um
-   * - width, next multiple of 3.072 um
-     - 69 x 3.072 = 211.968 um
-   * - height
-     - 1.4 x 211.968 = 296.76 um
-   * - die area
-     - 62,903 um2 (0.063 mm2), 51.1% utilized
+   * - total
+     - 32,161 um2
+   * - die, 70 groups wide
+     - 215.040 x 301.056 um, 64,739 um2 (0.065 mm2)
+   * - core
+     - 62,651.6 um2 (run 04)
+   * - utilization at the floorplan
+     - 32,161 / 62,651.6 = 51.3%
+   * - utilization at 69 groups
+     - 52.9% by the same formula, over the target
+   * - utilization at sign-off
+     - 54.0% (run 04)
 
-The width is the smallest multiple of 3.072 um at which utilization
-does not exceed 52%. The outline is recomputed in the same way from the
-cell area of the first synthesis and is fixed at RTL freeze.
+The cell area at the floorplan is only an estimate of the finished block,
+which adds port and repair buffers, the clock tree and hold cells. Runs 02
+and 03, with the pixel FIFO at 32 entries, had an outline of 69 groups
+(211.968 x 296.755 um).
 
 Regions
 -------
@@ -371,16 +417,17 @@ Regions
    * - line-buffer band
      - 20 to 190
      - The eight ``fakeram7_256x256`` in two rows of four, with two
-       vertical channels of about 39 um between them.
+       vertical channels of 39.07 um between them.
    * - north band
-     - 190 to 297
+     - 190 to 301
      - Filter, pixel FIFO and blend just above the channels. Chain and
-       ring pins, the ring interface, the context and the register
+       ring pins, the ring interface, the layer context and the register
        crossing in its south part. Span setup and perspective in the
        middle. The two ``fakeram_256x128`` in the north-west corner.
 
-Each macro row is four macros wide (133 um) and leaves two channels of
-(211.968 - 133) / 2 = 39.5 um. From west to east a row holds a macro
+Each macro row is four macros wide (4 x 33.25 = 133 um) and stands between
+the core edges, which lie 211.14 um apart. It leaves two channels of
+(211.14 - 133) / 2 = 39.07 um (run 04). From west to east a row holds a macro
 flush with the west core edge, the left channel, two macros back to back
 at the centre, the right channel, and a macro flush with the east core
 edge. The left channel serves row classes 0 and 1 (banks 0 to 3) and the
@@ -468,14 +515,30 @@ block M1 to M4 and dissipate most of the power.
 Clock tree
 ----------
 
-The ``clk`` tree enters at the centre of the south strip. Its trunk runs
-north on M7 over the two centre macros, which block only M1 to M4, and
-branches in the north band and down the two channels. The SRAM clock pins
-hang on the register tree, not on a separate tree. The flow estimates
-clock wires with the RC of the layers that the tree uses. The chain port
-registers on the west and east edges are clocked within 10 ps of the
-tree's mean arrival, so that the abutted pair keeps its hold margin. The
-``ring_clk`` tree is small and serves the ring interface and the ring
+The ``clk`` pin stands at the centre of the south edge, and the root
+buffer of its tree is placed beside the pin, so that the root drives the
+trunk itself and the port's driver sees only a short wire. The tree is
+built from ``BUFx12f`` and ``BUFx16f`` alone, without inverters. Before
+routing, the flow estimates clock wires with the RC of M5.
+
+The plan's M7 trunk over the centre macros was not built as such. The
+tree builder routes the trunk and the other upper levels of the tree with
+its own non-default rule on the clock layers, M4 to M7.
+
+The SRAM clock pins are ordinary sinks of the register tree. When they
+were taken off before the tree and joined to its leaves afterwards, they
+were clocked about 40 ps after the latest register, and the skew rose
+from 35 to 59 ps (run 03).
+
+The chain port registers on the west and east edges are clocked within
+10 ps of the tree's mean arrival, so that the abutted pair keeps its hold
+margin. A clock ECO on the routed block delays every leaf that clocks a
+chain port register more than 8 ps before the mean, by a ``BUFx4`` ahead
+of the leaf's driver. Note that this moves the whole leaf by about 15 ps,
+so a leaf that also clocks late port registers can be pushed past the
+target (run 04).
+
+The ``ring_clk`` tree is small and serves the ring interface and the ring
 side of the crossing.
 
 Budgets
@@ -483,38 +546,48 @@ Budgets
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 22 48
+   :widths: 24 18 30 28
 
    * - Item
      - Budget
      - Derivation
+     - Result
    * - stage logic and wire at SS
      - 750 ps
      - See `Stage budget`_.
+     - setup slack +76.0 ps at SS (run 04)
    * - SRAM read to capture
      - 240 ps clock to output
      - 218 ps typical, with the 10% derate of the typical-only view.
+     - included in the setup slack, estimate
    * - chain port, inside the block
      - under 250 ps
      - See `Port budgets`_.
+     - pair setup slack +516.7 ps at SS through the models (run 04)
    * - chain pass-through
      - 5 cycles
      - Limit 6 cycles.
+     - at least 5 in every bench run, at most 6 when unstalled
    * - throughput
      - at least 0.95 pixels per cycle
      - 32 lines in steady state, see `Throughput`_.
+     - 0.999 pixels per cycle (run 04)
    * - ``clk`` insertion delay at SS
      - about 280 ps
      - Limit 350 ps on both clocks, see `Insertion delay`_.
+     - 350.3 ps (run 04), 297.9 ps with the fixed tree
    * - static IR drop in the block
      - 0.5% per rail
      - See `IR drop`_.
+     - 0.421% VDD, 0.453% VSS (run 04, estimate)
    * - SLVT cells
      - at most 28%
      - LVT is the base library.
+     - 1.5% of cells (run 03)
    * - cells
-     - about 50,000
-     - Locked ceiling 100,000.
+     - at most 100,000
+     - Locked ceiling, against the estimate of about 50,000.
+     - 36,695 after synthesis (run 04)
 
 Stage budget
 ------------
@@ -589,44 +662,71 @@ fill is therefore excluded from the figure and reported on its own.
 Insertion delay
 ---------------
 
+The limit is 350 ps at SS on both clocks. The plan budgeted about 280 ps
+for ``clk``, split into 75 ps for a trunk on M7 from the south strip to
+the north band, 110 ps for the branches in the north band and the
+channels, and 95 ps for the clock gate and the leaf. The mesh SRAM clock
+pins in the north-west corner were expected to be the farthest sinks,
+about 386 um of route from the clock pin without the ``R180``
+orientation.
+
+The routed ``clk`` tree measured as follows at SS. The arrival is taken
+midway between the early and the late edge, and the offset of the chain
+port registers is their arrival less the mean.
+
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 20 20 20
 
-   * - Segment of the ``clk`` tree
-     - Budget at SS
-   * - trunk on M7, south strip to the north band
-     - 75 ps
-   * - branches in the north band and the channels
-     - 110 ps
-   * - clock gate and leaf
-     - 95 ps
-   * - total
-     - 280 ps, limit 350 ps
+   * - Figure
+     - Run 03
+     - Run 04
+     - Run 04, fixed tree
+   * - latest register
+     - 331.7 ps
+     - 350.3 ps
+     - 297.9 ps
+   * - mean arrival
+     -
+     - 331.5 ps
+     - 279.5 ps
+   * - worst chain port register against the mean
+     - within 8.6 ps
+     - +15.2 ps
+     - -7.4 ps
 
-The farthest sinks are the mesh SRAM clock pins in the north-west corner.
-Without the M7 trunk and the ``R180`` orientation they lie about 386 um
-of route from the clock pin, which gives about 347 ps.
+In run 04 the first level of the tree was a ``BUFx8`` that drove the
+280 um trunk with a slew of 77.6 ps at its output, and the tree builder
+had put the root buffer 110 um from the pin in the west channel. The latest
+sink was a refill register, not a mesh SRAM. The last column is the tree
+described under `Clock tree`_, measured on the routed block by the flow's
+own report after run 04. The Liberty model
+of run 04 gives 288.6 to 340.2 ps from its ``clk`` pin at SS, and
+186.1 to 206.0 ps from its ``ring_clk`` pin.
 
 IR drop
 -------
 
 The static drop limit of 2% per rail is shared between the levels
 because their drops add. The block takes 0.5%, measured from its M7
-supply pins, and the chip's M8 and M9 grid takes 1.5%. At about 80 mW in
-0.063 mm2 the block averages 1.3 W/mm2, and more over the line buffer,
-whose macros add 8 x 6 = 48 mW in 22,344 um2 (2.1 W/mm2). The mesh
-macros add 2 x 3 = 6 mW. A chip grid on M8 and M9 needs about 1.1% at
-that density even when fed well, while a block grid with dense M5 and M6
-straps over the macros drops about 0.3%.
+supply pins, and the chip's M8 and M9 grid takes 1.5%. The split was set
+from an estimate of about 80 mW in 0.063 mm2, 1.3 W/mm2 on average and
+about 2.1 W/mm2 over the line buffer. A chip grid on M8 and M9 needs about
+1.1% at that density even when fed well, while a block grid with dense M5
+and M6 straps over the macros drops about 0.3%.
+
+The block drew 102.6 mW at TT on the workload, of which the macros drew
+83.9 mW, and its static drop was 0.421% on VDD and 0.453% on VSS (run 04).
+That is 1.6 W/mm2 on average over the die, above the 1.3 W/mm2 from which
+the split was set.
 
 Estimates
 ---------
 
 The power, the IR drop, the SRAM read path and every timing figure that
 passes through a macro rest on the macros' typical-only views and are
-estimates. The cell count, the cell area and the die size are estimates
-until the first synthesis.
+estimates. The cell area at the floorplan estimates the finished block's
+(see `Outline`_).
 
 Timing exceptions
 =================
