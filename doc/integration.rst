@@ -9,8 +9,8 @@ blended pixels and the configuration ring pass between them without chip
 routing. The behaviour at the ports is specified in the interface
 specification, and the sizes and budgets are derived in the plan.
 
-Figures that depend on the routed block are given in the run records and
-are marked "see runs" below.
+Figures of the routed block are those of run 04, the sign-off of the
+frozen RTL before its clock tree was rebuilt. Each figure names its run.
 
 Placement and abutment
 ----------------------
@@ -41,9 +41,34 @@ layer, so the pins of the two instances meet at the shared edge.
 
 The chain input of the first instance and the chain output of the second
 are routed by the chip, as are the ring ends and every south pin. The die
-width is a whole number of 3.072 um groups of M7 tracks. Each instance's
-west edge must lie on a group boundary of the chip's M7 track pattern,
-so that the free tracks of both instances line up with the chip's routes.
+is 215.040 x 301.056 um, 70 groups of 48 M7 tracks (3.072 um) wide (run
+04). Each instance's west edge must lie on a group boundary of the chip's
+M7 track pattern, so that the free tracks of both instances line up with
+the chip's routes.
+
+The pins of run 04 are placed as follows. Offsets are to the pin centre
+from the die's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 18 50
+
+   * - Pins
+     - Layer
+     - Pin size (um)
+     - Offsets
+   * - west and east edges, 45 pairs
+     - M4
+     - 0.192 x 0.024
+     - y from 194.172 um at 0.384 um pitch, in the order
+       ``data[0]`` to ``data[31]``, ``valid``, ``ready``, ``sof``,
+       ``eol`` of the chain, then ``data[0]`` to ``data[7]`` and
+       ``valid`` of the ring, which ends at 211.068 um.
+   * - south edge, 156 pins
+     - M5
+     - 0.024 x 0.192
+     - x from 11.436 um to 204.876 um at 1.248 um pitch, with ``clk`` at
+       107.532 um and ``ring_clk`` at 23.916 um.
 
 Port budgets
 ------------
@@ -96,6 +121,35 @@ The minimum delays are zero, so the hold repair of each block covers the
 path to and from its neighbour. The chain port registers are clocked
 within 10 ps of the mean arrival to keep the pair's hold margin.
 
+Two abutted instances meet these budgets. ``make check_pair`` times the
+pair through the Liberty models and flat on the routed netlist, setup at
+SS and hold at FF. The worst slacks of run 04 are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Check
+     - Chain (ps)
+     - Ready (ps)
+     - Ring (ps)
+   * - setup at SS, models
+     - 516.7
+     - 437.4
+     - 4,192.3
+   * - setup at SS, flat
+     - 521.4
+     - 442.6
+     - 4,231.9
+   * - hold at FF, models
+     - 78.7
+     - 128.4
+     - 108.6
+   * - hold at FF, flat
+     - 80.1
+     - 129.9
+     - 93.8
+
 Clocks
 ------
 
@@ -109,12 +163,17 @@ Clocks
      - Insertion delay at TT and FF
    * - ``clk``
      - 0.941 ns, 10 ns
-     - at most 350 ps, see runs
-     - see runs
+     - 288.6 to 340.2 ps (run 04), limit 350 ps
+     - 221.0 to 261.4 ps and 183.2 to 217.1 ps (run 04)
    * - ``ring_clk``
      - 5.0 ns, 10 ns
-     - at most 350 ps, see runs
-     - see runs
+     - 186.1 to 206.0 ps (run 04), limit 350 ps
+     - 144.8 to 162.8 ps and 121.5 to 137.5 ps (run 04)
+
+The insertion delays are the earliest and latest clock tree paths of the
+Liberty models, from the model's clock pin for a rising edge with a sharp
+input transition. The ``clk`` tree was rebuilt after run 04, which lowers
+its figures (run 04).
 
 The two clocks are asynchronous, and the block synchronizes every
 crossing. The Liberty models carry each clock's insertion delay, so the
@@ -208,29 +267,29 @@ tracks. The chip's grid on M8 and M9 connects to them.
 
 The static drop limit of 2% per rail is shared between the levels. The
 block is signed off at 0.5% measured from its M7 pins, and the chip's grid
-must hold its own drop to the block's pins within 1.5%. The block averages
-about 1.3 W/mm2 (about 80 mW in 0.063 mm2, an estimate). The SRAM macros
-are the hot spots:
+must hold its own drop to the block's pins within 1.5%. The block's static
+drop is 0.421% on VDD and 0.453% on VSS at its M7 pins (run 04).
+
+On the workload at TT the block draws 102.6 mW (run 04), 1.6 W/mm2 on
+average over the die. The ten SRAM macros draw 83.9 mW of it in their
+25,153 um2, so they are the hot spots:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 18 40
+   :widths: 30 12 58
 
    * - Macro
      - Count
-     - Power each
      - Location
    * - ``fakeram7_256x256``
      - 8
-     - 6 mW
      - line-buffer band, y from 20 to 190 um, full width
    * - ``fakeram_256x128``
      - 2
-     - 3 mW
      - north-west corner
 
-The line-buffer band therefore draws about 2.1 W/mm2. These figures rest
-on the macros' typical-only views and are estimates.
+The power and the drop rest on the macros' typical-only views and are
+estimates.
 
 Test
 ----
@@ -245,6 +304,13 @@ both are held low. The SRAMs are not in the chains.
 Hand-off views
 --------------
 
+``make views`` builds the abstract LEF and the Liberty models from the
+latest layout database, with the sign-off's parasitics where they are
+newer than it. ``make check_views``
+compares each model's port timing with the routed block's at its corner,
+and ``make check_pair`` times two abutted instances through the models
+and flat. Both checks run after the sign-off in ``make signoff``.
+
 .. list-table::
    :header-rows: 1
    :widths: 26 74
@@ -258,7 +324,8 @@ Hand-off views
        left open, and the M7 supply pins.
    * - Liberty at SS, TT and FF
      - Port timing and clock insertion delay. The port timing of each
-       model is within 10 ps of the routed block's at its corner.
+       model is within 10 ps of the routed block's at its corner (0.9 ps
+       in run 04).
    * - scan chain description
      - The order, length and inversion count of each of the eight chains.
    * - SDC
@@ -273,32 +340,32 @@ Results
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 25 35
 
    * - Figure
      - Target or plan
      - Result
    * - die size
-     - about 212 x 297 um (estimate), fixed at RTL freeze
-     - see runs
+     - fixed at RTL freeze
+     - 215.040 x 301.056 um (run 04)
    * - ``clk`` insertion delay at SS
      - at most 350 ps
-     - see runs
+     - 288.6 to 340.2 ps in the model (run 04)
    * - ``ring_clk`` insertion delay at SS
      - at most 350 ps
-     - see runs
+     - 186.1 to 206.0 ps in the model (run 04)
    * - pair setup through the models at SS
      - no violation
-     - see runs
+     - chain slack 516.7 ps (run 04)
    * - pair hold through the models at FF
      - no violation
-     - see runs
+     - chain slack 78.7 ps (run 04)
    * - model port timing against the routed block
      - within 10 ps
-     - see runs
+     - within 0.9 ps at SS, TT and FF (run 04)
    * - static IR drop in the block
      - at most 0.5%
-     - see runs
-   * - power
+     - 0.421% VDD, 0.453% VSS (run 04, estimate)
+   * - power at TT on the workload
      - about 80 mW (estimate)
-     - see runs
+     - 102.6 mW, macros 83.9 mW (run 04, estimate)
