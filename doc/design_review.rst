@@ -11,8 +11,10 @@ the specification describes the design after these changes.
 Review of the architecture
 --------------------------
 
-Bench runs are named as in the testbench. Flow runs are the project's
-own scripts and the sign-off checks.
+Bench runs are the testbench's runs, listed in ``tb/runs.txt`` and run by
+``make bench`` and in every sign-off. All of them passed in run 04. Flow
+checks are named by their script or sign-off check, with the runs that
+recorded them.
 
 .. list-table::
    :header-rows: 1
@@ -33,9 +35,10 @@ own scripts and the sign-off checks.
        ``chain_out_ready`` pin through one gate. A receiver with a
        registered ready has a two-entry skid buffer. ``row_tready``
        follows the same rule.
-     - Bench run ``stalls`` (random stalls on ``chain_out_ready`` and
-       ``row_tvalid``, pixel count and order checked) and the pair bench
-       (``make pair``) with random stalls on both sides.
+     - Bench run ``stalls`` with seeds 1 and 2 (random stalls on
+       ``chain_out_ready`` and ``row_tvalid``, pixel count and order
+       checked) and the pair bench (``make pair``) with random stalls on
+       both sides.
    * - L2
      - serious
      - The active configuration registers are clocked only at a committed
@@ -44,7 +47,8 @@ own scripts and the sign-off checks.
        ``chain_out_valid`` high during reset.
      - The enable of every clock gate includes its domain's reset.
      - Bench run ``core_reset`` during a full downstream stall, and the
-       four-state reset simulation of the gated groups.
+       four-state reset simulation of the gated groups (``make reset_x``,
+       passed in run 03).
    * - L3
      - serious
      - Rows carry no frame boundary. An early frame start or a core reset
@@ -65,8 +69,8 @@ own scripts and the sign-off checks.
      - Rows are retired by the lowest row computed for the line's valid
        pixels, inside the window or not. A credited row that arrives below
        ``base`` is discarded and its credit issued again.
-     - Bench run ``misses`` with the rows used jumping by more than 16
-       between lines.
+     - Bench run ``row_jump``, whose rows jump by more than 16 between
+       lines.
    * - L5
      - serious
      - A ring reset cleared the pose shadows while a commit was pending,
@@ -85,13 +89,13 @@ own scripts and the sign-off checks.
      - Throughput is measured over 32 consecutive lines in steady state
        after the initial fill. The fill is reported on its own.
      - Bench run ``workload``, which prints ``FIGURE pixels_per_cycle``
-       and the fill cycles.
+       and the fill cycles. Status: 0.999 pixels per cycle (run 04).
    * - O2
      - serious
      - The fault of L1, found in ordinary operation. Back-pressure on the
        chain link loses a pixel and repeats the next.
      - As L1.
-     - Bench run ``stalls`` and the pair bench.
+     - Bench run ``stalls`` with seeds 1 and 2, and the pair bench.
    * - O3
      - serious
      - At a frame start that commits a new first row, the window base took
@@ -114,7 +118,8 @@ own scripts and the sign-off checks.
        fewer rows hung the chain.
      - A configured last row. Rows outside the first and last rows read
        as transparent black, never stall and are not credited.
-     - Bench run ``misses`` with the bottom edge of the layer in view.
+     - Bench run ``misses``, whose second case has the bottom edge of the
+       layer in view.
    * - B1
      - serious
      - The farthest ``clk`` sinks, the mesh SRAM clock pins in the
@@ -122,11 +127,14 @@ own scripts and the sign-off checks.
        about 347 ps of insertion delay against the 350 ps limit, and more
        with the platform's clock RC.
      - Mesh macros turned ``R180`` with their clock pins at the south
-       end, the context and crossing registers moved south, an M7 trunk
+       end, the layer context and crossing registers moved south, an M7 trunk
        over the centre macros, a segment budget of about 280 ps, and clock
        RC from the layers that the tree uses.
-     - Clock tree insertion script at SS on both clocks, in every run
-       record from the first clock tree on.
+     - ``scripts/check_clocks.tcl`` in ``make check_routed``, at SS on
+       both clocks (runs 03 and 04). Status: 331.7 ps in run 03, and
+       350.3 ps in run 04, over the limit. The M7 trunk was not built as
+       such. The rebuilt tree gave 297.9 ps in the flow's own report
+       (run 04).
    * - B2
      - serious
      - With a 1.0% share the chip's M8 and M9 grid gets less than the
@@ -134,7 +142,8 @@ own scripts and the sign-off checks.
        about 0.3%.
      - The block's limit is 0.5% and the chip grid's 1.5%. The
        integration notes state the split and the macro hot spots.
-     - The sign-off's IR check at 0.5%.
+     - The sign-off's ``ir`` check at 0.5% (run 04). Status: 0.421% on
+       VDD and 0.453% on VSS, an estimate.
    * - B3
      - serious
      - The stage budget of 800 ps left out the 5% derate on logic and the
@@ -143,8 +152,9 @@ own scripts and the sign-off checks.
      - Stage budget 750 ps. The blend multiply is split into partial
        products and product, and the division by 255 is merged with the
        add, which keeps the pass-through at 5 cycles.
-     - Placement timing at SS in every milestone run, and the
-       pass-through assertion in every bench run.
+     - Placement timing at SS (run 02), and the pass-through check in
+       every bench run. Status: setup slack +27.1 ps after placement
+       (run 02) and +76.0 ps at sign-off (run 04).
    * - B4
      - minor
      - A minimum chain port delay of 330 ps would hide a hold failure of
@@ -152,7 +162,9 @@ own scripts and the sign-off checks.
        clocked up to 47 ps apart.
      - Minimum port delays of zero or less, and chain port registers
        clocked within 10 ps of the mean arrival.
-     - Flat pair timing and pair-through-models timing, hold at FF.
+     - ``make check_pair``, hold at FF flat and through the models, with
+       the models held to the block by ``make check_views`` (run 04), and
+       the chain port registers in ``scripts/check_clocks.tcl``.
 
 Review of the specification
 ---------------------------
@@ -200,7 +212,7 @@ specification or the integration notes.
        and waits while the rows between are sent and discarded.
      - The software sets the first row to the lowest row that line 0 uses
        less the guard rows. The rule is in the integration notes.
-     - Bench run ``misses`` (row jump) shows the recovery.
+     - Bench run ``row_jump`` shows the recovery.
    * - S4
      - serious
      - The guard rows and the rows that one line spans were not bounded
