@@ -40,3 +40,20 @@ signoff:
 		echo "== $$check"; $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
 	done; \
 	exit $$status
+
+# hand-off set for chip integration, from the routed block and its sign-off parasitics
+HANDOFF_DIR ?= $(BUILD)/handoff
+SIGNOFF_DIR ?= $(BUILD)/signoff/sulafat_comp
+.PHONY: handoff
+handoff: gds views
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/spef
+	cp $(FLOW_DIR)/sulafat_comp.gds $(FLOW_DIR)/finish.v $(FLOW_DIR)/scan_chains.json $(HANDOFF_DIR)/
+	cp $(VIEWS_DIR)/sulafat_comp.lef $(VIEWS_DIR)/sulafat_comp_SS.lib $(VIEWS_DIR)/sulafat_comp_TT.lib \
+		$(VIEWS_DIR)/sulafat_comp_FF.lib $(HANDOFF_DIR)/
+	cp constraints/*.sdc $(HANDOFF_DIR)/sdc/
+	for corner in SS TT FF; do \
+		test -f $(SIGNOFF_DIR)/parasitics/$$corner.spef || { echo "no sign-off parasitics for $$corner: run make signoff"; exit 1; }; \
+		cp $(SIGNOFF_DIR)/parasitics/$$corner.spef $(HANDOFF_DIR)/spef/; \
+	done
+	ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/spef

@@ -61,7 +61,7 @@ Decision
 
 The sizing parameter ``PIXEL_FIFO_DEPTH`` was set to 48, the top of its
 accepted range, which brings the count nearest 50,000. Run 04 synthesized
-36,686 cells with it. The gap of about 13,000 cells remains, since no
+36,695 cells with it. The gap of about 13,000 cells remains, since no
 function is added to reach a size. The throughput figure of the bench is
 0.999 pixels per cycle at 32 entries (the bench at commit ``e624cab``)
 and at 48 entries (run 04).
