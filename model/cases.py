@@ -96,6 +96,15 @@ def row_jump_mapping():
     return mapping
 
 
+def layer_edges():
+    """left half of a line on texel column 0, right half on texel row 0"""
+    def mapping(column, line):
+        if column <= 512:
+            return 0.0, (512 - column) / 64.0
+        return (column - 512) / 2.0, 0.0
+    return mapping
+
+
 def define_cases():
     return [
         Case("workload",
@@ -132,6 +141,11 @@ def define_cases():
              "layer disabled, every pixel is the upstream pixel",
              model.Config(enable=False, guard=1, lines=4, texel_seed=0xD15, upstream_seed=0xD16),
              identity()),
+        Case("layer_edges",
+             "U exactly zero on the left half of each line and V on the right half, with Q varying",
+             model.Config(guard=1, lines=4, texel_seed=0xED6, upstream_seed=0xED7,
+                          pose=pose(perspective=(0.5 / 256, 0.05), centre=(0.0, 0.0))),
+             layer_edges()),
     ]
 
 
