@@ -10,6 +10,7 @@ module sulafat_comp_tb;
   logic         ring_rst_n;
   longint       cycle;
   logic         frame_start = 1'b0;
+  logic         test_mode = 1'b0;
 
   logic [31:0]  chain_in_data;
   logic         chain_in_valid;
@@ -69,7 +70,7 @@ module sulafat_comp_tb;
     .row_tuser       (row_tuser),
     .row_credit      (row_credit),
     .scan_en         (1'b0),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .scan_in         (8'h00),
     .scan_out        (scan_out)
   );
@@ -273,6 +274,27 @@ module sulafat_comp_tb;
       u_ring.mesh_write(1'b1, 8'(i), c.mesh_odd[i]);
       u_ring.idle(mesh_gap);
     end
+  endtask
+
+  // the words written are the ones loaded, so the frame's pixels stay as the
+  // model gives them while span setup reads the mesh
+  task automatic rewrite_mesh_during_frame(vector_case c);
+    start_frame(c);
+    push_frame(c);
+    for (int i = 0; i < c.even_words() || i < c.odd_words(); i++) begin
+      if (i < c.even_words()) begin
+        u_ring.mesh_write(1'b0, 8'(i), c.mesh_even[i]);
+        u_ring.idle(mesh_gap);
+      end
+      if (i < c.odd_words()) begin
+        u_ring.mesh_write(1'b1, 8'(i), c.mesh_odd[i]);
+        u_ring.idle(mesh_gap);
+      end
+    end
+    if (u_checker.frame_first_edge > frame_edge && u_checker.frame_pixels >= (c.lines() - 2) * COLUMNS)
+      fail("the frame was nearly over before the last mesh write");
+    expect_status(MESH_DROPPED, 0, {"after mesh writes during a frame of ", c.name});
+    wait_drained();
   endtask
 
   task automatic configure(vector_case c);
@@ -566,9 +588,10 @@ module sulafat_comp_tb;
     expect_status(WRITE_DROPPED, 0, "after clearing it");
     check_miss_bits(first_row_20);
 
-    // without a commit the frame keeps the active values
+    // without a commit the frame keeps the active values; mesh writes
+    // during it are taken at the controller's spacing
     write_registers(identity);
-    run_frame(first_row_20, 0);
+    rewrite_mesh_during_frame(first_row_20);
 
     load_mesh(identity);
     run_frame(identity);
@@ -593,6 +616,11 @@ module sulafat_comp_tb;
     settle_status();
     expect_status(MARKER_SLIP, 1, "after upstream pixels ahead of the sof");
 
+    // a commit with no frame start after it is still pending at the reset
+    u_ring.commit();
+    u_ring.idle(4);
+    expect_status(COMMIT_PENDING, 1, "after a commit");
+
     // full downstream stall with a row in progress
     u_sink.hold = 1;
     start = cycle;
@@ -604,9 +632,14 @@ module sulafat_comp_tb;
              u_checker.pending());
     u_clock.core_reset_assert();
 
-    // the ring runs on; mesh writes are dropped
+    // the ring runs on; the pending commit is abandoned and mesh writes are
+    // dropped
     settle_status();
     expect_status(CORE_RESET, 1, "during the core reset");
+    expect_status(COMMIT_PENDING, 0, "during the core reset");
+    expect_status(RESET_DROPPED, 1, "after a commit pending at the core reset");
+    clear_status(32'h1 << RESET_DROPPED);
+    expect_status(RESET_DROPPED, 0, "after clearing it during the core reset");
     u_ring.mesh_write(1'b0, 8'd0, ~c.mesh_even[0]);
     u_ring.mesh_write(1'b1, 8'd0, ~c.mesh_odd[0]);
     expect_status(RESET_DROPPED, 1, "after a mesh write during the core reset");
@@ -629,6 +662,7 @@ module sulafat_comp_tb;
       fail($sformatf("unblended pass-through of up to %0d cycles, expected 5", u_checker.strict_latency_max));
     settle_status();
     expect_status(CORE_RESET, 0, "after the core reset");
+    expect_status(COMMIT_PENDING, 0, "after the core reset");
     expect_status(MARKER_SLIP, 0, "after the core reset");
     clear_status(32'h1 << RESET_DROPPED);
     expect_status(RESET_DROPPED, 0, "after clearing it");
@@ -649,12 +683,44 @@ module sulafat_comp_tb;
     u_clock.ring_rst_n = value;
   endfunction
 
+  // in test mode each reset follows its pin, so the ring stops forwarding
+  // from the first ring edge with ring_rst_n low; the core is held in reset
+  // meanwhile, because test mode opens its clock gates
+  task automatic check_test_mode_ring_reset();
+    bit sent = 0;
+    u_clock.core_reset_assert();
+    repeat (4) @(negedge clk);
+    test_mode = 1'b1;
+    u_ring.idle(2);
+    fork
+      begin
+        u_ring.write_register(LINES, 32'd9, 1);
+        sent = 1;
+      end
+    join_none
+    repeat (3) @(posedge ring_clk);
+    u_clock.ring_reset_assert();
+    for (int edge_count = 1; edge_count <= 6; edge_count++) begin
+      @(negedge ring_clk);
+      if (ring_out_valid) fail($sformatf("ring_out_valid %0d ring edges into a ring reset in test mode", edge_count));
+    end
+    wait (sent);
+    u_clock.ring_reset_release();
+    repeat (u_ring.release_hold + 1) @(posedge ring_clk);
+    @(negedge clk);
+    test_mode = 1'b0;
+    u_clock.core_reset_release();
+    u_ring.write_register(LINES, 32'd7);
+    check_register(LINES, 32'd7);
+  endtask
+
   task automatic run_ring_reset();
     int delays [5] = '{1, 2, 3, 4, 40};
     vector_case c = load_case("identity");
     vector_case short_frame = load_case("identity");
     entry_t entry;
 
+    check_test_mode_ring_reset();
     configure(c);
     commit_and_start(c);
     push_frame(c);
@@ -775,9 +841,16 @@ module sulafat_comp_tb;
 
   task automatic run_row_jump();
     vector_case c = load_case("row_jump");
+    vector_case edges = load_case("layer_edges");
     configure(c);
     run_frame(c);
     check_miss_bits(c);
+
+    // coordinates of exactly zero under a varying Q
+    clear_status(32'h3);
+    configure(edges);
+    run_frame(edges);
+    check_miss_bits(edges);
   endtask
 
   task automatic run_disabled();
