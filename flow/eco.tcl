@@ -55,42 +55,107 @@ proc port_leaves {} {
 
 proc port_offsets {} {
     set mean [mean_arrival]
-    set found {}
     dict for {net pins} [port_leaves] {
         set offsets [lmap pin [lsort -unique $pins] { expr {[arrival [get_pins $pin]] - $mean} }]
         set earliest [tcl::mathfunc::min {*}$offsets]
         set latest [tcl::mathfunc::max {*}$offsets]
         puts [format "eco: %s, %d port registers from %+.1f to %+.1f ps against the mean of %.1f ps" \
             $net [llength $offsets] $earliest $latest $mean]
-        dict set found $net $earliest
     }
-    return $found
+}
+
+# delay buffer ahead of some clock pins of one net, with an exact undo
+proc insert_delay {master loads name net_name} {
+    set block [ord::get_db_block]
+    set upstream [[lindex $loads 0] getNet]
+    set delayed [odb::dbNet_create $block $net_name]
+    $delayed setSigType CLOCK
+    set buffer [odb::dbInst_create $block $master $name]
+    set x_sum 0
+    set y_sum 0
+    foreach load $loads {
+        lassign [$load getAvgXY] found x y
+        incr x_sum $x
+        incr y_sum $y
+        $load disconnect
+        $load connect $delayed
+    }
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $delayed
+    $buffer setLocation [expr {$x_sum / [llength $loads]}] [expr {$y_sum / [llength $loads]}]
+    $buffer setPlacementStatus PLACED
+    return [list $buffer $delayed $upstream $loads]
+}
+
+proc remove_delay {trial} {
+    lassign $trial buffer delayed upstream loads
+    foreach load $loads {
+        $load disconnect
+        $load connect $upstream
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $delayed
+}
+
+proc offset_range {pins mean} {
+    set offsets [lmap pin $pins { expr {[arrival [get_pins $pin]] - $mean} }]
+    return [list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 }
 
 # chain port registers against the mean arrival
-# The routed tree clocks the chain port registers up to 10 ps before the mean, against a target of
-# 10 ps either way. A leaf with a port register over 8 ps early gets a buffer ahead of its driver,
-# which delays that leaf alone by about 15 ps. Sizing the driver down moved them by under 3 ps.
+# The routed tree clocks some chain port registers up to 12 ps before the mean, against a target of
+# 10 ps either way. The delay of one buffer ranges from about 0 to 30 ps with its size, its place and
+# the leaf behind it, and does not grow with size, so every candidate is inserted and timed in turn.
+# A buffer goes either ahead of the leaf driver or ahead of the port registers alone. The new short
+# nets are estimated from placement, which came within 0.7 ps of the routed result.
 extract_for_timing
-set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
+set window 8.0
+set mean [mean_arrival]
+set delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                 BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set choices {}
+port_offsets
+dict for {net pins} [port_leaves] {
+    set pins [lsort -unique $pins]
+    lassign [offset_range $pins $mean] earliest latest
+    if {$earliest >= -$window} continue
+    set driver [[[$block findNet $net] getFirstOutput] getInst]
+    set places [list driver [list [$driver findITerm A]] ports [lmap pin $pins { $block findITerm $pin }]]
+    set best ""
+    set best_worst [expr {max(-$earliest, abs($latest))}]
+    foreach {place loads} $places {
+        foreach cell $delay_cells {
+            set trial [insert_delay [$db findMaster $cell] $loads eco_trial eco_trial_net]
+            lassign [offset_range $pins $mean] low high
+            remove_delay $trial
+            puts [format "eco: %s, %s ahead of the %s, from %+.1f to %+.1f ps" $net $cell $place $low $high]
+            set worst [expr {max(abs($low), abs($high))}]
+            if {$worst <= $window && $worst < $best_worst} {
+                set best [list $place $cell $low $high]
+                set best_worst $worst
+            }
+        }
+    }
+    read_spef $build_dir/eco.spef
+    if {$best eq ""} {
+        puts [format "eco: %s left as it is, no delay lands it within %.0f ps" $net $window]
+        continue
+    }
+    lassign $best place cell low high
+    puts [format "eco: %s takes %s ahead of the %s, from %+.1f..%+.1f to %+.1f..%+.1f ps" \
+        $net $cell $place $earliest $latest $low $high]
+    dict set choices $net [list $place $cell [dict get $places $place] [$driver getName]]
+}
+
 set inserted {}
-dict for {net earliest} [port_offsets] {
-    if {$earliest >= -8.0} continue
-    set driver [[$block findNet $net] getFirstOutput]
-    set leaf [$driver getInst]
-    set input [$leaf findITerm A]
-    set upstream [$input getNet]
-    set delayed [odb::dbNet_create $block ${net}_delayed]
-    $delayed setSigType CLOCK
-    set buffer [odb::dbInst_create $block $delay_master [$leaf getName]_delay]
-    $input disconnect
-    $input connect $delayed
-    [$buffer findITerm A] connect $upstream
-    [$buffer findITerm Y] connect $delayed
-    lassign [$leaf getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend inserted $buffer $upstream
+dict for {net choice} $choices {
+    lassign $choice place cell loads driver
+    if {$place eq "driver"} {
+        set trial [insert_delay [$db findMaster $cell] $loads ${driver}_delay ${net}_delayed]
+    } else {
+        set trial [insert_delay [$db findMaster $cell] $loads ${driver}_port_delay ${net}_ports]
+    }
+    lappend inserted [lindex $trial 0] [lindex $trial 2]
 }
 
 if {[llength $inserted]} {
