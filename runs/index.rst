@@ -56,3 +56,21 @@ the sign-off's record check compares with.
      - 0
      - 0
      - 54.0% of 215.040 x 301.056 um
+   * - `05 <05-frozen-rtl.rst>`_
+     - ``6a642aa``
+     - sign-off, stopped after FAIL (ir 0.614%)
+     - passed
+     -
+     - passed
+     -
+     -
+     - 54.0% of 215.040 x 301.056 um
+   * - `06 <06-signoff-pass.rst>`_
+     - ``c783a91``
+     - SIGNOFF PASS; own clock check FAIL (chain port +21.0 ps)
+     - +36.8
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 53.9% of 215.040 x 301.056 um
