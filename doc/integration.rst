@@ -10,7 +10,8 @@ routing. The behaviour at the ports is specified in the interface
 specification, and the sizes and budgets are derived in the plan.
 
 Figures of the routed block are those of run 04, the sign-off of the
-frozen RTL before its clock tree was rebuilt. Each figure names its run.
+frozen RTL before its clock tree was rebuilt, or of run 06, the sign-off
+that passed. Each figure names its run.
 
 Placement and abutment
 ----------------------
@@ -268,9 +269,10 @@ tracks. The chip's grid on M8 and M9 connects to them.
 The static drop limit of 2% per rail is shared between the levels. The
 block is signed off at 0.5% measured from its M7 pins, and the chip's grid
 must hold its own drop to the block's pins within 1.5%. The block's static
-drop is 0.421% on VDD and 0.453% on VSS at its M7 pins (run 04).
+drop is 0.301% on VDD and 0.248% on VSS at its M7 pins (run 06, with the
+denser M5 straps; 0.421% and 0.453% in run 04).
 
-On the workload at TT the block draws 102.6 mW (run 04), 1.6 W/mm2 on
+On the workload at TT the block draws 102.7 mW (run 06), 1.6 W/mm2 on
 average over the die. The ten SRAM macros draw 83.9 mW of it in their
 25,153 um2, so they are the hot spots:
 
@@ -350,22 +352,22 @@ Results
      - 215.040 x 301.056 um (run 04)
    * - ``clk`` insertion delay at SS
      - at most 350 ps
-     - 288.6 to 340.2 ps in the model (run 04)
+     - 280.8 to 331.6 ps in the model (run 06)
    * - ``ring_clk`` insertion delay at SS
      - at most 350 ps
-     - 186.1 to 206.0 ps in the model (run 04)
+     - 168.5 to 185.8 ps in the model (run 06)
    * - pair setup through the models at SS
      - no violation
-     - chain slack 516.7 ps (run 04)
+     - chain slack 528.3 ps (run 06)
    * - pair hold through the models at FF
      - no violation
-     - chain slack 78.7 ps (run 04)
+     - chain slack 78.3 ps (run 06)
    * - model port timing against the routed block
      - within 10 ps
-     - within 0.9 ps at SS, TT and FF (run 04)
+     - within 1.2 ps at SS, TT and FF (run 06)
    * - static IR drop in the block
      - at most 0.5%
-     - 0.421% VDD, 0.453% VSS (run 04, estimate)
+     - 0.301% VDD, 0.248% VSS (run 06, estimate)
    * - power at TT on the workload
      - about 80 mW (estimate)
-     - 102.6 mW, macros 83.9 mW (run 04, estimate)
+     - 102.7 mW, macros 83.9 mW (run 06, estimate)
