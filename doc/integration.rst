@@ -223,16 +223,27 @@ The source has these obligations:
 - It sends rows in order from the active first row, one row of 256 beats
   for each ``row_credit`` pulse, with ``row_tlast`` on beat 255.
 - It sets ``row_tuser`` on the first beat of the first row of each frame.
-- At its own frame start it drops every unused credit and any partial
-  row, and begins again with the first row and ``row_tuser``.
+- At each ``row_restart`` pulse it drops every unused credit and any
+  partial row, and begins again with the first row and ``row_tuser``. It
+  reacts within 8 cycles of the pulse at the pin (``row_tready`` is low for
+  those cycles). It uses no frame strobe of its own for the row stream.
 - It raises ``row_tvalid`` without waiting for ``row_tready``, and a beat
   is transferred only at an edge where both are high.
 
-``row_credit`` is a one-cycle pulse, and several may come in consecutive
-cycles. ``frame_start`` is sampled on ``clk``, and a frame starts at its
-rising edge. A credit pulse sampled at the frame start edge or before it
-belongs to the old frame, and the block issues none after that edge until
-the new frame has begun.
+``row_credit`` and ``row_restart`` are one-cycle pulses, and several
+credits may come in consecutive cycles. A credit pulse sampled before the
+``row_restart`` pulse belongs to the old frame, every later one to the new
+frame, and the two never come in the same cycle. A source that sees both
+through a pipeline of any depth keeps them in order and needs nothing else.
+
+``frame_start`` is sampled on ``clk``, and a frame starts at its rising
+edge. It reaches every instance of a chain, and the chain's first pixel
+source, at the same ``clk`` edge: at a frame start each instance clears
+``sof`` on the upstream pixels it holds, and a pixel moving between two
+instances whose strobes differed could keep an old ``sof``. The first
+pixel source clears ``sof`` on the pixels it holds at a frame start and
+offers the new frame's first pixel at the third edge after the frame start
+edge at the earliest.
 
 Layer configuration
 -------------------

@@ -118,6 +118,11 @@ through one gate. All ports but the ring ports and ``ring_clk`` are in the
      - out
      - 1
      - One-cycle pulse, one for each row that the source may send.
+   * - ``row_restart``
+     - out
+     - 1
+     - One-cycle pulse: the source drops what it owes and starts a new
+       frame (see *Row stream*).
    * - ``scan_en``, ``test_mode``
      - in
      - 1
@@ -151,7 +156,10 @@ consecutive cycles, and packets are separated by at least one cycle with
 ``ring_in_valid`` low before its last byte) is discarded by its target. An
 instance coming out of a ring reset forwards and decodes nothing until it
 has seen a cycle with ``ring_in_valid`` low, so a packet cut by a reset
-never reaches the next instance as a misaligned one.
+never reaches the next instance as a misaligned one. The bytes of a cut
+packet that an instance forwarded before its reset reach the next instance
+as a short run, which that instance forwards and its target discards. Only
+the cut packet is lost; the next packet is decoded by every instance.
 
 Packets
 ~~~~~~~
@@ -319,9 +327,18 @@ texel ``x`` lies in lane ``x % 8`` of 256-bit word ``x / 8``, which is beats
 expected on beat 255 and is otherwise not used.
 
 The source sends rows in order, starting with the active first row, and
-sends one row for each ``row_credit`` pulse. At a frame start the source
-drops its unused credits and any partial row, and sends the first row with
-``row_tuser`` on its first beat.
+sends one row for each ``row_credit`` pulse. At each ``row_restart`` pulse
+the source drops its unused credits and any partial row, and starts a new
+frame: the next row it sends is the active first row, with ``row_tuser`` on
+its first beat. The source needs no frame strobe of its own, so it does not
+matter whether it would see ``frame_start`` before or after the block does.
+
+The block pulses ``row_restart`` once after each frame start, at the third
+``clk`` edge after the frame start edge, and never otherwise. ``row_tready``
+is low at the edge at which ``row_restart`` is high and at the 7 edges
+after it, and every beat transferred before that edge is discarded, so a
+source that reacts to ``row_restart`` within 8 cycles sends nothing that
+the block could take for the new frame's first row.
 
 Credits
 ~~~~~~~
@@ -333,10 +350,11 @@ frame therefore gets 16 credits, fewer where the last row is nearer, and
 rows past the last row are never credited. Credits are issued whether or
 not the layer is enabled.
 
-A pulse that the source samples at the ``clk`` edge of a frame start, or
-before it, belongs to the old frame. ``row_credit`` is low at every edge
-after that until the new frame has begun, so every later pulse belongs to
-the new frame.
+A credit pulse sampled before the edge at which ``row_restart`` is high
+belongs to the old frame, and every one sampled after it to the new frame.
+``row_credit`` is low at that edge. Credits are counted, never returned:
+neither the retirement of a row nor the arrival of one issues or withholds
+a credit, so a jump of ``base`` loses none and issues none twice.
 
 Row acceptance
 ~~~~~~~~~~~~~~
@@ -345,9 +363,17 @@ The block numbers the rows it receives from the first row on. A row whose
 number is below ``base`` when its first beat arrives is accepted and
 discarded. A row is written into slot ``row % 16`` only after the row 16
 below it has been retired. Until then ``row_tready`` stays low, so a stray
-credit delays a row and never overwrites one. After a frame start, and
+credit delays a row and never overwrites one. After ``row_restart``, and
 after a core reset, the block accepts and discards beats until one with
 ``row_tuser``, which starts the first row.
+
+A row is readable once it and every row before it have been received in
+full; rows complete in order. A row whose first beat arrived inside the
+window is received in full into its slot even if ``base`` passes it
+before its last beat; it makes no row of the new window readable, since
+those rows are numbered above it. A row of the new window that maps to
+the same slot waits for the slot as above, and a texel of it stalls until
+that row itself has been written in full.
 
 Window and misses
 -----------------
@@ -383,6 +409,16 @@ forwards the blended pixel with the upstream pixel's markers.
 - With the layer disabled every upstream pixel passes unblended and the
   slip rules do not apply.
 
+At a frame start the block clears ``sof`` on every upstream pixel that it
+holds at the second edge after the frame start edge, including those it
+accepts at that edge and the one waiting at ``chain_out``; this is the only
+case in which a marker changes before a transfer. An old pixel therefore
+never pairs with the new frame's own ``sof``, and passes unblended ahead
+of it. The chain's first source clears ``sof`` on the pixels that it holds
+in the same way, and offers the new frame's first pixel at the third edge
+after the frame start edge at the earliest. Every instance of a chain sees
+``frame_start`` at the same edge (see the integration notes).
+
 An upstream pixel accepted at edge ``t`` that meets no stall (its own-layer
 pixel is waiting and ``chain_out_ready`` is high) is transferred at
 ``chain_out`` at edge ``t + 5``. The limit is ``t + 6``.
@@ -392,8 +428,10 @@ Frame start during a frame
 
 A frame start while a frame is in progress ends it. The own-layer pipeline
 and its FIFO are emptied, the window empties, and ``base`` takes the first
-row that is active after that frame start. The blend realigns by the marker
-rules above.
+row that is active after that frame start. Upstream pixels of the old frame
+lose their ``sof`` (see *Blend and markers*) and pass unblended once the
+new frame's first own-layer pixel is ready, and the new frame's upstream
+``sof`` pairs with the new frame's own ``sof``.
 
 Throughput
 ----------
@@ -417,10 +455,11 @@ Resets
      - Clears the pixel pipeline, the window, the FIFO, the core status bits
        and the active registers, so the layer stays disabled until a commit
        and a frame start. While it is asserted ``chain_in_ready``,
-       ``row_tready``, ``row_credit`` and ``chain_out_valid`` are low. After
-       it the refill discards beats until one with ``row_tuser``. The ring
-       keeps running, and ring writes to the core side are dropped with
-       RESET_DROPPED until the reset has passed the synchronizers.
+       ``row_tready``, ``row_credit``, ``row_restart`` and ``chain_out_valid``
+       are low. After it the refill discards beats until one with
+       ``row_tuser``. The ring keeps running, and ring writes to the core
+       side are dropped with RESET_DROPPED until the ring side has seen the
+       end of the core reset (see below).
    * - ``ring_rst_n`` alone
      - Clears the ring stage, the packet decoder, the ring status bits and
        the handshake control, and the ring forwards nothing while it is
@@ -428,10 +467,20 @@ Resets
        values, because the core can be copying them. The core keeps running
        on its active registers.
    * - either
-     - Returns both ends of every handshake between the domains to idle,
-       since each side sees the other's reset through a synchronizer. A
+     - Returns both ends of every handshake between the domains to idle. A
        commit pending when the ring is reset is lost, and a mesh write in
        progress is either completed or dropped whole.
+
+A core reset of any width is seen by the ring side. The core end of the
+crossing raises a reset level that stays up until the ring side has
+answered it through a synchronizer, and it stays in reset until that answer
+has been withdrawn again, so it accepts no request from before the reset.
+The ring side cancels a pending commit when it sees the level, with
+RESET_DROPPED, and shows the level as CORE_RESET. A ring reset lasts at
+least two ``ring_clk`` cycles inside the block, which the core side always
+sees, and the ring side takes no new request until the core's end of that
+handshake is idle. Two core resets closer together than the answer's round
+trip (about 4 ``ring_clk`` cycles) are seen by the ring side as one.
 
 Each reset pin passes a two-flop synchronizer, so a reset takes effect
 from the third edge of its clock after the pin falls at the latest, and
