@@ -17,7 +17,7 @@ if {[info exists ::env(SCAN_ENABLE_FREE)]} {
 
 # port loads, light where the neighbour abuts
 set_load 3 [get_ports {chain_in_ready chain_out_data* chain_out_valid chain_out_sof chain_out_eol ring_out_data* ring_out_valid}]
-set_load 10 [get_ports {row_tready row_credit scan_out*}]
+set_load 10 [get_ports {row_tready row_credit row_restart scan_out*}]
 
 source constraints/common.sdc
 
@@ -44,7 +44,7 @@ set_output_delay {*}$core_clock -min 0 $chain_outputs
 
 # row stream, credit and frame strobe
 set row_inputs [get_ports {row_tdata* row_tvalid row_tlast row_tuser frame_start}]
-set row_outputs [get_ports {row_tready row_credit}]
+set row_outputs [get_ports {row_tready row_credit row_restart}]
 set_input_delay {*}$core_clock -max 520 $row_inputs
 set_input_delay {*}$core_clock -min 0 $row_inputs
 set_output_delay {*}$core_clock -max 520 $row_outputs

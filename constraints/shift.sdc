@@ -21,7 +21,7 @@ set ring_clock [at_mean_arrival ring_clk]
 # core domain ports
 # In shift mode each reset pin drives its domain's resets straight, as a test input of that clock.
 set core_inputs [get_ports {rst_n chain_in_data* chain_in_valid chain_in_sof chain_in_eol chain_out_ready row_tdata* row_tvalid row_tlast row_tuser frame_start scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_outputs [get_ports {chain_in_ready chain_out_data* chain_out_valid chain_out_sof chain_out_eol row_tready row_credit scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set core_outputs [get_ports {chain_in_ready chain_out_data* chain_out_valid chain_out_sof chain_out_eol row_tready row_credit row_restart scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_clock -max 3000 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max 3000 $core_outputs

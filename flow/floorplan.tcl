@@ -182,7 +182,7 @@ foreach {west east} $partners {
 # The south edge holds the stream, credit, strobe, clocks, resets and test ports on M5; clk stands
 # at the centre, where its tree enters.
 set south {}
-foreach port [get_ports {scan_in* scan_en test_mode ring_clk ring_rst_n row_tdata* frame_start rst_n row_tvalid row_tlast row_tuser row_tready row_credit scan_out*}] {
+foreach port [get_ports {scan_in* scan_en test_mode ring_clk ring_rst_n row_tdata* frame_start rst_n row_tvalid row_tlast row_tuser row_tready row_credit row_restart scan_out*}] {
     lappend south [get_name $port]
 }
 set half [expr {[llength $south] / 2}]

@@ -3,6 +3,7 @@ module blend (
   input  logic        reset,
   input  logic        test_enable,
   input  logic        config_enable,
+  input  logic        frame_begin,
 
   input  logic        own_valid,
   output logic        own_ready,
@@ -54,7 +55,8 @@ module blend (
 
   // input register
   logic        input_valid;
-  logic [33:0] input_word;
+  logic [32:0] input_word;
+  logic        input_sof;
   logic        input_clk;
 
   clock_gate u_input_gate (
@@ -65,7 +67,21 @@ module blend (
   );
 
   always_ff @(posedge input_clk) begin
-    input_word <= {chain_in_eol, chain_in_sof, chain_in_data};
+    input_word <= {chain_in_eol, chain_in_data};
+  end
+
+  // sof is cleared on every held upstream pixel at a frame start, so an old
+  // pixel never pairs with the new frame's own sof
+  logic sof_clear;
+
+  assign sof_clear = reset || frame_begin;
+
+  always_ff @(posedge clk) begin
+    if (sof_clear) begin
+      input_sof <= 1'b0;
+    end else if (chain_in_ready) begin
+      input_sof <= chain_in_sof;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -79,16 +95,20 @@ module blend (
   // skid buffer
   logic [1:0]  skid_count;
   logic [1:0]  skid_count_next;
-  logic [33:0] skid_head;
-  logic [33:0] skid_tail;
+  logic [32:0] skid_head;
+  logic [32:0] skid_tail;
+  logic        skid_head_sof;
+  logic        skid_tail_sof;
   logic        head_load;
   logic        tail_load;
-  logic [33:0] candidate;
+  logic [32:0] candidate;
+  logic        candidate_sof;
   logic        candidate_valid;
   logic        take;
 
   always_comb begin
     candidate = skid_count != 2'd0 ? skid_head : input_word;
+    candidate_sof = skid_count != 2'd0 ? skid_head_sof : input_sof;
     candidate_valid = skid_count != 2'd0 || input_valid;
     skid_count_next = skid_count + 2'(input_valid) - 2'(take);
     head_load = (skid_count == 2'd0 && input_valid && !take)
@@ -123,6 +143,20 @@ module blend (
     skid_tail <= input_word;
   end
 
+  always_ff @(posedge clk) begin
+    if (sof_clear) begin
+      skid_head_sof <= 1'b0;
+      skid_tail_sof <= 1'b0;
+    end else begin
+      if (head_load) begin
+        skid_head_sof <= skid_count == 2'd2 ? skid_tail_sof : input_sof;
+      end
+      if (tail_load) begin
+        skid_tail_sof <= input_sof;
+      end
+    end
+  end
+
   // a pixel is counted as arriving whenever ready was high, so chain_in_valid reaches only the input register
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -139,7 +173,6 @@ module blend (
 
   // pairing by markers
   logic advance;
-  logic candidate_sof;
   logic paired;
   logic passed;
   logic discard;
@@ -147,7 +180,6 @@ module blend (
   logic [31:0] source;
 
   always_comb begin
-    candidate_sof = candidate[32];
     paired = config_enable && own_valid && candidate_sof == own_sof;
     passed = !config_enable || (own_valid && own_sof && !candidate_sof);
     discard = config_enable && candidate_valid && candidate_sof && own_valid && !own_sof;
@@ -202,7 +234,8 @@ module blend (
   logic [15:0] partial_sum [4];
   logic [14:5] partial_carry [4];
   logic [31:0] source_first;
-  logic [1:0]  markers_first;
+  logic        eol_first;
+  logic        sof_first;
 
   always_comb begin
     for (int channel = 0; channel < 4; channel++) begin
@@ -217,25 +250,27 @@ module blend (
       partial_carry[channel] <= reduced[channel][30:21];
     end
     source_first <= source;
-    markers_first <= candidate[33:32];
+    eol_first <= candidate[32];
   end
 
   // product
   logic [15:0] product [4];
   logic [31:0] source_second;
-  logic [1:0]  markers_second;
+  logic        eol_second;
+  logic        sof_second;
 
   always_ff @(posedge stage_clk[1]) begin
     for (int channel = 0; channel < 4; channel++) begin
       product[channel] <= partial_sum[channel] + {1'b0, partial_carry[channel], 5'b00000};
     end
     source_second <= source_first;
-    markers_second <= markers_first;
+    eol_second <= eol_first;
   end
 
   // divide by 255 and add
   logic [16:0] total [4];
-  logic [33:0] result;
+  logic [32:0] result;
+  logic        sof_result;
 
   always_comb begin
     for (int channel = 0; channel < 4; channel++) begin
@@ -248,12 +283,13 @@ module blend (
     for (int channel = 0; channel < 4; channel++) begin
       result[8*channel +: 8] <= total[channel][16] ? 8'hff : total[channel][15:8];
     end
-    result[33:32] <= markers_second;
+    result[32] <= eol_second;
   end
 
   // elastic entry in front of the output register
   // the stages behind stall on its valid alone, so chain_out_ready drives only the output register and the two valids
-  logic [33:0] spare;
+  logic [32:0] spare;
+  logic        sof_spare;
   logic        spare_clk;
 
   clock_gate u_spare_gate (
@@ -278,7 +314,34 @@ module blend (
   );
 
   always_ff @(posedge output_clk) begin
-    {chain_out_eol, chain_out_sof, chain_out_data} <= spare_valid ? spare : result;
+    {chain_out_eol, chain_out_data} <= spare_valid ? spare : result;
+  end
+
+  // sof through the stages
+  always_ff @(posedge clk) begin
+    if (sof_clear) begin
+      sof_first <= 1'b0;
+      sof_second <= 1'b0;
+      sof_result <= 1'b0;
+      sof_spare <= 1'b0;
+      chain_out_sof <= 1'b0;
+    end else begin
+      if (take) begin
+        sof_first <= candidate_sof;
+      end
+      if (advance && stage_valid[0]) begin
+        sof_second <= sof_first;
+      end
+      if (advance && stage_valid[1]) begin
+        sof_result <= sof_second;
+      end
+      if (!spare_valid && stage_valid[2]) begin
+        sof_spare <= sof_result;
+      end
+      if (!chain_out_valid || chain_out_ready) begin
+        chain_out_sof <= spare_valid ? sof_spare : sof_result;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -93,6 +93,16 @@ module register_crossing (
     .data_out (ring_core_in_reset)
   );
 
+  // the ring's answer to the core reset level
+  logic core_reset_seen;
+  logic reset_answer_synchronized;
+
+  synchronizer u_reset_answer_sync (
+    .clk      (clk),
+    .data_in  (core_reset_seen),
+    .data_out (reset_answer_synchronized)
+  );
+
   for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : g_status_sync
     synchronizer u_status_sync (
       .clk      (ring_clk),
@@ -109,7 +119,6 @@ module register_crossing (
   assign clear_busy = ring_clear_active || clear_done_synchronized;
 
   // a commit pending when the ring first sees a core reset is cancelled
-  logic core_reset_seen;
   logic core_reset_start;
   logic commit_accept;
 
@@ -159,11 +168,27 @@ module register_crossing (
     end
   end
 
-  // core side commit
-  assign core_commit_request = commit_request_synchronized && !core_commit_done;
+  // core reset level, held until the ring has answered it
+  // a pulse shorter than a ring_clk cycle would otherwise pass unseen, and
+  // the core end stays in reset until the answer is withdrawn, so no request
+  // from before the reset is taken
+  logic crossing_reset;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
+      core_reset_level <= 1'b1;
+    end else if (reset_answer_synchronized) begin
+      core_reset_level <= 1'b0;
+    end
+  end
+
+  assign crossing_reset = core_reset || core_reset_level || reset_answer_synchronized;
+
+  // core side commit
+  assign core_commit_request = commit_request_synchronized && !core_commit_done && !crossing_reset;
+
+  always_ff @(posedge clk) begin
+    if (crossing_reset) begin
       core_commit_done <= 1'b0;
     end else if (core_commit_acknowledge) begin
       core_commit_done <= 1'b1;
@@ -177,13 +202,13 @@ module register_crossing (
   // that finds the request still up and writes the word again
   logic mesh_start;
 
-  assign mesh_start = mesh_request_synchronized && !core_mesh_done && !core_mesh_pending;
+  assign mesh_start = mesh_request_synchronized && !core_mesh_done && !core_mesh_pending && !crossing_reset;
   assign mesh_write_request = mesh_start;
   assign mesh_write_address = ring_mesh_address;
   assign mesh_write_data = ring_mesh_word;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (crossing_reset) begin
       core_mesh_done <= 1'b0;
       core_mesh_pending <= 1'b0;
     end else begin
@@ -204,26 +229,27 @@ module register_crossing (
   logic       clear_apply;
   logic [2:0] status_events;
 
-  assign clear_apply = clear_request_synchronized && !core_clear_done;
+  assign clear_apply = clear_request_synchronized && !core_clear_done && !crossing_reset;
   assign status_events = {event_marker_slip, event_outside, event_texel_miss};
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (crossing_reset) begin
       core_clear_done <= 1'b0;
-      core_status <= '0;
     end else begin
       core_clear_done <= clear_request_synchronized;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      core_status <= '0;
+    end else begin
       if (clear_apply) begin
         core_status <= (core_status & ~ring_clear_mask) | status_events;
       end else begin
         core_status <= core_status | status_events;
       end
     end
-  end
-
-  // registered so that the ring samples one flop
-  always_ff @(posedge clk) begin
-    core_reset_level <= core_reset;
   end
 
 endmodule

@@ -13,6 +13,7 @@ module row_refill (
   output logic         row_tready,
   input  logic         row_tuser,
   output logic         row_credit,
+  output logic         row_restart,
 
   input  logic [10:0]  window_base,
   output logic [11:0]  filled_end,
@@ -28,6 +29,31 @@ module row_refill (
 );
 
   localparam int QUEUE_DEPTH = 3;
+
+  // restart of the row stream
+  // ready stays low for 8 edges from the one that samples the pulse, so a
+  // source that needs up to 8 cycles to react sends no old beat after it,
+  // and every beat taken before it is flushed
+  logic       restart;
+  logic       restart_quiet;
+  logic [2:0] restart_hold;
+
+  assign restart = frame_begin || row_restart;
+  assign restart_quiet = frame_begin || restart_hold != 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      row_restart <= 1'b0;
+      restart_hold <= '0;
+    end else begin
+      row_restart <= frame_begin;
+      if (frame_begin) begin
+        restart_hold <= 3'd7;
+      end else if (restart_hold != 3'd0) begin
+        restart_hold <= restart_hold - 3'd1;
+      end
+    end
+  end
 
   // input register
   logic [127:0] input_data;
@@ -92,7 +118,7 @@ module row_refill (
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || restart) begin
       skid_count <= 2'd0;
       skid_occupied <= 1'b0;
       skid_head <= 1'b0;
@@ -110,7 +136,7 @@ module row_refill (
     if (reset) begin
       row_tready <= 1'b0;
     end else begin
-      row_tready <= (skid_count_next + 2'(row_tready)) <= 2'd1;
+      row_tready <= !restart_quiet && (skid_count_next + 2'(row_tready)) <= 2'd1;
     end
   end
 
@@ -167,12 +193,11 @@ module row_refill (
     end
   end
 
-  // nothing is taken at a frame start, so a first row that follows closely is kept
-  assign take = beat_valid && accept && !frame_begin;
+  assign take = beat_valid && accept && !restart;
   assign queue_push = take && !skip && keep_beat && beat_index[0];
 
   always_ff @(posedge clk) begin
-    if (reset || frame_begin) begin
+    if (reset || restart) begin
       hunting <= 1'b1;
       beat_index <= 8'd0;
       row_number <= {1'b0, config_first_row};
@@ -274,7 +299,7 @@ module row_refill (
   end
 
   always_ff @(posedge clk) begin
-    if (reset || frame_begin) begin
+    if (reset || restart) begin
       queue_count <= 2'd0;
       queue_head <= 2'd0;
       queue_tail <= 2'd0;
@@ -295,7 +320,7 @@ module row_refill (
 
   // rows complete below filled_end
   always_ff @(posedge clk) begin
-    if (reset || frame_begin) begin
+    if (reset || restart) begin
       tail_pending <= 1'b0;
     end else if (queue_push && beat_index == 8'd255) begin
       tail_pending <= 1'b1;
@@ -305,7 +330,7 @@ module row_refill (
   end
 
   always_ff @(posedge clk) begin
-    if (reset || frame_begin) begin
+    if (reset || restart) begin
       filled_end <= {1'b0, config_first_row};
     end else begin
       filled_end <= tail_pending ? row_number - 12'd1 : row_number;

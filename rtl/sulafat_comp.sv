@@ -31,6 +31,7 @@ module sulafat_comp #(
   input  logic         row_tlast,
   input  logic         row_tuser,
   output logic         row_credit,
+  output logic         row_restart,
 
   input  logic         scan_en,
   input  logic         test_mode,
@@ -359,6 +360,7 @@ module sulafat_comp #(
     .row_tready       (row_tready),
     .row_tuser        (row_tuser),
     .row_credit       (row_credit),
+    .row_restart      (row_restart),
     .window_base      (window_base),
     .filled_end       (filled_end),
     .slot_clear       (slot_clear),
@@ -421,6 +423,7 @@ module sulafat_comp #(
     .reset             (core_reset),
     .test_enable       (test_enable),
     .config_enable     (config_enable),
+    .frame_begin       (frame_begin),
     .own_valid         (own_valid),
     .own_ready         (own_ready),
     .own_pixel         (own_pixel),

@@ -47,8 +47,8 @@ reason = "each reset pin is asynchronous and reaches only its own two-flop reset
 scheme = "synchroniser"
 from = ["u_register_crossing.ring_commit_active", "u_register_crossing.ring_mesh_active", "u_register_crossing.ring_clear_active",
         "u_register_crossing.core_commit_done", "u_register_crossing.core_mesh_done", "u_register_crossing.core_clear_done",
-        "u_register_crossing.core_status"]
-reason = "handshake levels and sticky status bits, each through its own two-flop synchronizer into the other clock"
+        "u_register_crossing.core_status", "u_register_crossing.core_reset_seen"]
+reason = "handshake levels, the ring's answer to the core reset level and sticky status bits, each through its own two-flop synchronizer into the other clock"
 
 [[crossing]]
 scheme = "reset"
