@@ -56,7 +56,8 @@ first synthesis, with the pixel FIFO at 32 entries (run 01).
    * - ``register_crossing``
      - both
      - Commit of the shadow registers at ``frame_start``, the one-word
-       mesh write handshake and the status snapshot back to the ring.
+       mesh write handshake, the status snapshot back to the ring and the
+       core reset level, held until the ring side answers it.
      - 1,500
      - 81
    * - ``layer_context``
@@ -100,8 +101,8 @@ first synthesis, with the pixel FIFO at 32 entries (run 01).
    * - ``row_refill``
      - core
      - Stream receiver with its skid buffer, two beats to one 256-bit
-       word, a write buffer of a few words, row slot state and
-       ``row_credit``.
+       word, a write buffer of a few words, row slot state,
+       ``row_credit`` and ``row_restart``.
      - 2,500
      - 2,807
    * - ``bilinear_filter``
@@ -624,7 +625,7 @@ Port budgets
      - 941 ps
      - 330 ps
      - 583 ps
-   * - row stream, ``row_credit``, ``frame_start``
+   * - row stream, ``row_credit``, ``row_restart``, ``frame_start``
      - 941 ps
      - 520 ps
      - 393 ps
