@@ -99,5 +99,25 @@ check [expr {abs($worst_skew) <= $port_skew_target}] [format \
     "chain port registers within %.0f ps of the mean arrival (worst %+.1f ps at %s)" $port_skew_target $worst_skew $worst_name]
 puts [format "FIGURE chain_port_skew_ps %.1f" $worst_skew]
 
+# chain port paths
+# A chain port's constraint leaves 941 - 28 - 330 = 583 ps inside the block, so a path takes 583 ps
+# less its setup slack from the pin to the register or back, counted from the mean clock arrival.
+set chain_inside 583.0
+set chain_budget [expr {[info exists ::env(CHECK_CHAIN_BUDGET)] ? $::env(CHECK_CHAIN_BUDGET) : 250.0}]
+foreach {side selector} [list input [list -from [get_ports {chain_in_* chain_out_ready}]] \
+                             output [list -to [get_ports {chain_out_* chain_in_ready}]]] {
+    set paths [find_timing_paths {*}$selector -path_delay max -group_path_count 1]
+    if {[llength $paths] == 0} {
+        check 0 "no timed chain $side path found"
+        continue
+    }
+    set slack [expr {[get_property [lindex $paths 0] slack] * 1.0}]
+    set inside [expr {$chain_inside - $slack}]
+    check [expr {$inside <= $chain_budget}] [format \
+        "chain %s paths within %.0f ps inside the block (worst %.1f ps, slack %.1f ps, to %s)" \
+        $side $chain_budget $inside $slack [get_full_name [get_property [lindex $paths 0] endpoint]]]
+    puts [format "FIGURE chain_%s_inside_ps %.1f" $side $inside]
+}
+
 puts "[expr {$failures ? {FAIL} : {PASS}}]: $failures of the clock checks failed"
 if {$failures} { exit 1 }
