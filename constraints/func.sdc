@@ -37,9 +37,15 @@ set ring_clock [at_mean_arrival ring_clk]
 # chain pixel ports
 set chain_inputs [get_ports {chain_in_data* chain_in_valid chain_in_sof chain_in_eol chain_out_ready}]
 set chain_outputs [get_ports {chain_in_ready chain_out_data* chain_out_valid chain_out_sof chain_out_eol}]
-set_input_delay {*}$core_clock -max 330 $chain_inputs
+set chain_external 330
+if {[info exists ::env(CHAIN_PORT_BUDGET)]} {
+    # Layout holds each chain path inside the block to the plan's budget, so that an abutted pair keeps
+    # its margin; sign-off times the 330 ps of the specification.
+    set chain_external [expr {941 - 28 - $::env(CHAIN_PORT_BUDGET)}]
+}
+set_input_delay {*}$core_clock -max $chain_external $chain_inputs
 set_input_delay {*}$core_clock -min 0 $chain_inputs
-set_output_delay {*}$core_clock -max 330 $chain_outputs
+set_output_delay {*}$core_clock -max $chain_external $chain_outputs
 set_output_delay {*}$core_clock -min 0 $chain_outputs
 
 # row stream, credit and frame strobe

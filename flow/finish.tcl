@@ -2,7 +2,7 @@ set corners {SS FF}
 source flow/libraries.tcl
 read_db $build_dir/eco.odb
 set ::clock_tree_built 1
-read_constraints
+read_constraints 0
 
 # fill every gap in the rows, taps kept
 # Decap cells first keep the count of fill instances near a tenth of what the narrow fillers alone

@@ -25,8 +25,15 @@ foreach corner $corners {
     read_liberty {*}$scope $platform/lib/NLDM/fakeram_256x128.lib
 }
 
-proc read_constraints {} {
+# Layout stages hold the chain port paths to the plan's budget; reports against the sign-off delays
+# read the constraints with a budget of 0.
+proc read_constraints {{chain_budget 250}} {
     set ::env(SCAN_ENABLE_FREE) 1
+    if {$chain_budget > 0} {
+        set ::env(CHAIN_PORT_BUDGET) $chain_budget
+    } else {
+        unset -nocomplain ::env(CHAIN_PORT_BUDGET)
+    }
     read_sdc constraints/func.sdc
     source $::platform/setRC.tcl
 }

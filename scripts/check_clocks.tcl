@@ -4,7 +4,7 @@
 source flow/libraries.tcl
 read_db $::env(CHECK_DB)
 set ::clock_tree_built 1
-read_constraints
+read_constraints 0
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     read_spef $::env(CHECK_SPEF)
 } elseif {[[ord::get_db_block] designIsRouted]} {
