@@ -105,6 +105,14 @@ def layer_edges():
     return mapping
 
 
+def base_jump():
+    """every line on rows 40 to 55, with x as in identity"""
+    def mapping(column, line):
+        x = column + 0.5 if column < model.COLUMNS else 1023.0
+        return x, 40.25 + 14.0 * column / model.COLUMNS
+    return mapping
+
+
 def define_cases():
     return [
         Case("workload",
@@ -146,6 +154,11 @@ def define_cases():
              model.Config(guard=1, lines=4, texel_seed=0xED6, upstream_seed=0xED7,
                           pose=pose(perspective=(0.5 / 256, 0.05), centre=(0.0, 0.0))),
              layer_edges()),
+        Case("base_jump",
+             "line 0 reads rows 40 to 55 outside the first window, so base jumps from 0 to 40 "
+             "past the rows received during line 0",
+             model.Config(guard=0, lines=4, texel_seed=0xB1, upstream_seed=0xB2),
+             base_jump(), misses=("window",), window_fit=False),
     ]
 
 
