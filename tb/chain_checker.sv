@@ -7,6 +7,7 @@ module chain_checker
   input  longint      cycle,
   input  logic        core_quiet,
   input  logic        core_armed,
+  input  logic        frame_start,
   input  logic [31:0] chain_in_data,
   input  logic        chain_in_valid,
   input  logic        chain_in_ready,
@@ -30,6 +31,8 @@ module chain_checker
   int     errors = 0;
   int     shown = 20;
   initial void'($value$plusargs("shown=%d", shown));
+  bit     verbose = 0;
+  initial verbose = $test$plusargs("verbose");
   longint inputs = 0;
   longint outputs = 0;
   longint checked = 0;
@@ -52,6 +55,12 @@ module chain_checker
   int     alternative_frames = 0;
   bit     alternative_open = 0;
 
+  // sof is cleared on every held pixel at the second edge after a frame
+  // start, the only marker change allowed before a transfer
+  bit     frame_start_previous = 0;
+  longint sof_clear_edges [$];
+  longint sof_cleared_edge = -10;
+
   // previous edge, for the hold rule of the output
   bit          stalled = 0;
   bit   [31:0] stalled_data;
@@ -69,8 +78,8 @@ module chain_checker
     stalled = 0;
   endfunction
 
-  // pixels in flight at a frame start during a frame keep their markers
-  // but their data is not fixed by the rules
+  // the data of pixels in flight at a frame start during a frame is not
+  // fixed by the rules
   function automatic void relax();
     foreach (in_flight[i]) in_flight[i].entry.check_data = 0;
   endfunction
@@ -86,16 +95,20 @@ module chain_checker
   always @(posedge clk) if (core_armed) begin
     flight_t item;
     int latency;
+    bit sof_may_drop;
 
     if (!chain_out_ready) last_ready_low = cycle;
     if (core_quiet && chain_out_valid) fail("chain_out_valid high while the core is in reset");
     if (core_quiet && chain_in_ready) fail("chain_in_ready high while the core is in reset");
 
     // hold rule
+    sof_may_drop = cycle == sof_cleared_edge + 1 && stalled_sof && !chain_out_sof;
     if (stalled && !core_quiet) begin
       if (!chain_out_valid) fail("chain_out_valid withdrawn before a transfer");
-      else if (chain_out_data !== stalled_data || chain_out_sof !== stalled_sof || chain_out_eol !== stalled_eol)
-        fail($sformatf("chain_out changed before a transfer: 0x%08h -> 0x%08h", stalled_data, chain_out_data));
+      else if (chain_out_data !== stalled_data || (chain_out_sof !== stalled_sof && !sof_may_drop)
+               || chain_out_eol !== stalled_eol)
+        fail($sformatf("chain_out changed before a transfer: 0x%08h sof %b -> 0x%08h sof %b", stalled_data,
+                       stalled_sof, chain_out_data, chain_out_sof));
     end
     stalled = chain_out_valid && !chain_out_ready && !core_quiet;
     stalled_data = chain_out_data;
@@ -135,6 +148,9 @@ module chain_checker
           fail($sformatf("markers sof %b eol %b, expected %b %b (output %0d)", chain_out_sof, chain_out_eol,
                          item.entry.sof, item.entry.eol, outputs));
 
+        if (verbose && (chain_out_sof || item.entry.sof))
+          $display("chain: edge %0d sof out %b, expected %b, after %0d pixels", cycle, chain_out_sof, item.entry.sof,
+                   frame_pixels);
         if (item.entry.sof) begin
           close_alternative();
           frame_pixels = 0;
@@ -165,7 +181,18 @@ module chain_checker
         end
       end
     end
+
+    if (sof_clear_edges.size() > 0 && sof_clear_edges[0] == cycle) begin
+      void'(sof_clear_edges.pop_front());
+      if (!core_quiet) begin
+        foreach (in_flight[i]) in_flight[i].entry.sof = 0;
+        sof_cleared_edge = cycle;
+      end
+    end
+    if (frame_start && !frame_start_previous) sof_clear_edges.push_back(cycle + 2);
   end
+
+  always @(posedge clk) frame_start_previous <= frame_start;
 
   function automatic int pending();
     return in_flight.size();

@@ -44,14 +44,19 @@ module pair_tb;
   logic         west_tlast;
   logic         west_tuser;
   logic         west_credit;
+  logic         west_restart;
   logic [127:0] east_tdata;
   logic         east_tvalid;
   logic         east_tready;
   logic         east_tlast;
   logic         east_tuser;
   logic         east_credit;
+  logic         east_restart;
   logic [7:0]   west_scan_out;
   logic [7:0]   east_scan_out;
+
+  // a ring reset of the west instance alone
+  logic         west_ring_cut = 1'b0;
 
   clock_reset u_clock (
     .clk        (clk),
@@ -65,7 +70,7 @@ module pair_tb;
     .clk             (clk),
     .ring_clk        (ring_clk),
     .rst_n           (rst_n),
-    .ring_rst_n      (ring_rst_n),
+    .ring_rst_n      (ring_rst_n && !west_ring_cut),
     .frame_start     (frame_start),
     .chain_in_data   (chain_in_data),
     .chain_in_valid  (chain_in_valid),
@@ -87,6 +92,7 @@ module pair_tb;
     .row_tlast       (west_tlast),
     .row_tuser       (west_tuser),
     .row_credit      (west_credit),
+    .row_restart     (west_restart),
     .scan_en         (1'b0),
     .test_mode       (1'b0),
     .scan_in         (8'h00),
@@ -119,6 +125,7 @@ module pair_tb;
     .row_tlast       (east_tlast),
     .row_tuser       (east_tuser),
     .row_credit      (east_credit),
+    .row_restart     (east_restart),
     .scan_en         (1'b0),
     .test_mode       (1'b0),
     .scan_in         (8'h00),
@@ -136,6 +143,7 @@ module pair_tb;
 
   int   core_low_edges = 0;
   int   core_high_edges = 0;
+  int   core_low_run = 0;
   logic core_quiet;
 
   // nothing is judged before the power-up reset has acted
@@ -144,10 +152,12 @@ module pair_tb;
   always @(posedge clk) begin
     core_low_edges <= rst_n ? 0 : core_low_edges + 1;
     core_high_edges <= rst_n ? core_high_edges + 1 : 0;
+    if (!rst_n) core_low_run <= core_low_edges + 1;
     if (!rst_n && core_low_edges >= 3) core_armed <= 1'b1;
   end
 
-  assign core_quiet = (!rst_n && core_low_edges >= 3) || (rst_n && core_high_edges < 2);
+  assign core_quiet = (!rst_n && core_low_edges >= 3)
+                      || (rst_n && core_high_edges < 2 && core_high_edges + core_low_run >= 3);
 
   row_source u_west_rows (
     .clk         (clk),
@@ -160,7 +170,8 @@ module pair_tb;
     .row_tready  (west_tready),
     .row_tlast   (west_tlast),
     .row_tuser   (west_tuser),
-    .row_credit  (west_credit)
+    .row_credit  (west_credit),
+    .row_restart (west_restart)
   );
 
   row_source u_east_rows (
@@ -174,11 +185,14 @@ module pair_tb;
     .row_tready  (east_tready),
     .row_tlast   (east_tlast),
     .row_tuser   (east_tuser),
-    .row_credit  (east_credit)
+    .row_credit  (east_credit),
+    .row_restart (east_restart)
   );
 
   upstream_source u_upstream (
     .clk            (clk),
+    .cycle          (cycle),
+    .frame_start    (frame_start),
     .chain_in_data  (chain_in_data),
     .chain_in_valid (chain_in_valid),
     .chain_in_ready (chain_in_ready),
@@ -197,6 +211,7 @@ module pair_tb;
     .cycle           (cycle),
     .core_quiet      (core_quiet),
     .core_armed      (core_armed),
+    .frame_start     (frame_start),
     .chain_in_data   (chain_in_data),
     .chain_in_valid  (chain_in_valid),
     .chain_in_ready  (chain_in_ready),
@@ -210,15 +225,22 @@ module pair_tb;
     .chain_out_eol   (chain_out_eol)
   );
 
-  // the link between the instances keeps the same hold rule
+  // the link between the instances keeps the same hold rule, but for the
+  // sof that a frame start clears at its second edge
   bit          link_stalled = 0;
   bit   [33:0] link_held;
   int          errors = 0;
   longint      link_transfers = 0;
+  bit          frame_start_last = 0;
+  longint      frame_start_edge = -10;
 
   always @(posedge clk) begin
+    bit sof_may_drop;
+    sof_may_drop = cycle == frame_start_edge + 3 && link_held[33] && !link_sof;
+    if (frame_start && !frame_start_last) frame_start_edge = cycle;
+    frame_start_last = frame_start;
     if (link_stalled && core_armed && !core_quiet) begin
-      if (!link_valid || {link_sof, link_eol, link_data} !== link_held) begin
+      if (!link_valid || {link_sof || sof_may_drop, link_eol, link_data} !== link_held) begin
         errors++;
         $display("BENCH ERROR link: edge %0d: west output changed before a transfer", cycle);
       end
@@ -262,7 +284,7 @@ module pair_tb;
   int mesh_gap = 8;
   initial void'($value$plusargs("mesh_gap=%d", mesh_gap));
 
-  task automatic configure(vector_case c, byte unsigned hop, bit enable);
+  task automatic configure(vector_case c, byte unsigned hop, bit enable, bit commit = 1);
     bit [31:0] value;
     if (enable) begin
       for (int i = 0; i < c.even_words(); i++) begin
@@ -282,15 +304,95 @@ module pair_tb;
     if (value !== c.config_word[2]) fail($sformatf("LINES of hop %0d reads 0x%08h", hop, value));
     u_ring.read_register(CONTROL, value, hop);
     if (value[0] !== enable) fail($sformatf("CONTROL of hop %0d reads 0x%08h", hop, value));
-    u_ring.commit(hop);
+    if (commit) u_ring.commit(hop);
+  endtask
+
+  // ring bytes during a cut
+  bit          capturing = 0;
+  int          west_forwarded = 0;
+  byte unsigned east_forwarded [$];
+
+  always @(posedge ring_clk) begin
+    if (capturing && link_ring_valid) west_forwarded++;
+    if (capturing && ring_out_valid) east_forwarded.push_back(ring_out_data);
+  end
+
+  // a ring reset of the west instance alone, asserted once it has forwarded
+  // three bytes of a mesh write for the east one and released inside the
+  // packet; the east instance forwards the short run and discards it, and
+  // the commits in the payload, for either instance from any byte on, never
+  // take effect
+  task automatic run_ring_cut(vector_case c);
+    byte unsigned traps [2] = '{8'h00, 8'h01};
+    byte unsigned packet [$];
+    bit [31:0] value;
+
+    foreach (traps[t]) begin
+      for (int hold = 4; hold <= 5; hold++) begin
+        bit sent = 0;
+        packet = '{8'd1, 8'h03};
+        for (int i = 0; i < 9; i++) begin
+          packet.push_back(traps[t]);
+          packet.push_back(8'h04);
+        end
+        u_ring.idle(4);
+        u_ring.paused = 1;
+        west_forwarded = 0;
+        east_forwarded.delete();
+        capturing = 1;
+        fork
+          begin
+            u_ring.send_packet(packet);
+            sent = 1;
+          end
+        join_none
+        @(posedge ring_clk iff ring_in_valid);
+        @(negedge ring_clk);
+        west_ring_cut = 1'b1;
+        repeat (hold) @(posedge ring_clk);
+        @(negedge ring_clk);
+        west_ring_cut = 1'b0;
+        wait (sent);
+        u_ring.idle(6);
+        capturing = 0;
+        u_ring.paused = 0;
+        $display("cut %0d: west forwarded %0d bytes, east forwarded %p", 2 * t + hold - 4, west_forwarded,
+                 east_forwarded);
+        if (west_forwarded != 3) fail($sformatf("west forwarded %0d bytes of the cut packet, expected 3",
+                                                west_forwarded));
+        if (east_forwarded.size() != 3 || east_forwarded[0] != 8'hff || east_forwarded[1] != 8'h03
+            || east_forwarded[2] != traps[t])
+          fail($sformatf("east forwarded %p for the cut packet, expected the short run 'hff 'h03 'h%02h",
+                         east_forwarded, traps[t]));
+
+        // the next packets reach both instances
+        for (int hop = 0; hop < 2; hop++) begin
+          u_ring.read_register(STATUS, value, 8'(hop));
+          if (value[5:0] != 0 || value[COMMIT_PENDING])
+            fail($sformatf("STATUS of hop %0d is 0x%03h after a cut packet", hop, value));
+          u_ring.write_register(LINES, 32'(20 + 2 * hold + hop), 8'(hop));
+        end
+        for (int hop = 0; hop < 2; hop++) begin
+          u_ring.read_register(LINES, value, 8'(hop));
+          if (value != 32'(20 + 2 * hold + hop))
+            fail($sformatf("LINES of hop %0d reads 0x%08h after a cut packet", hop, value));
+          u_ring.write_register(LINES, c.config_word[2], 8'(hop));
+        end
+      end
+    end
   endtask
 
   // one instance blends the case, the other passes it on
-  task automatic run_pair_frame(vector_case c, bit east_blends);
+  task automatic run_pair_frame(vector_case c, bit east_blends, bit cut = 0);
     entry_t entry;
     longint start;
-    configure(c, 8'(east_blends), 1);
-    configure(c, 8'(!east_blends), 0);
+    configure(c, 8'(east_blends), 1, !cut);
+    configure(c, 8'(!east_blends), 0, !cut);
+    if (cut) begin
+      run_ring_cut(c);
+      u_ring.commit(0);
+      u_ring.commit(1);
+    end
     u_ring.idle(6);
     u_west_rows.next_first_row = c.first_row();
     u_west_rows.next_last_row = c.last_row();
@@ -338,7 +440,7 @@ module pair_tb;
     run_pair_frame(first_row_20, 1);
     u_sink.stall_percent = 10;
     u_upstream.stall_percent = 50;
-    run_pair_frame(identity, 1);
+    run_pair_frame(identity, 1, 1);
 
     repeat (20) @(posedge clk);
     $display("FIGURE cycles %0d", cycle);

@@ -118,10 +118,15 @@ module ring_agent #(
   bit [7:0]  command;
   bit [31:0] read_value;
   int        reset_edges = 0;
+  int        reset_run = 0;
   bit        resync = 0;
   int        release_edges = 2;
   int        release_hold = 3;
   initial void'($value$plusargs("ring_release_hold=%d", release_hold));
+
+  // checks paused while a run judges the ring bytes itself; it resumes
+  // only after idle cycles, so no byte is in flight
+  bit        paused = 0;
 
   bit verbose = 0;
   initial verbose = $test$plusargs("verbose");
@@ -136,7 +141,8 @@ module ring_agent #(
     bit       replaced;
 
     // output against the input of the edge before
-    if (ring_rst_n && release_edges >= release_hold) begin
+    if (paused) position = 0;
+    if (ring_rst_n && release_edges >= release_hold && !paused) begin
       if (ring_out_valid !== previous_valid) begin
         $display("BENCH ERROR ring: at %0t ring_out_valid %b, expected %b", $time, ring_out_valid, previous_valid);
         errors++;
@@ -184,11 +190,13 @@ module ring_agent #(
       resync = 1;
       foreach (delay_valid[i]) delay_valid[i] = 0;
     end else if (release_edges < release_hold) begin
+      if (release_edges == 0) reset_run = reset_edges;
       reset_edges = 0;
       release_edges++;
       // an idle cycle once the reset has passed its synchronizer counts
       if (release_edges >= 2 && !ring_in_valid) resync = 0;
-      if (ring_out_valid) begin
+      // a reset of fewer than three edges may not have reached the output yet
+      if (ring_out_valid && reset_run + release_edges > 3) begin
         $display("BENCH ERROR ring: at %0t ring_out_valid while leaving ring reset", $time);
         errors++;
       end
@@ -198,7 +206,7 @@ module ring_agent #(
     end else begin
       // after a reset nothing is forwarded up to the first idle cycle
       if (resync && !ring_in_valid) resync = 0;
-      delay_valid[INSTANCES - 1] = ring_in_valid && !resync;
+      delay_valid[INSTANCES - 1] = ring_in_valid && !resync && !paused;
       delay_data[INSTANCES - 1] = ring_in_data;
       previous_valid = delay_valid[0];
       previous_data = delay_data[0];

@@ -13,16 +13,23 @@ module row_source
   input  logic         row_tready,
   output logic         row_tlast,
   output logic         row_tuser,
-  input  logic         row_credit
+  input  logic         row_credit,
+  input  logic         row_restart
 );
 
-  // rows of the frame that the next frame start opens
+  // rows of the frame that the next row_restart opens
   int        next_first_row = 0;
   int        next_last_row = 2047;
   bit [31:0] next_seed = 0;
 
   int stall_percent = 0;
+  bit hold = 0;
   int errors = 0;
+
+  // cycles from a pulse at the pin to the first edge at which the outputs
+  // follow it: 1 for a registered source, 8 at most
+  int latency = 1;
+  initial void'($value$plusargs("row_latency=%d", latency));
 
   // stray credits, added to the first credit of the next frame
   int stray_credits = 0;
@@ -38,11 +45,20 @@ module row_source
   int        credited_rows = 0;
   int        rows_sent = 0;
   longint    beats_sent = 0;
-  longint    frame_edge = -10;
   longint    frames = 0;
-  bit        frame_start_previous = 0;
   bit        accepted = 0;
   bit        restart = 0;
+
+  // edge at which the source acted on the last row_restart, and the edge at
+  // which that pulse was at the pin
+  longint restart_edge = -10;
+  longint restart_pin_edge = -10;
+
+  // what the last restart dropped
+  int old_frame_credits = 0;
+  int dropped_credits = 0;
+  int dropped_row = 0;
+  int dropped_beat = 0;
 
   initial begin
     row_tdata = '0;
@@ -56,40 +72,92 @@ module row_source
     if (errors <= 20) $display("BENCH ERROR rows: edge %0d: %s", cycle, text);
   endfunction
 
-  // a frame start drops the unused credits and any partial row; a credit
-  // seen at the next edge was issued before the block saw the frame start
+  // pins through the source's own pipeline, in order
+  bit     delayed_credit [$];
+  bit     delayed_restart [$];
+  longint delayed_edge [$];
+
   always @(posedge clk) begin
-    if (frame_start && !frame_start_previous) begin
-      restart = 1;
-      frame_edge = cycle;
-      frames++;
-      first_row = next_first_row;
-      last_row = next_last_row;
-      seed = next_seed;
-      credits = 0;
-      stray_pending = stray_credits;
-      stray_credits = 0;
-      credited_rows = 0;
-      rows_sent = 0;
-      accepted = 0;
-    end else begin
-      if (row_tvalid && row_tready && core_armed) begin
-        if (core_quiet) fail("row beat accepted while the core is in reset");
-        accepted = 1;
+    bit     credit_seen;
+    bit     restart_seen;
+    longint pin_edge;
+
+    if (row_tvalid && row_tready && core_armed) begin
+      if (core_quiet) fail("row beat accepted while the core is in reset");
+      accepted = 1;
+    end
+    if (row_credit && core_armed && core_quiet) fail("row_credit while the core is in reset");
+    if (core_armed && core_quiet && row_tready) fail("row_tready high while the core is in reset");
+
+    delayed_credit.push_back(row_credit && core_armed);
+    delayed_restart.push_back(row_restart && core_armed);
+    delayed_edge.push_back(cycle);
+    while (delayed_credit.size() >= latency) begin
+      credit_seen = delayed_credit.pop_front();
+      restart_seen = delayed_restart.pop_front();
+      pin_edge = delayed_edge.pop_front();
+
+      // the partial row and the unused credits are dropped
+      if (restart_seen) begin
+        restart = 1;
+        accepted = 0;
+        restart_edge = cycle;
+        restart_pin_edge = pin_edge;
+        old_frame_credits = credited_rows;
+        dropped_credits = credits;
+        dropped_row = row;
+        dropped_beat = beat;
+        frames++;
+        first_row = next_first_row;
+        last_row = next_last_row;
+        seed = next_seed;
+        credits = 0;
+        stray_pending = stray_credits;
+        stray_credits = 0;
+        credited_rows = 0;
+        rows_sent = 0;
       end
-      if (row_credit && core_armed) begin
-        if (core_quiet) fail("row_credit while the core is in reset");
-        if (cycle > frame_edge) begin
-          credits += 1 + stray_pending;
-          stray_pending = 0;
-        end
-        if (cycle > frame_edge + 1) begin
-          credited_rows++;
-          if (credited_rows > last_row + 1 - first_row)
-            fail($sformatf("credit for row %0d, past the last row %0d", first_row + credited_rows - 1, last_row));
-        end
+      if (credit_seen) begin
+        credits += 1 + stray_pending;
+        stray_pending = 0;
+        credited_rows++;
+        if (credited_rows > last_row + 1 - first_row)
+          fail($sformatf("credit for row %0d, past the last row %0d", first_row + credited_rows - 1, last_row));
       end
-      if (core_armed && core_quiet && row_tready) fail("row_tready high while the core is in reset");
+    end
+  end
+
+  // the block's side of a restart: row_restart at the third edge after each
+  // frame start and never otherwise, with row_credit low at that edge and
+  // row_tready low there and at the 7 edges after it; the strobe is watched
+  // only to time these checks
+  bit     frame_start_previous = 0;
+  longint expected_restarts [$];
+  longint quiet_edge = -100;
+  longint ready_low_until = -100;
+
+  always @(posedge clk) begin
+    if (core_armed) begin
+      if (core_quiet) quiet_edge = cycle;
+      while (expected_restarts.size() > 0 && expected_restarts[0] < cycle) begin
+        if (expected_restarts[0] - quiet_edge > 8)
+          fail($sformatf("no row_restart at edge %0d, the third after the frame start", expected_restarts[0]));
+        void'(expected_restarts.pop_front());
+      end
+      if (row_restart) begin
+        if (core_quiet) begin
+          fail("row_restart while the core is in reset");
+        end else if (expected_restarts.size() > 0 && expected_restarts[0] == cycle) begin
+          void'(expected_restarts.pop_front());
+        end else if (cycle - quiet_edge > 8) begin
+          fail("row_restart without a frame start three edges before");
+        end
+        if (row_credit) fail("row_credit high at the edge of row_restart");
+        ready_low_until = cycle + 7;
+      end
+      if (row_tready && cycle <= ready_low_until)
+        fail($sformatf("row_tready high %0d edges after row_restart", cycle - ready_low_until + 7));
+      if (frame_start && !frame_start_previous) expected_restarts.push_back(cycle + 3);
     end
     frame_start_previous = frame_start;
   end
@@ -98,7 +166,7 @@ module row_source
   initial verbose = $test$plusargs("verbose");
 
   always @(posedge clk) begin
-    if (verbose && frame_start && !frame_start_previous) $display("rows: edge %0d frame start", cycle);
+    if (verbose && row_restart) $display("rows: edge %0d restart", cycle);
     if (verbose && row_credit) $display("rows: edge %0d credit, %0d credited, row %0d beat %0d", cycle, credited_rows, row, beat);
     if (verbose && row_tvalid && row_tready && (beat == 0 || beat == 255))
       $display("rows: edge %0d row %0d beat %0d user %b", cycle, row, beat, row_tuser);
@@ -125,7 +193,7 @@ module row_source
         credits--;
       end
     end
-    if (!row_tvalid && credits > 0 && row <= last_row
+    if (!row_tvalid && credits > 0 && row <= last_row && !hold
         && !(stall_percent > 0 && ($urandom % 100) < stall_percent)) begin
       for (int i = 0; i < 4; i++) row_tdata[32 * i +: 32] = texel(4 * beat + i, row, seed);
       row_tlast = (beat == 255);

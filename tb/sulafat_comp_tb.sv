@@ -33,6 +33,7 @@ module sulafat_comp_tb;
   logic         row_tlast;
   logic         row_tuser;
   logic         row_credit;
+  logic         row_restart;
   logic [7:0]   scan_out;
 
   clock_reset u_clock (
@@ -69,6 +70,7 @@ module sulafat_comp_tb;
     .row_tlast       (row_tlast),
     .row_tuser       (row_tuser),
     .row_credit      (row_credit),
+    .row_restart     (row_restart),
     .scan_en         (1'b0),
     .test_mode       (test_mode),
     .scan_in         (8'h00),
@@ -86,9 +88,11 @@ module sulafat_comp_tb;
 
   // the core counts as in reset from the fourth edge with rst_n low to the
   // second edge after it rises, which allows for its two-flop synchronizer
-  // and the registered ports
+  // and the registered ports; after a pulse of fewer than three edges only
+  // the edges from the fourth on count
   int  core_low_edges = 0;
   int  core_high_edges = 0;
+  int  core_low_run = 0;
   logic core_quiet;
 
   // nothing is judged before the power-up reset has acted
@@ -97,13 +101,15 @@ module sulafat_comp_tb;
   always @(posedge clk) begin
     core_low_edges <= rst_n ? 0 : core_low_edges + 1;
     core_high_edges <= rst_n ? core_high_edges + 1 : 0;
+    if (!rst_n) core_low_run <= core_low_edges + 1;
     if (!rst_n && core_low_edges >= 3) core_armed <= 1'b1;
   end
 
   int reset_slack = 3;
   initial void'($value$plusargs("reset_slack=%d", reset_slack));
 
-  assign core_quiet = (!rst_n && core_low_edges >= reset_slack) || (rst_n && core_high_edges < 2);
+  assign core_quiet = (!rst_n && core_low_edges >= reset_slack)
+                      || (rst_n && core_high_edges < 2 && core_high_edges + core_low_run >= 3);
 
   row_source u_rows (
     .clk         (clk),
@@ -116,11 +122,14 @@ module sulafat_comp_tb;
     .row_tready  (row_tready),
     .row_tlast   (row_tlast),
     .row_tuser   (row_tuser),
-    .row_credit  (row_credit)
+    .row_credit  (row_credit),
+    .row_restart (row_restart)
   );
 
   upstream_source u_upstream (
     .clk            (clk),
+    .cycle          (cycle),
+    .frame_start    (frame_start),
     .chain_in_data  (chain_in_data),
     .chain_in_valid (chain_in_valid),
     .chain_in_ready (chain_in_ready),
@@ -139,6 +148,7 @@ module sulafat_comp_tb;
     .cycle           (cycle),
     .core_quiet      (core_quiet),
     .core_armed      (core_armed),
+    .frame_start     (frame_start),
     .chain_in_data   (chain_in_data),
     .chain_in_valid  (chain_in_valid),
     .chain_in_ready  (chain_in_ready),
@@ -387,8 +397,16 @@ module sulafat_comp_tb;
   // the rule for the base of the next line; at the first line every
   // initial credit has been issued
   task automatic watch_credits(vector_case c);
-    longint frame = u_rows.frames;
+    longint frame;
     int bound;
+
+    // the frame's credits follow its row_restart
+    while (u_rows.restart_pin_edge < frame_edge + 3 && cycle - frame_edge < 20) @(posedge clk);
+    if (u_rows.restart_pin_edge < frame_edge + 3) begin
+      fail("the row source saw no row_restart after the frame start");
+      return;
+    end
+    frame = u_rows.frames;
     for (int line = 0; line < c.lines(); line++) begin
       while (u_checker.frame_pixels <= longint'(line) * COLUMNS || u_checker.frame_first_edge < frame_edge) begin
         @(posedge clk);
@@ -422,7 +440,7 @@ module sulafat_comp_tb;
   endtask
 
   task automatic check_miss_bits(vector_case c);
-    bit texel_miss = (c.name == "misses" || c.name == "bottom_edge" || c.name == "row_jump");
+    bit texel_miss = (c.name == "misses" || c.name == "bottom_edge" || c.name == "row_jump" || c.name == "base_jump");
     bit outside = (c.name == "misses");
     settle_status();
     expect_status(TEXEL_MISS, texel_miss, {"after case ", c.name});
@@ -919,10 +937,11 @@ module sulafat_comp_tb;
     clear_status(32'h1 << MARKER_SLIP);
     expect_status(MARKER_SLIP, 0, "after clearing it");
 
-    // upstream early: own pixels ahead of the next sof are discarded
+    // upstream early: own pixels ahead of the next sof are discarded; the
+    // next frame start clears the waiting sof, so that line passes unblended
     start_frame(c);
     push_frame(c, 0, 2 * COLUMNS + 100);
-    push_frame(c);
+    push_unblended(COLUMNS, 32'h51ee, 1);
     wait_output_pixels(2 * COLUMNS + 100);
     repeat (3000) @(posedge clk);
     settle_status();
@@ -994,6 +1013,309 @@ module sulafat_comp_tb;
     expect_status(OUTSIDE, 0, "after the restarted frames");
   endtask
 
+  // credits between a frame start and its row_restart
+  int  late_credits = 0;
+  bit  counting_late = 0;
+  bit  frame_start_last = 0;
+
+  always @(posedge clk) begin
+    if (row_credit && counting_late) late_credits++;
+    if (row_restart) counting_late = 0;
+    if (frame_start && !frame_start_last) begin
+      late_credits = 0;
+      counting_late = 1;
+    end
+    frame_start_last = frame_start;
+  end
+
+  task automatic cut_frame(vector_case c, int spacing);
+    longint cut_edge;
+    start_frame(c);
+    cut_edge = frame_edge;
+    repeat (spacing - 2) @(negedge clk);
+    start_frame(c);
+    while (u_rows.restart_pin_edge < frame_edge + 3 && cycle - frame_edge < 20) @(posedge clk);
+    $display("latency %0d: frame start %0d edges after the last, %0d credits from it to row_restart, %0d %s",
+             u_rows.latency, frame_edge - cut_edge, late_credits, u_rows.old_frame_credits, "of the cut frame seen");
+  endtask
+
+  // frame starts that cut the credits of the frame before, with the source
+  // seeing row_credit and row_restart 1 to 8 cycles late; each frame after
+  // a cut must still get its own 16 credits and its rows from the first one
+  task automatic run_row_restart();
+    vector_case c = load_case("identity");
+    int latencies [3] = '{1, 8, 5};
+    int spacings [9] = '{2, 3, 4, 6, 9, 12, 15, 18, 24};
+    longint start;
+    int late = 0;
+
+    configure(c);
+    commit_and_start(c);
+    push_frame(c);
+    wait_drained();
+    expect_commit_taken();
+
+    foreach (latencies[l]) begin
+      u_rows.latency = latencies[l];
+      u_rows.stall_percent = 10 * l;
+
+      // cuts inside the first credits of a frame
+      foreach (spacings[k]) begin
+        cut_frame(c, spacings[k]);
+        if (late_credits > 0) late++;
+        push_frame(c);
+        fork
+          watch_credits(c);
+        join_none
+        wait_drained();
+      end
+
+      // a cut one to three edges after a credit for a move of base, which
+      // the slower sources see only after the frame start
+      for (int k = 1; k <= 3; k++) begin
+        longint credit_edge;
+        start_frame(c);
+        push_frame(c);
+        start = cycle;
+        while (!(u_checker.frame_first_edge > frame_edge && u_checker.frame_pixels > longint'(k) * COLUMNS
+                 && row_credit) && cycle - start < 40000)
+          @(posedge clk);
+        if (cycle - start >= 40000) fail("no credit for a move of base");
+        credit_edge = cycle;
+        u_upstream.drop_request = 1;
+        repeat (k - 1) @(posedge clk);
+        start_frame(c);
+        u_checker.relax();
+        push_frame(c);
+        fork
+          watch_credits(c);
+        join_none
+        while (u_rows.restart_pin_edge < frame_edge + 3 && cycle - frame_edge < 20) @(posedge clk);
+        $display("latency %0d: frame start %0d edges after a credit, row %0d beat %0d dropped, %0d credits unused",
+                 u_rows.latency, frame_edge - credit_edge, u_rows.dropped_row, u_rows.dropped_beat,
+                 u_rows.dropped_credits);
+        if (late_credits > 0) late++;
+        wait_drained();
+      end
+    end
+    if (late == 0) fail("no credit of a cut frame arrived after its frame start");
+    $display("%0d cuts with credits of the frame before after the frame start", late);
+    settle_status();
+    expect_status(TEXEL_MISS, 0, "after the cut frames");
+    expect_status(OUTSIDE, 0, "after the cut frames");
+  endtask
+
+  // frame starts while an upstream sof waits at the blend for the first own
+  // pixel of its frame; the rows are held, so that no own pixel exists
+  task automatic held_sof_frame(vector_case c, int older, int count, int lead, bit drop = 1);
+    u_rows.hold = 1;
+    start_frame(c);
+    repeat (100) @(posedge clk);
+    push_unblended(older, 32'h6100 + older, 0);
+    push_unblended(count, 32'h6200 + count, 1);
+    repeat (lead) @(negedge clk);
+    start_frame(c);
+    if (drop) u_upstream.drop_waiting();
+    $display("frame start at edge %0d: %0d upstream pixels held by the block, %0d by the source", frame_edge,
+             u_checker.pending(), u_upstream.remaining());
+    push_frame(c);
+    u_rows.hold = 0;
+    wait_drained();
+    settle_status();
+    expect_status(MARKER_SLIP, 1, "after held upstream pixels passed unblended");
+    clear_status(32'h1 << MARKER_SLIP);
+
+    // the frame after it is whole
+    run_frame(c, 0);
+    check_miss_bits(c);
+  endtask
+
+  task automatic run_early_sof();
+    vector_case c = load_case("identity");
+    longint start;
+
+    configure(c);
+    commit_and_start(c);
+    push_frame(c);
+    wait_drained();
+    expect_commit_taken();
+
+    // the sof taken at the frame start edge, and the next frame's first
+    // pixel offered at the third edge after it
+    held_sof_frame(c, 0, 1, 0);
+
+    // the sof taken one edge before, three pixels held, and the block full
+    // with the rest waiting at the source
+    held_sof_frame(c, 0, 1, 1);
+    held_sof_frame(c, 0, 3, 40);
+    held_sof_frame(c, 0, 12, 40);
+
+    // the block full with pixels of an older frame, so the sof waits at the
+    // source, which clears it and sends it on
+    held_sof_frame(c, 5, 3, 40, 0);
+
+    // a blended sof held at chain_out by the sink
+    u_sink.hold = 1;
+    start_frame(c);
+    push_frame(c);
+    start = cycle;
+    while (!(chain_out_valid && chain_out_sof) && cycle - start < 20000) @(posedge clk);
+    if (cycle - start >= 20000) fail("no sof at chain_out");
+    repeat (20) @(posedge clk);
+    start_frame(c);
+    u_upstream.drop_waiting();
+    for (int i = 1; i < u_checker.in_flight.size(); i++) u_checker.in_flight[i].entry.check_data = 0;
+    foreach (u_upstream.pending[i]) u_upstream.pending[i].check_data = 0;
+    u_upstream.offered.check_data = 0;
+    push_frame(c);
+    repeat (10) @(posedge clk);
+    if (chain_out_sof) fail("sof still at chain_out 10 edges after a frame start");
+    u_sink.hold = 0;
+    wait_drained();
+    clear_status(32'h1 << MARKER_SLIP);
+    run_frame(c, 0);
+    check_miss_bits(c);
+  endtask
+
+  // ring resets that end inside a packet: the rest of the packet is
+  // neither forwarded nor decoded, so the writes and commits its payload
+  // would make from any byte on never take effect
+  task automatic run_ring_cut();
+    vector_case c = load_case("identity");
+    byte unsigned traps [2][20] = '{
+      '{8'h00, 8'h03, 8'h01, 8'h02, 8'h09, 8'h02, 8'h00, 8'h01, 8'h00, 8'h00,
+        8'h01, 8'h00, 8'h01, 8'h00, 8'h01, 8'h00, 8'h01, 8'h09, 8'h09, 8'h09},
+      '{8'h00, 8'h03, 8'h00, 8'h04, 8'h00, 8'h04, 8'h00, 8'h04, 8'h00, 8'h04,
+        8'h00, 8'h04, 8'h00, 8'h04, 8'h00, 8'h04, 8'h00, 8'h04, 8'h00, 8'h04}};
+    byte unsigned packet [$];
+    bit [31:0] value;
+    int released;
+    int first_byte;
+
+    configure(c);
+    foreach (traps[t]) begin
+      for (int hold = 2; hold <= 9; hold++) begin
+        bit sent = 0;
+        packet = {};
+        foreach (traps[t][i]) packet.push_back(traps[t][i]);
+        first_byte = u_ring.bytes_sent;
+        fork
+          begin
+            u_ring.send_packet(packet);
+            sent = 1;
+          end
+        join_none
+        @(posedge ring_clk iff ring_in_valid);
+        repeat (2) @(posedge ring_clk);
+        u_clock.ring_reset_assert();
+        repeat (hold) @(posedge ring_clk);
+        u_clock.ring_reset_release();
+        released = u_ring.bytes_sent - first_byte;
+        wait (sent);
+        u_ring.idle(4);
+        $display("ring reset released after byte %0d of a packet with trap %0d", released - 1, t);
+        check_registers(c);
+        read_status(value);
+        if (value[5:0] != 0 || value[COMMIT_PENDING])
+          fail($sformatf("STATUS 0x%03h after a packet cut by a ring reset (hold %0d)", value, hold));
+
+        // the next packet is decoded
+        u_ring.write_register(LINES, 32'd3 + hold);
+        check_register(LINES, 32'd3 + hold);
+        u_ring.write_register(LINES, c.config_word[2]);
+      end
+    end
+
+    // and the layer still follows its commit
+    run_frame(c);
+    check_miss_bits(c);
+  endtask
+
+  // a row in progress when base jumps past it, at several row rates; every
+  // frame must end with exactly the credits of its last base
+  task automatic run_base_jump();
+    vector_case c = load_case("base_jump");
+    int rates [5] = '{0, 20, 45, 60, 80};
+    int in_progress = 0;
+    int expected;
+
+    configure(c);
+    expected = c.bases[c.lines() - 1] + 16;
+    if (expected > c.last_row() + 1) expected = c.last_row() + 1;
+    expected -= c.first_row();
+    foreach (rates[k]) begin
+      u_rows.stall_percent = rates[k];
+      if (k == 0) commit_and_start(c);
+      else start_frame(c);
+      push_frame(c);
+      fork
+        watch_credits(c);
+        begin
+          longint start = cycle;
+          while (u_rows.restart_pin_edge < frame_edge + 3 && cycle - start < 20) @(posedge clk);
+          while (u_rows.credited_rows <= 16 && cycle - start < 100000) @(posedge clk);
+          $display("rate %0d%%: base moved at edge %0d, %0d rows complete, row %0d at beat %0d, line %0d out",
+                   100 - rates[k], cycle, u_rows.rows_sent, u_rows.row, u_rows.beat,
+                   u_checker.frame_pixels / COLUMNS);
+          if (u_rows.beat > 0 && u_rows.row < c.first_row() + 16) in_progress++;
+        end
+      join_none
+      wait_drained();
+      if (k == 0) expect_commit_taken();
+      repeat (500) @(posedge clk);
+      if (u_rows.credited_rows != expected || u_rows.rows_sent != expected)
+        fail($sformatf("%0d rows credited and %0d sent in the frame, expected %0d", u_rows.credited_rows,
+                       u_rows.rows_sent, expected));
+    end
+    if (in_progress < 3) fail($sformatf("a row was in progress at only %0d of the jumps", in_progress));
+    check_miss_bits(c);
+  endtask
+
+  // core resets shorter than a ring_clk cycle with a commit pending, at
+  // phases spread over a ring cycle: the commit must be abandoned, so the
+  // next frame start leaves the layer disabled
+  task automatic run_short_reset();
+    vector_case c = load_case("identity");
+    vector_case short_frame = load_case("identity");
+    bit [31:0] value;
+
+    short_frame.config_word[2] = 32'd2;
+    short_frame.expected = new[2 * COLUMNS] (c.expected);
+    configure(short_frame);
+    for (int k = 0; k < 20; k++) begin
+      int width = k < 16 ? 3 : 1;
+      real offset = (k < 16 ? k : 4 * (k - 16) + 1.5) * 5.0 / 16.0;
+      u_ring.commit();
+      u_ring.idle(4);
+      expect_status(COMMIT_PENDING, 1, "before the short core reset");
+      @(posedge ring_clk);
+      #(offset);
+      u_clock.rst_n = 1'b0;
+      #(width * u_clock.period_ns);
+      u_clock.rst_n = 1'b1;
+      u_ring.idle(12);
+      settle_status();
+      read_status(value);
+      $display("core reset of %0d clk cycles %.3f ns after a ring edge: STATUS 0x%03h", width, offset, value);
+      if (value[COMMIT_PENDING] || !value[RESET_DROPPED] || value[CORE_RESET])
+        fail($sformatf("STATUS 0x%03h after a core reset of %0d cycles with a commit pending", value, width));
+
+      // the layer stays disabled
+      start_frame(short_frame);
+      push_unblended(2 * COLUMNS, 32'h5000 + k, 1);
+      wait_drained();
+      u_ring.idle(8);
+      expect_status(COMMIT_PENDING, 0, "after the frame start that follows the core reset");
+      clear_status(32'h1 << RESET_DROPPED);
+    end
+
+    // a commit without a reset is taken
+    commit_and_start(short_frame);
+    push_frame(short_frame);
+    wait_drained();
+    expect_commit_taken();
+  endtask
+
   // watchdog: pixels in flight with neither an output nor a row beat
   longint limit_cycles = 600000;
 
@@ -1050,6 +1372,11 @@ module sulafat_comp_tb;
       "disabled": run_disabled();
       "slips": run_slips();
       "early_frame": run_early_frame();
+      "row_restart": run_row_restart();
+      "early_sof": run_early_sof();
+      "ring_cut": run_ring_cut();
+      "base_jump": run_base_jump();
+      "short_reset": run_short_reset();
       default: fail({"unknown test ", test});
     endcase
     repeat (20) @(posedge clk);

@@ -50,6 +50,7 @@ module reset_tb;
   logic         row_tlast = 1'b0;
   logic         row_tuser = 1'b0;
   logic         row_credit;
+  logic         row_restart;
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
   logic [7:0]   scan_in = 'x;
@@ -96,10 +97,11 @@ module reset_tb;
       if ($isunknown(chain_out_eol)) fail("chain_out_eol unknown");
       if ($isunknown(row_tready)) fail("row_tready unknown");
       if ($isunknown(row_credit)) fail("row_credit unknown");
+      if ($isunknown(row_restart)) fail("row_restart unknown");
       if (chain_out_valid === 1'b1 && $isunknown(chain_out_data)) fail("chain_out_data unknown while valid");
     end
     if (core_low_edges >= 4 && (chain_in_ready !== 1'b0 || row_tready !== 1'b0 || row_credit !== 1'b0
-                                || chain_out_valid !== 1'b0)) begin
+                                || row_restart !== 1'b0 || chain_out_valid !== 1'b0)) begin
       fail("core outputs not low in reset");
     end
   end
@@ -112,11 +114,13 @@ module reset_tb;
   // activity seen, so that a quiet block cannot pass
   int pixels_out;
   int credits;
+  int restarts;
   int ring_bytes;
 
   always @(posedge clk) begin
     if (chain_out_valid === 1'b1 && chain_out_ready === 1'b1) pixels_out++;
     if (row_credit === 1'b1) credits++;
+    if (row_restart === 1'b1) restarts++;
   end
 
   always @(posedge ring_clk) begin
@@ -283,8 +287,9 @@ module reset_tb;
     endcase
 
     if (!core_checked || !ring_checked) fail("a domain was never checked");
-    $display("pixels out %0d, credits %0d, ring bytes out %0d", pixels_out, credits, ring_bytes);
-    if (pixels_out == 0 || credits == 0 || ring_bytes == 0) fail("no traffic through a port");
+    $display("pixels out %0d, credits %0d, restarts %0d, ring bytes out %0d", pixels_out, credits, restarts,
+             ring_bytes);
+    if (pixels_out == 0 || credits == 0 || restarts == 0 || ring_bytes == 0) fail("no traffic through a port");
     if (errors + gate_errors == 0) begin
       $display("RESET X PASS %s", order);
     end else begin

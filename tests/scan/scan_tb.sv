@@ -17,6 +17,7 @@ module scan_tb;
   logic         ring_out_valid;
   logic         row_tready;
   logic         row_credit;
+  logic         row_restart;
 
   // shift mode: functional inputs held quiet, resets released
   sulafat_comp dut (
@@ -45,6 +46,7 @@ module scan_tb;
     .row_tlast       (1'b0),
     .row_tuser       (1'b0),
     .row_credit      (row_credit),
+    .row_restart     (row_restart),
     .scan_en         (1'b1),
     .test_mode       (1'b1),
     .scan_in         (scan_in),
