@@ -320,8 +320,8 @@ module pair_tb;
   // a ring reset of the west instance alone, asserted once it has forwarded
   // three bytes of a mesh write for the east one and released inside the
   // packet; the east instance forwards the short run and discards it, and
-  // the commits in the payload, for either instance from any byte on, never
-  // take effect
+  // the commits that the payload holds for either instance never take
+  // effect
   task automatic run_ring_cut(vector_case c);
     byte unsigned traps [2] = '{8'h00, 8'h01};
     byte unsigned packet [$];

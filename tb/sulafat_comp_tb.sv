@@ -1178,8 +1178,8 @@ module sulafat_comp_tb;
   endtask
 
   // ring resets that end inside a packet: the rest of the packet is
-  // neither forwarded nor decoded, so the writes and commits its payload
-  // would make from any byte on never take effect
+  // neither forwarded nor decoded, so the writes and commits that its
+  // payload holds at most byte offsets never take effect
   task automatic run_ring_cut();
     vector_case c = load_case("identity");
     byte unsigned traps [2][20] = '{
