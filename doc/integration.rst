@@ -234,7 +234,9 @@ The source has these obligations:
 credits may come in consecutive cycles. A credit pulse sampled before the
 ``row_restart`` pulse belongs to the old frame, every later one to the new
 frame, and the two never come in the same cycle. A source that sees both
-through a pipeline of any depth keeps them in order and needs nothing else.
+through a pipeline keeps them in order, and its pipeline may be up to 8
+cycles deep, counted from the edge at which ``row_restart`` is high at the
+pin to the first edge at which the source's outputs follow it.
 
 ``frame_start`` is sampled on ``clk``, and a frame starts at its rising
 edge. It reaches every instance of a chain, and the chain's first pixel

@@ -412,11 +412,13 @@ forwards the blended pixel with the upstream pixel's markers.
 At a frame start the block clears ``sof`` on every upstream pixel that it
 holds at the second edge after the frame start edge, including those it
 accepts at that edge and the one waiting at ``chain_out``; this is the only
-case in which a marker changes before a transfer. An old pixel therefore
-never pairs with the new frame's own ``sof``, and passes unblended ahead
-of it. The chain's first source clears ``sof`` on the pixels that it holds
-in the same way, and offers the new frame's first pixel at the third edge
-after the frame start edge at the earliest. Every instance of a chain sees
+case in which a marker changes before a transfer. A pixel that leaves at
+``chain_out`` at that edge leaves with its marker, and the downstream
+instance clears it as it accepts it. An old pixel therefore never pairs
+with the new frame's own ``sof``, and passes unblended ahead of it. The
+chain's first source clears ``sof`` on the pixels that it holds in the same
+way, may send or drop the rest of the old frame, and offers the new frame's
+first pixel at the third edge after the frame start edge at the earliest. Every instance of a chain sees
 ``frame_start`` at the same edge (see the integration notes).
 
 An upstream pixel accepted at edge ``t`` that meets no stall (its own-layer
@@ -471,10 +473,13 @@ Resets
        commit pending when the ring is reset is lost, and a mesh write in
        progress is either completed or dropped whole.
 
-A core reset of any width is seen by the ring side. The core end of the
-crossing raises a reset level that stays up until the ring side has
-answered it through a synchronizer, and it stays in reset until that answer
-has been withdrawn again, so it accepts no request from before the reset.
+A core reset that the core sees, however short, is seen by the ring side.
+The core end of the crossing raises a reset level that stays up until the
+ring side has answered it through a synchronizer, and the core end of the
+crossing (not the rest of the core) stays in reset until that answer has
+been withdrawn again, so it accepts no request from before the reset. The
+round trip takes up to 4 ``ring_clk`` cycles and 4 ``clk`` cycles after the
+core reset ends.
 The ring side cancels a pending commit when it sees the level, with
 RESET_DROPPED, and shows the level as CORE_RESET. A ring reset lasts at
 least two ``ring_clk`` cycles inside the block, which the core side always
@@ -482,9 +487,10 @@ sees, and the ring side takes no new request until the core's end of that
 handshake is idle. Two core resets closer together than the answer's round
 trip (about 4 ``ring_clk`` cycles) are seen by the ring side as one.
 
-Each reset pin passes a two-flop synchronizer, so a reset takes effect
-from the third edge of its clock after the pin falls at the latest, and
-ends at the third edge after the pin rises. "While it is asserted" in the
+Each reset pin passes a two-flop synchronizer without an asynchronous
+clear, so a pulse on the pin must span at least one edge of its clock to be
+seen. A reset takes effect from the third edge of its clock after the pin
+falls at the latest, and ends at the third edge after the pin rises. "While it is asserted" in the
 table above counts from those edges. No port accepts a transfer while the
 logic behind it is in reset. An access
 in the first cycle after a reset ends is accepted by the rules above.
@@ -522,5 +528,6 @@ Order where requests meet
    * - upstream ``sof`` and own-layer ``sof`` out of step
      - The marker rules of *Blend and markers*.
    * - frame start and a row in progress
-     - The partial row is dropped and beats are discarded up to the next
+     - Beats up to the edge of ``row_restart`` are discarded, the partial
+       row with them, and so are later beats up to the next one with
        ``row_tuser``.
