@@ -477,9 +477,9 @@ A core reset that the core sees, however short, is seen by the ring side.
 The core end of the crossing raises a reset level that stays up until the
 ring side has answered it through a synchronizer, and the core end of the
 crossing (not the rest of the core) stays in reset until that answer has
-been withdrawn again, so it accepts no request from before the reset. The
-round trip takes up to 4 ``ring_clk`` cycles and 4 ``clk`` cycles after the
-core reset ends.
+been withdrawn again, so it accepts no request from before the reset. It
+leaves reset at most 8 ``ring_clk`` and 8 ``clk`` cycles after the core
+reset begins, or 4 of each after it ends, whichever is later.
 The ring side cancels a pending commit when it sees the level, with
 RESET_DROPPED, and shows the level as CORE_RESET. A ring reset lasts at
 least two ``ring_clk`` cycles inside the block, which the core side always
