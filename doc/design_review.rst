@@ -273,3 +273,87 @@ specification or the integration notes.
        a STATUS write during a pending commit, credits while disabled.
      - Each outcome is stated once in the interface specification.
      - Bench runs ``core_reset`` and ``ring``.
+
+Cases from a second review of the plan
+--------------------------------------
+
+A later reading of the plan raised five cases, none of them run at the
+time. Each now has a bench run, which was first run on the design as it
+stood at commit ``5bcc35c`` (the frozen RTL, with the bench making its own
+``row_restart`` where the run needs one) and then on the changed design.
+All 18 runs of ``tb/runs.txt`` and both seeds of the pair bench pass at
+commit ``dfc40a5``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 30 30 22
+
+   * - Id
+     - Outcome
+     - Case
+     - Fix
+     - Covered by
+   * - R1
+     - fixed
+     - The source restarted the row stream on its own view of
+       ``frame_start``. Seen 20 cycles after the block, it dropped the
+       new frame's 16 credits and the frame hung; seen 20 cycles before,
+       it sent the new first row on an old credit, the block took it as
+       an old row and then waited for ``row_tuser`` forever. Both hung on
+       the old design.
+     - The block pulses ``row_restart`` at the third edge after a frame
+       start and holds ``row_tready`` low for 8 edges from it; the source
+       restarts on that pulse alone. Credits before it belong to the old
+       frame.
+     - Run ``row_restart`` (cuts inside the credit burst and after a
+       ``base`` move, source latencies 1, 5 and 8) and ``early_frame``
+       with a latency of 8.
+   * - R2
+     - fixed
+     - An upstream ``sof`` waiting at the blend through an early frame
+       start paired with the new frame's own ``sof``; the next upstream
+       ``sof`` then discarded the own frame, and every later frame was
+       lost on the old design.
+     - At a frame start the block clears ``sof`` on every upstream pixel
+       it holds, the one at ``chain_out`` included, and the chain's first
+       source does the same and offers the new frame from the third edge.
+     - Run ``early_sof`` (sof at, before and behind the frame start edge,
+       held at ``chain_out``); ``slips`` now expects old pixels to pass
+       unblended.
+   * - R3
+     - already handled
+     - A ring reset in mid-packet could leave the next instance counting
+       the cut packet's bytes into the next packet, and the reset one
+       decoding a payload byte as a hop count.
+     - The specification already ended every packet at an idle cycle and
+       kept a reset instance silent until one; the old design passed.
+       The rule for the cut bytes downstream is now stated.
+     - Run ``ring_cut`` (release at 8 points inside packets whose payload
+       decodes as writes or commits) and a cut phase of the pair bench.
+   * - R4
+     - already handled
+     - A row half received when ``base`` jumps past it fills a slot that
+       belongs to a row of the new window, which could then be read
+       early, and credits could be lost or doubled.
+     - Rows are readable only in order and credits are counted, never
+       returned, so the old design passed; both rules are now stated.
+     - Run ``base_jump`` (new vector case, a row in progress at the jump
+       at five row rates, exactly 56 credits in the frame).
+   * - R5
+     - fixed
+     - A core reset shorter than a ``ring_clk`` cycle could pass the ring
+       side unseen, so a pending commit survived it and enabled the
+       layer at the next frame start. On the old design 8 of 16
+       three-cycle pulses and all four one-cycle pulses were missed.
+     - The core end of the crossing holds a reset level until the ring
+       side answers it, and stays in reset until the answer is withdrawn.
+     - Run ``short_reset`` (16 pulses of 3 cycles over a ``ring_clk``
+       period and 4 of 1 cycle, each with a commit pending).
+
+These weaknesses of the new runs are known: the pair bench has no frame
+with a held ``sof``, so the pair's link check never meets the one allowed
+marker change; ``base_jump`` judges that a row was in progress from the
+source's beat count, and a stale slot would show only in pixel values;
+only ``row_restart`` and one ``early_frame`` run use a source latency other
+than one cycle; and the row stream's pulse check excuses frame starts within
+8 edges of a core reset.
