@@ -74,7 +74,13 @@
       "+test=disabled",
       "+test=slips",
       "+test=early_frame",
-      "+test=stalls +seed=2"
+      "+test=stalls +seed=2",
+      "+test=row_restart",
+      "+test=early_sof",
+      "+test=ring_cut",
+      "+test=base_jump",
+      "+test=short_reset",
+      "+test=early_frame +row_latency=8"
     ],
     "timescale": "1ns/1ps"
   },
