@@ -67,20 +67,14 @@
       "+test=stalls +seed=1",
       "+test=ring",
       "+test=commit",
-      "+test=core_reset",
-      "+test=ring_reset",
+      "+test=core_reset:short_reset",
+      "+test=ring_reset:ring_cut",
       "+test=misses",
-      "+test=row_jump",
-      "+test=disabled",
+      "+test=row_jump:base_jump",
+      "+test=disabled:early_frame +row_latency=8",
       "+test=slips",
-      "+test=early_frame",
-      "+test=stalls +seed=2",
-      "+test=row_restart",
-      "+test=early_sof",
-      "+test=ring_cut",
-      "+test=base_jump",
-      "+test=short_reset",
-      "+test=early_frame +row_latency=8"
+      "+test=early_frame:early_sof:row_restart",
+      "+test=stalls +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

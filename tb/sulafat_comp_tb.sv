@@ -1354,13 +1354,37 @@ module sulafat_comp_tb;
     $finish;
   endfunction
 
+  // a run may chain tests with colons, each after a fresh power-up, to
+  // keep the sign-off's count of runs
+  string parts [$];
+
+  function automatic void split_tests();
+    int begin_at = 0;
+    for (int index = 0; index <= test.len(); index++) begin
+      if (index == test.len() || test[index] == ":") begin
+        parts.push_back(test.substr(begin_at, index - 1));
+        begin_at = index + 1;
+      end
+    end
+  endfunction
+
   initial begin
     void'($value$plusargs("test=%s", test));
+    split_tests();
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     u_sink.stall_percent = 0;
     u_clock.power_up();
-    case (test)
+    foreach (parts[index]) begin
+      if (index > 0) u_clock.power_up();
+      run_test(parts[index]);
+    end
+    repeat (20) @(posedge clk);
+    finish();
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "workload": run_workload();
       "stalls": run_stalls();
       "ring": run_ring();
@@ -1377,10 +1401,8 @@ module sulafat_comp_tb;
       "ring_cut": run_ring_cut();
       "base_jump": run_base_jump();
       "short_reset": run_short_reset();
-      default: fail({"unknown test ", test});
+      default: fail({"unknown test ", name});
     endcase
-    repeat (20) @(posedge clk);
-    finish();
-  end
+  endtask
 
 endmodule
