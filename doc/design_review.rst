@@ -281,8 +281,11 @@ A later reading of the plan raised five cases, none of them run at the
 time. Each now has a bench run, which was first run on the design as it
 stood at commit ``5bcc35c`` (the frozen RTL, with the bench making its own
 ``row_restart`` where the run needs one) and then on the changed design.
-All 18 runs of ``tb/runs.txt`` and both seeds of the pair bench pass at
-commit ``dfc40a5``.
+All 18 tests and both seeds of the pair bench passed at commit
+``dfc40a5``. The sign-off allows twelve runs, so related tests now share a
+run, each after a fresh power-up (``core_reset:short_reset``, for
+example), and the twelve runs of ``tb/runs.txt`` pass at commit
+``3a74ea8``.
 
 .. list-table::
    :header-rows: 1
