@@ -308,7 +308,7 @@ example), and the twelve runs of ``tb/runs.txt`` pass at commit
        start and holds ``row_tready`` low for 8 edges from it; the source
        restarts on that pulse alone. Credits before it belong to the old
        frame.
-     - Run ``row_restart`` (cuts inside the credit burst and after a
+     - Test ``row_restart`` (cuts inside the credit burst and after a
        ``base`` move, source latencies 1, 5 and 8) and ``early_frame``
        with a latency of 8.
    * - R2
@@ -320,7 +320,7 @@ example), and the twelve runs of ``tb/runs.txt`` pass at commit
      - At a frame start the block clears ``sof`` on every upstream pixel
        it holds, the one at ``chain_out`` included, and the chain's first
        source does the same and offers the new frame from the third edge.
-     - Run ``early_sof`` (sof at, before and behind the frame start edge,
+     - Test ``early_sof`` (sof at, before and behind the frame start edge,
        held at ``chain_out``); ``slips`` now expects old pixels to pass
        unblended.
    * - R3
@@ -331,7 +331,7 @@ example), and the twelve runs of ``tb/runs.txt`` pass at commit
      - The specification already ended every packet at an idle cycle and
        kept a reset instance silent until one; the old design passed.
        The rule for the cut bytes downstream is now stated.
-     - Run ``ring_cut`` (release at 8 points inside packets whose payload
+     - Test ``ring_cut`` (release at 8 points inside packets whose payload
        decodes as writes or commits) and a cut phase of the pair bench.
    * - R4
      - already handled
@@ -340,7 +340,7 @@ example), and the twelve runs of ``tb/runs.txt`` pass at commit
        early, and credits could be lost or doubled.
      - Rows are readable only in order and credits are counted, never
        returned, so the old design passed; both rules are now stated.
-     - Run ``base_jump`` (new vector case, a row in progress at the jump
+     - Test ``base_jump`` (new vector case, a row in progress at the jump
        at five row rates, exactly 56 credits in the frame).
    * - R5
      - fixed
@@ -350,7 +350,7 @@ example), and the twelve runs of ``tb/runs.txt`` pass at commit
        three-cycle pulses and all four one-cycle pulses were missed.
      - The core end of the crossing holds a reset level until the ring
        side answers it, and stays in reset until the answer is withdrawn.
-     - Run ``short_reset`` (16 pulses of 3 cycles over a ``ring_clk``
+     - Test ``short_reset`` (16 pulses of 3 cycles over a ``ring_clk``
        period and 4 of 1 cycle, each with a commit pending).
 
 These weaknesses of the new runs are known: the pair bench has no frame
