@@ -10,8 +10,9 @@ routing. The behaviour at the ports is specified in the interface
 specification, and the sizes and budgets are derived in the plan.
 
 Figures of the routed block are those of run 04, the sign-off of the
-frozen RTL before its clock tree was rebuilt, or of run 06, the sign-off
-that passed. Each figure names its run.
+frozen RTL before its clock tree was rebuilt, of run 06, the first sign-off
+that passed, or of run 07, the sign-off of the RTL that adds
+``row_restart``. Each figure names its run.
 
 Placement and abutment
 ----------------------
@@ -47,7 +48,7 @@ is 215.040 x 301.056 um, 70 groups of 48 M7 tracks (3.072 um) wide (run
 M7 track pattern, so that the free tracks of both instances line up with
 the chip's routes.
 
-The pins of run 04 are placed as follows. Offsets are to the pin centre
+The pins of run 07 are placed as follows. Offsets are to the pin centre
 from the die's south-west corner.
 
 .. list-table::
@@ -65,11 +66,12 @@ from the die's south-west corner.
        ``data[0]`` to ``data[31]``, ``valid``, ``ready``, ``sof``,
        ``eol`` of the chain, then ``data[0]`` to ``data[7]`` and
        ``valid`` of the ring, which ends at 211.068 um.
-   * - south edge, 156 pins
+   * - south edge, 157 pins
      - M5
      - 0.024 x 0.192
-     - x from 11.436 um to 204.876 um at 1.248 um pitch, with ``clk`` at
-       107.532 um and ``ring_clk`` at 23.916 um.
+     - x from 13.932 um to 201.132 um at 1.2 um pitch, with ``clk`` at
+       107.532 um, ``ring_clk`` at 25.932 um and ``row_restart`` at
+       191.532 um.
 
 Port budgets
 ------------
@@ -88,7 +90,7 @@ Port budgets
      - 330 ps
      - 0
      - outputs load 3 fF
-   * - ``row_*``, ``frame_start``
+   * - ``row_*`` (``row_restart`` included), ``frame_start``
      - ``clk``
      - 520 ps
      - 0
@@ -114,7 +116,9 @@ constraint at the matching port leaves it the same 583 ps. A path across
 the abutment has 913 ps for both sides together, so each side must
 actually stay within the 330 ps that the other assumes. The block keeps
 its chain pin-to-register and register-to-pin paths under 250 ps for
-this reason, and the pair is timed flat and through the models. For the
+this reason (231.5 ps in and 190.9 ps out in run 07, by
+``make check_routed``), and the pair is timed flat and through the
+models. For the
 row stream the source, which is far away, has 520 ps, and the block
 keeps 393 ps. On the ring the neighbour has 1,750 ps of the 5 ns cycle.
 
@@ -282,10 +286,11 @@ tracks. The chip's grid on M8 and M9 connects to them.
 The static drop limit of 2% per rail is shared between the levels. The
 block is signed off at 0.5% measured from its M7 pins, and the chip's grid
 must hold its own drop to the block's pins within 1.5%. The block's static
-drop is 0.301% on VDD and 0.248% on VSS at its M7 pins (run 06, with the
-denser M5 straps; 0.421% and 0.453% in run 04).
+drop is 0.334% on VDD and 0.299% on VSS at its M7 pins (run 07; 0.301%
+and 0.248% in run 06, 0.421% and 0.453% in run 04 before the M5 straps
+were made denser).
 
-On the workload at TT the block draws 102.7 mW (run 06), 1.6 W/mm2 on
+On the workload at TT the block draws 103.0 mW (run 07), 1.6 W/mm2 on
 average over the die. The ten SRAM macros draw 83.9 mW of it in their
 25,153 um2, so they are the hot spots:
 
@@ -365,22 +370,22 @@ Results
      - 215.040 x 301.056 um (run 04)
    * - ``clk`` insertion delay at SS
      - at most 350 ps
-     - 280.8 to 331.6 ps in the model (run 06)
+     - 248.3 to 306.5 ps in the model (run 07)
    * - ``ring_clk`` insertion delay at SS
      - at most 350 ps
-     - 168.5 to 185.8 ps in the model (run 06)
+     - 150.0 to 168.6 ps in the model (run 07)
    * - pair setup through the models at SS
      - no violation
-     - chain slack 528.3 ps (run 06)
+     - chain slack 550.9 ps, flat 568.9 ps (run 07)
    * - pair hold through the models at FF
      - no violation
-     - chain slack 78.3 ps (run 06)
+     - chain slack 76.6 ps, flat 69.5 ps (run 07)
    * - model port timing against the routed block
      - within 10 ps
-     - within 1.2 ps at SS, TT and FF (run 06)
+     - within 6.4 ps at SS, TT and FF (run 07)
    * - static IR drop in the block
      - at most 0.5%
-     - 0.301% VDD, 0.248% VSS (run 06, estimate)
+     - 0.334% VDD, 0.299% VSS (run 07, estimate)
    * - power at TT on the workload
      - about 80 mW (estimate)
-     - 102.7 mW, macros 83.9 mW (run 06, estimate)
+     - 103.0 mW, macros 83.9 mW (run 07, estimate)

@@ -74,3 +74,12 @@ the sign-off's record check compares with.
      - 0
      - 0
      - 53.9% of 215.040 x 301.056 um
+   * - `07 <07-review-cases-signoff.rst>`_
+     - ``3a74ea8``
+     - SIGNOFF PASS; own checks pass
+     - +38.4
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 54.0% of 215.040 x 301.056 um
