@@ -19,7 +19,7 @@ PNR = laypnr -exit -no_splash -threads $(THREADS)
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # build folder with its inputs one level below.
 EQ_DIR = $(realpath build)/eqcheck
-define run_eqcheck
+define run_equivalence
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top sulafat_comp $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
 		-o $(EQ_DIR)/in/reference.v $(RTL_FILES) > $(EQ_DIR)/reference.log 2>&1
