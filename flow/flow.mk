@@ -9,7 +9,7 @@ STAMPS := $(FLOW_DIR)/stamps
 export SYNTH_BUILD := $(SYNTH_DIR)
 export FLOW_BUILD := $(FLOW_DIR)
 
-.PHONY: synth floorplan global_place place cts global_route route gds check_routed picture eqcheck early check_floorplan signoff_design ci FORCE
+.PHONY: synth floorplan global_place place cts global_route route gds check_routed picture equivalence early check_floorplan signoff_design ci FORCE
 
 # content stamps
 # A stamp is rewritten only when the sums of its inputs change, so a stage reruns on a change of
@@ -86,8 +86,8 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/picture.tcl
 		openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 
 # checks of the flow through global placement
-eqcheck: $(FLOW_DIR)/scan_stitch.odb
-	$(call run_eqcheck,$(FLOW_DIR)/scan_stitch.v)
+equivalence: $(FLOW_DIR)/scan_stitch.odb
+	$(call run_equivalence,$(FLOW_DIR)/scan_stitch.v)
 
 early: $(FLOW_DIR)/scan_stitch.odb
 	signoff run signoff/sulafat_comp.toml --early $(FLOW_DIR)/scan_stitch.def
@@ -96,7 +96,7 @@ check_floorplan: $(FLOW_DIR)/scan_stitch.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/scan_stitch.def --floorplan-def $(FLOW_DIR)/scan_swap.def \
 		--chains $(FLOW_DIR)/scan_chains.json
 
-CI_CHECKS := model signoff_design global_place eqcheck early check_floorplan
+CI_CHECKS := model signoff_design global_place equivalence early check_floorplan
 signoff_design:
 	signoff run signoff/sulafat_comp.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 
