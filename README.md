@@ -134,8 +134,8 @@ It runs the model's self-test, the sign-off's lock, design, bench, mutant
 and coverage checks, the flow through global placement, the equivalence of
 that netlist with the RTL, the early sign-off on the placed DEF and the
 floorplan and scan check, and ends with a line `N passed, N failed`. It took
-about 16 minutes in a fresh clone on an idle machine, and 28 minutes at
-commit `40a6dda` beside a sign-off run (6 passed, 0 failed).
+about 16 minutes in a fresh clone at commit `658df04`, and 32 minutes at
+commit `f8ed904`, where the bench's build is longer (6 passed, 0 failed).
 
 `make signoff` rebuilds the block from a clean build to GDS (synthesis,
 floorplan, power grid, scan, placement, clock tree, routing, the clock ECO,
