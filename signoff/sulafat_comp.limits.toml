@@ -75,3 +75,8 @@ macro_mw.fakeram_256x128 = 3.0
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 0.95
+
+[[goal]]
+figure = "die_area_um2"             # outline fixed at RTL freeze: 215.040 x 301.056 um (h = 1.4 w), the nearest to 52% starting utilization
+min = 64739.0
+max = 64739.2
