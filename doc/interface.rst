@@ -156,7 +156,12 @@ consecutive cycles, and packets are separated by at least one cycle with
 ``ring_in_valid`` low before its last byte) is discarded by its target. An
 instance coming out of a ring reset forwards and decodes nothing until it
 has seen a cycle with ``ring_in_valid`` low, so a packet cut by a reset
-never reaches the next instance as a misaligned one. The bytes of a cut
+never reaches the next instance as a misaligned one. That cycle counts only
+once the ring logic is out of reset. A packet whose first byte arrives at
+the first ``ring_clk`` edge after the ring reset ends is therefore neither
+forwarded nor decoded by that instance, and the next instance sees none of
+it. A packet whose first byte arrives at the second edge, after an idle
+first edge, is taken as usual. The bytes of a cut
 packet that an instance forwarded before its reset reach the next instance
 as a short run, which that instance forwards and its target discards. Only
 the cut packet is lost; the next packet is decoded by every instance.
@@ -276,6 +281,11 @@ Bits of a register that are not listed read as 0 and are ignored on write.
      - MESH_DROPPED
      - sticky, ring
      - a mesh write arrived while the previous one was still pending
+   * - 6
+     - ROW_FRAMING
+     - sticky, core
+     - a beat taken from the row stream had ``row_tlast`` on a beat other
+       than beat 255 of its row, or beat 255 came without it (*Row framing*)
    * - 8
      - COMMIT_PENDING
      - live
@@ -323,8 +333,8 @@ Row stream
 
 A texel row is 256 beats. Beat ``b`` holds texels ``4b`` to ``4b + 3``, and
 texel ``x`` lies in lane ``x % 8`` of 256-bit word ``x / 8``, which is beats
-``2w`` and ``2w + 1``. The block counts 256 beats to a row. ``row_tlast`` is
-expected on beat 255 and is otherwise not used.
+``2w`` and ``2w + 1``. The block counts 256 beats to a row, and
+``row_tlast`` must be high on beat 255 and low on every other beat.
 
 The source sends rows in order, starting with the active first row, and
 sends one row for each ``row_credit`` pulse. At each ``row_restart`` pulse
@@ -355,6 +365,20 @@ belongs to the old frame, and every one sampled after it to the new frame.
 ``row_credit`` is low at that edge. Credits are counted, never returned:
 neither the retirement of a row nor the arrival of one issues or withholds
 a credit, so a jump of ``base`` loses none and issues none twice.
+
+Row framing
+~~~~~~~~~~~
+
+Every beat that the block takes is checked against its count. A beat
+with ``row_tlast`` high that is not beat 255 of its row, or beat 255 with
+``row_tlast`` low, sets ROW_FRAMING. Beats discarded while the block hunts
+for ``row_tuser`` are not checked. The block does not realign on
+``row_tlast``. It goes on counting 256 beats to a row, so after a short or
+long row every later row of the frame is shifted and its texels are
+wrong. The next ``row_restart`` or core reset realigns the stream on
+``row_tuser``. A short row of ``n`` beats sets the bit at its last beat,
+and a long row sets it at its beat 255 and again at the beat that carries
+its ``row_tlast``.
 
 Row acceptance
 ~~~~~~~~~~~~~~
