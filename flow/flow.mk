@@ -90,21 +90,74 @@ equivalence: $(FLOW_DIR)/scan_stitch.odb
 	$(call run_equivalence,$(FLOW_DIR)/scan_stitch.v)
 
 early: $(FLOW_DIR)/scan_stitch.odb
-	signoff run signoff/sulafat_comp.toml --early $(FLOW_DIR)/scan_stitch.def
+	signoff run -j 4 signoff/sulafat_comp.toml --early $(FLOW_DIR)/scan_stitch.def
 
 check_floorplan: $(FLOW_DIR)/scan_stitch.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/scan_stitch.def --floorplan-def $(FLOW_DIR)/scan_swap.def \
 		--chains $(FLOW_DIR)/scan_chains.json
 
-CI_CHECKS := model signoff_design global_place equivalence early check_floorplan
-signoff_design:
-	signoff run signoff/sulafat_comp.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
+# CI
+# model and signoff_design run beside the flow lane, which builds through global placement and
+# then runs the three checks of the placed block side by side.
+CI_BESIDE := model signoff_design
+CI_FLOW := global_place
+CI_PLACED := equivalence early check_floorplan
+CI_CHECKS := $(CI_BESIDE) $(CI_FLOW) $(CI_PLACED)
+CI_DIR = $(BUILD)/ci
+CI_THREADS ?= 4
+CI_MINUTES ?= 100
 
+# The sign-off builds the bench three times at once, and each build asks for 4 cores and spends
+# most of its time on one large file. Below 9 cores the third build waits for the first to end,
+# which adds about 20 minutes.
+SIGNOFF_CORES ?= 9
+signoff_design:
+	signoff run -j $(SIGNOFF_CORES) signoff/sulafat_comp.toml --only lock,design,bench,mutants,coverage \
+		--out $(BUILD)/signoff/ci
+
+# Each check writes its own log and a result line. The placed block's checks run with -o on
+# the stitched database, so that they never rebuild the stages, and rewrite the content stamps,
+# at the same time.
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@run() { \
+		check=$$1; shift; start=$$(date +%s); \
+		timeout $(CI_MINUTES)m $(MAKE) --no-print-directory -j1 THREADS=$(CI_THREADS) "$$@" $$check > $(CI_DIR)/$$check.log 2>&1; \
+		status=$$?; seconds=$$(( $$(date +%s) - start )); \
+		if [ $$status -eq 0 ]; then result=pass; else result=FAIL; fi; \
+		if [ $$status -eq 124 ]; then echo "timed out after $(CI_MINUTES) minutes" >> $(CI_DIR)/$$check.log; fi; \
+		echo "$$result $$seconds" > $(CI_DIR)/$$check.result; \
+		echo "== $$check: $$result in $$seconds s"; \
+	}; \
+	flow_lane() { \
+		run $(CI_FLOW); \
+		if grep -qs "^pass" $(CI_DIR)/$(CI_FLOW).result; then \
+			for check in $(CI_PLACED); do run $$check -o $(FLOW_DIR)/scan_stitch.odb & done; wait; \
+		else \
+			for check in $(CI_PLACED); do \
+				echo "not run, $(CI_FLOW) failed" | tee $(CI_DIR)/$$check.log | sed "s/^/== $$check: FAIL, /"; \
+				echo "FAIL -" > $(CI_DIR)/$$check.result; \
+			done; \
+		fi; \
+	}; \
+	echo "CI in $(CI_DIR), flow at $(CI_THREADS) threads, sign-off at $(SIGNOFF_CORES) cores"; \
+	start=$$(date +%s); \
+	for check in $(CI_BESIDE); do run $$check & done; \
+	flow_lane & \
+	wait; \
+	passed=0; failed=0; \
+	echo; \
 	for check in $(CI_CHECKS); do \
-		echo "== $$check"; \
-		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$check"; fi; \
+		read result seconds 2> /dev/null < $(CI_DIR)/$$check.result || { result=FAIL; seconds=-; }; \
+		printf "%-4s  %-16s %5s s\n" $$result $$check $$seconds; \
+		if [ "$$result" = pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
+	for check in $(CI_CHECKS); do \
+		if ! grep -qs "^pass" $(CI_DIR)/$$check.result; then \
+			echo; echo "== log of $$check ($(CI_DIR)/$$check.log)"; cat $(CI_DIR)/$$check.log 2> /dev/null || echo "no log"; \
+		fi; \
+	done; \
+	echo; \
+	echo "CI took $$(( $$(date +%s) - start )) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
