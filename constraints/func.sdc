@@ -8,7 +8,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # test_mode is held low in functional operation, which removes the reset bypass and the test clock paths.
 set_case_analysis 0 [get_ports test_mode]
 if {[info exists ::env(SCAN_ENABLE_FREE)]} {
-    # The layout leaves scan_en free so that shift paths get hold repair too. Its own switching is timed in no sign-off mode, so it is cut there.
+    # The layout leaves scan_en free so that shift paths get hold repair too. Its own switching is timed in the shift mode, so it is cut here.
     set_false_path -from [get_ports scan_en]
 } else {
     # scan_en is held low in functional operation.
@@ -20,6 +20,17 @@ set_load 3 [get_ports {chain_in_ready chain_out_data* chain_out_valid chain_out_
 set_load 10 [get_ports {row_tready row_credit row_restart scan_out*}]
 
 source constraints/common.sdc
+
+# clock crossings
+# Every path from ring_clk into the core ends in a synchronizer's first stage or in data held still
+# while a synchronized request qualifies it, so it is bounded by the core period and has no hold check.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# ring_clk and clk are asynchronous, so a hold check between them means nothing.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# Every path from the core into ring_clk ends in a synchronizer's first stage, so it is bounded by the core period and has no hold check.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# clk and ring_clk are asynchronous, so a hold check between them means nothing.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # reset pins
 # rst_n is asynchronous at the pin and reaches only its two-flop reset synchronizer, so it is bounded by the core period.

@@ -5,15 +5,27 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # shift mode
-# scan_en and test_mode are both held high while the chains shift.
-set_case_analysis 1 [get_ports scan_en]
-# test_mode is held high with scan_en, which opens every clock gate and bypasses the reset synchronizers.
+# test_mode is held high for the whole test, which opens every clock gate and bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 
 # port loads
 set_load 10 [all_outputs]
 
 source constraints/common.sdc
+
+# clock crossings
+# In a capture cycle the tester pulses one domain's clock at a time, so no path between the domains
+# launches and captures in the same cycle. The exceptions start at the registers, so that scan_en,
+# which is timed against the core clock, keeps its budget and hold check into the ring domain.
+# A path from a ring_clk register into the core ends in a synchronizer's first stage or in data held still
+# while a synchronized request qualifies it, so it is bounded by the core period and has no hold check.
+set_max_delay 941 -ignore_clock_latency -from [all_registers -clock ring_clk] -to [get_clocks clk]
+# ring_clk and clk registers are clocked apart, so a hold check between them means nothing.
+set_false_path -hold -from [all_registers -clock ring_clk] -to [get_clocks clk]
+# A path from a core register into ring_clk ends in a synchronizer's first stage, so it is bounded by the core period.
+set_max_delay 941 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ring_clk]
+# clk and ring_clk registers are clocked apart, so a hold check between them means nothing.
+set_false_path -hold -from [all_registers -clock clk] -to [get_clocks ring_clk]
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
@@ -34,3 +46,10 @@ set_input_delay {*}$ring_clock -max 3000 $ring_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max 3000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
+
+# scan enable
+# scan_en switches between the shift and capture cycles of a test, so it is timed as an input, and its
+# buffer tree to every scan flop is checked with it. Both clocks shift together, and scan_en counts
+# from the core clock, whose tree is the later one.
+set_input_delay {*}$core_clock -max 3000 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
