@@ -64,7 +64,7 @@ $root setPlacementStatus PLACED
 detailed_placement
 
 estimate_parasitics -placement
-repair_clock_tree -max_skew 20
+balance_clock_tree 20
 detailed_placement
 check_supplies
 

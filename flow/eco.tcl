@@ -177,14 +177,17 @@ if {[llength $inserted]} {
     }
     global_route -end_incremental
     detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
-
-    # The later capture eats into the hold margin of the chain inputs, which hold repair restores.
-    repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-        -setup_margin 5 -hold_margin 5 -route_args [list -output_drc $build_dir/reports/eco_drc.rpt]
-    extract_for_timing
-    port_offsets
 }
 puts "eco: [expr {[llength $inserted] / 2}] leaf delay buffers inserted"
+
+# hold on the routed block
+# The worst hold paths at FF are scan paths from a neighbour's QN straight into SI, most of all where
+# the delayed leaf above now captures later. Repair to 5 ps left 5.3 ps at sign-off, so the routed
+# block is repaired to 10 ps, which keeps the 8 ps of the earlier stages after fill and sign-off's
+# extraction.
+repair_on_extracted_wires 5 10 $build_dir/reports/eco_drc.rpt
+extract_for_timing
+port_offsets
 check_placement -verbose
 check_supplies
 

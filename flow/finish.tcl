@@ -1,6 +1,6 @@
 set corners {SS FF}
 source flow/libraries.tcl
-read_db $build_dir/eco.odb
+read_db $build_dir/scan_hold.odb
 set ::clock_tree_built 1
 read_constraints 0
 

@@ -21,7 +21,7 @@ $(STAMPS)/$(1).sha: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-FLOW_COMMON := flow/libraries.tcl constraints/func.sdc constraints/common.sdc
+FLOW_COMMON := flow/libraries.tcl tools/layout_hooks.tcl constraints/func.sdc constraints/common.sdc
 $(eval $(call stamp,synth,$(RTL_FILES) design.json $(SYNTH_SCRIPT) constraints/func.sdc constraints/common.sdc))
 $(eval $(call stamp,floorplan,flow/floorplan.tcl $(FLOW_COMMON) $(SYNTH_DIR)/sulafat_comp.v))
 $(eval $(call stamp,pdn,flow/pdn.tcl flow/libraries.tcl $(FLOW_DIR)/floorplan.odb))
@@ -34,7 +34,8 @@ $(eval $(call stamp,shift_hold,flow/shift_hold.tcl $(FLOW_COMMON) constraints/sh
 $(eval $(call stamp,global_route,flow/global_route.tcl $(FLOW_COMMON) $(FLOW_DIR)/shift_hold.odb))
 $(eval $(call stamp,route,flow/route.tcl $(FLOW_COMMON) $(FLOW_DIR)/global_route.odb))
 $(eval $(call stamp,eco,flow/eco.tcl $(FLOW_COMMON) $(FLOW_DIR)/route.odb))
-$(eval $(call stamp,finish,flow/finish.tcl $(FLOW_COMMON) $(FLOW_DIR)/eco.odb))
+$(eval $(call stamp,scan_hold,flow/scan_hold.tcl flow/libraries.tcl tools/layout_hooks.tcl constraints/shift.sdc constraints/common.sdc $(FLOW_DIR)/eco.odb))
+$(eval $(call stamp,finish,flow/finish.tcl $(FLOW_COMMON) $(FLOW_DIR)/scan_hold.odb))
 
 # synthesis
 synth: $(SYNTH_DIR)/sulafat_comp.v
@@ -51,7 +52,7 @@ $(FLOW_DIR)/$(1).odb: $(STAMPS)/$(1).sha
 	$(PNR) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 	@! grep -E "WARNING STA-[0-9]+\] .* not found" $(FLOW_DIR)/logs/$(1).log || { echo "a constraint matches nothing"; exit 1; }
 endef
-$(foreach name,floorplan pdn scan_swap global_place scan_stitch place cts shift_hold global_route route eco finish,$(eval $(call stage,$(name))))
+$(foreach name,floorplan pdn scan_swap global_place scan_stitch place cts shift_hold global_route route eco scan_hold finish,$(eval $(call stage,$(name))))
 
 floorplan: $(FLOW_DIR)/scan_swap.odb
 global_place: $(FLOW_DIR)/scan_stitch.odb

@@ -43,6 +43,9 @@ proc save_stage {name} {
     write_def $::build_dir/$name.def
 }
 
+# repair steps that use the router's own commands
+source tools/layout_hooks.tcl
+
 # cells kept out of every repair, as in synthesis
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* SDF* ICG*}
 
@@ -63,7 +66,7 @@ proc check_supplies {} {
 }
 
 # Nothing may stay unconstrained but what the flow leaves free on purpose: the scan enable pins,
-# which no sign-off mode times, and the reset pins with the flops that they reach, which only
+# which only the shift mode times, and the reset pins with the flops that they reach, which only
 # set_max_delay bounds.
 proc check_constrained {} {
     set bounded {rst_n ring_rst_n}

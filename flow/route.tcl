@@ -12,8 +12,7 @@ detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 # repair on extracted wires
 # Hold into the SRAM write data came out 35 ps worse at FF on extracted wires than on global
 # routes, so the last repair works on extraction and routes its own changes.
-repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -setup_margin 5 -hold_margin 5 -route_args [list -output_drc $report_dir/route_drc.rpt]
+repair_on_extracted_wires 5 5 $report_dir/route_drc.rpt
 check_supplies
 
 save_stage route

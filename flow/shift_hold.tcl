@@ -11,6 +11,28 @@ read_sdc constraints/shift.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# scan enable root delay
+# scan_en is timed from the core clock's mean arrival, and its tree reaches the SE pins of the latest
+# leaves within a few ps of hold once routed. Repair per endpoint then buffered some 2,000 branches
+# of the tree. A delay buffer at the port lifts every SE path at once, so the root is delayed until
+# the earliest of them has 30 ps of hold here.
+proc scan_enable_hold {} {
+    set ends [find_timing_paths -from [get_ports scan_en] -path_delay min -group_path_count 1 -sort_by_slack]
+    return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+set root_net [get_full_name [get_nets -of_objects [get_ports scan_en]]]
+set delays {}
+for {set stage 0} {$stage < 3 && [scan_enable_hold] < 30} {incr stage} {
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $root_net -buffer_name scan_enable_delay \
+        -net_name scan_enable_delayed]
+    lappend delays $buffer
+    estimate_parasitics -placement
+}
+foreach buffer $delays { set_dont_touch $buffer }
+puts [format "shift_hold: %d scan enable delay buffers, earliest SE path %.1f ps of hold" $stage [scan_enable_hold]]
+detailed_placement
+
 repair_timing -hold -hold_margin 8
 detailed_placement
 check_placement -verbose
