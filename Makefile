@@ -25,35 +25,37 @@ include views/views.mk
 
 # sign-off
 SIGNOFF_FLAGS ?=
-# The block is rebuilt from synthesis to GDS, the project's own checks of the routed block run, and
-# then the sign-off command. Every part runs even when an earlier one fails.
+# The block is rebuilt from synthesis to GDS, the project's own checks of the routed block run, the
+# views are made for the sign-off to compare with the committed ones, and then the sign-off command
+# runs. Every part runs even when an earlier one fails.
 .PHONY: signoff
 signoff:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR)
 	$(MAKE) --no-print-directory gds
 	@status=0; \
-	for check in check_routed scan_shift reset_x; do \
+	for check in check_routed scan_shift reset_x views check_handoff_sdc; do \
 		echo "== $$check"; $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
 	done; \
 	signoff run -j 8 $(SIGNOFF_FLAGS) signoff/sulafat_comp.toml || status=1; \
-	for check in views check_views check_pair; do \
+	for check in check_views check_pair; do \
 		echo "== $$check"; $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
 	done; \
 	exit $$status
 
 # hand-off set for chip integration, from the routed block and its sign-off parasitics
 HANDOFF_DIR ?= $(BUILD)/handoff
-SIGNOFF_DIR ?= $(BUILD)/signoff/sulafat_comp
 .PHONY: handoff
 handoff: gds views
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/spef
-	cp $(FLOW_DIR)/sulafat_comp.gds $(FLOW_DIR)/finish.v $(FLOW_DIR)/scan_chains.json $(HANDOFF_DIR)/
-	cp $(VIEWS_DIR)/sulafat_comp.lef $(VIEWS_DIR)/sulafat_comp_SS.lib $(VIEWS_DIR)/sulafat_comp_TT.lib \
-		$(VIEWS_DIR)/sulafat_comp_FF.lib $(HANDOFF_DIR)/
-	cp constraints/*.sdc $(HANDOFF_DIR)/sdc/
+	cp $(FLOW_DIR)/sulafat_comp.gds $(FLOW_DIR)/finish.v $(HANDOFF_DIR)/
+	cp $(addprefix $(VIEWS_DIR)/,$(filter-out %.sdc,$(RELEASED_VIEWS))) $(HANDOFF_DIR)/
+	cp $(HANDOFF_SDC) $(HANDOFF_DIR)/sdc/
 	for corner in SS TT FF; do \
-		test -f $(SIGNOFF_DIR)/parasitics/$$corner.spef || { echo "no sign-off parasitics for $$corner: run make signoff"; exit 1; }; \
-		cp $(SIGNOFF_DIR)/parasitics/$$corner.spef $(HANDOFF_DIR)/spef/; \
+		test -f $(SIGNOFF_PARASITICS)/$$corner.spef || { echo "no sign-off parasitics for $$corner: run make signoff"; exit 1; }; \
+		cp $(SIGNOFF_PARASITICS)/$$corner.spef $(HANDOFF_DIR)/spef/; \
 	done
-	ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/spef
+	cd $(HANDOFF_DIR) && { echo "# file bytes sha256"; find . -type f ! -name 'manifest.*' | sed 's|^\./||' | LC_ALL=C sort | \
+		while read -r file; do echo "$$file $$(stat -c %s "$$file") $$(sha256sum "$$file" | cut -d ' ' -f 1)"; done; } \
+		> manifest.new && mv manifest.new manifest.txt
+	cat $(HANDOFF_DIR)/manifest.txt

@@ -321,6 +321,61 @@ Each instance has eight scan chains, ``scan_in[6:0]`` and
 each reset from its pin without the synchronizer. In functional operation
 both are held low. The SRAMs are not in the chains.
 
+Scan chain description
+----------------------
+
+The scan chain description (``sulafat_comp_scan.txt`` in the hand-off
+set) gives the order and inversion of every chain, so that a pattern
+tool can load the block and predict its unload. It is written from the
+routed netlist and the layout's chain list, by tracing each chain from
+``scan_out`` back to ``scan_in`` through the netlist, and it must agree
+with the chain list in order and length. ``make scan_shift`` shifts
+patterns through the netlists against this file, and also reads the
+input of every stage after a random load, which proves the order and
+each stage's inversion as well as the unload.
+
+The file is plain text with one record a line and fields separated by
+spaces. Lines that begin with ``#`` are comments. The first lines name
+the generator and the layout database. The records are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Record
+     - Meaning
+   * - ``design NAME``
+     - The block (``sulafat_comp``).
+   * - ``chains N``
+     - The number of chains that follow (8).
+   * - ``enable PORT LEVEL``
+     - The scan enable and its level while the chains shift
+       (``scan_en 1``).
+   * - ``hold PORT VALUE``
+     - A port held at a fixed value for the whole test, from the shift
+       mode's constraints (``test_mode 1``).
+   * - ``chain I IN OUT CLOCK EDGE LENGTH``
+     - Chain ``I`` from scan-in port ``IN`` to scan-out port ``OUT``,
+       shifted on the ``rise`` or ``fall`` edge of the clock port
+       ``CLOCK``, with ``LENGTH`` stages.
+   * - ``K INSTANCE CELL INVERTED``
+     - Stage ``K`` of the chain, counted from 1 at scan-in, with its
+       instance and cell in the routed netlist. ``INVERTED`` is 1 where
+       the value that this stage passes to the next stage, or to
+       scan-out after the last stage, is the inverse of the value that
+       entered at scan-in.
+   * - ``end I``
+     - The end of chain ``I``.
+
+Instance names are those of the flat netlist without the escape
+character, so a dot is part of the name and not a hierarchy separator.
+The scan flops are ``SDFH`` cells, whose only output ``QN`` inverts.
+Where no inverter stands between stages, ``INVERTED`` alternates from 1
+at stage 1, and scan-out is inverted exactly when the chain's length is
+odd. The bit at scan-in before shift edge ``m`` is held by stage ``k``
+from edge ``m + k - 1`` on, and appears at scan-out after edge
+``m + LENGTH - 1``, inverted where the last stage's ``INVERTED`` is 1.
+
 Hand-off views
 --------------
 

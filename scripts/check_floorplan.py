@@ -70,12 +70,13 @@ def read_def(path):
         if f"\n{section_name}" not in text:
             continue
         section = text[text.index(f"\n{section_name}"):text.index(f"END {section_name}")]
-        for layer, width, points in re.findall(r"(?:ROUTED|NEW) (M\d+) (\d+)[^(]*((?:\( [-\d* ]+ \) ?)+)", section):
+        # special wires give a width, signal wires the layer's own
+        for layer, width, points in re.findall(r"(?:ROUTED|NEW) (M\d+) (?:(\d+) )?[^(]*((?:\( [-\d* ]+ \) ?)+)", section):
             coords = re.findall(r"\( (-?\d+|\*) (-?\d+|\*)", points)
             if len(coords) < 1 or "*" in coords[0]:
                 continue
             xs = [int(x) / scale for x, _ in coords if x != "*"]
-            half = int(width) / scale / 2
+            half = int(width or 0) / scale / 2
             wires.append((layer, min(xs) - half, max(xs) + half))
     return {"die": die, "rows": rows, "components": components, "pins": pins, "blockages": blockages, "wires": wires}
 

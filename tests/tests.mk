@@ -7,9 +7,10 @@ TESTS_DIR ?= build/tests
 MACRO_MODELS := $(wildcard rtl/models/*.sv)
 TEST_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
 	$(MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_L.sv
-NETLISTS ?= $(FLOW_DIR)/scan_stitch.v $(wildcard $(FLOW_DIR)/place.v $(FLOW_DIR)/finish.v)
+# every netlist of the layout, so that a missing one fails the checks
+NETLISTS ?= $(FLOW_DIR)/scan_stitch.v $(FLOW_DIR)/place.v $(FLOW_DIR)/finish.v
 
-.PHONY: scan_shift scan_shift_broken reset_x reset_x_broken
+.PHONY: scan_shift scan_shift_broken scan_description_broken reset_x reset_x_broken
 
 # cell models
 # The kit has models of its RVT cells alone. The LVT and SLVT cells have the same functions, so
@@ -24,21 +25,33 @@ $(TESTS_DIR)/cells/SL_%.v: $(FLOW_HOME)/platforms/asap7/verilog/stdcell/%.v
 	@mkdir -p $(@D)
 	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
 
-# scan shift on the stitched netlist and on every later one that exists
+# scan shift on the stitched netlist and on every later one that exists, against the scan chain
+# description that the views release
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.json
-scan_run = python3 tests/scan/scan_shift.py --netlist $(1) --chains $(SCAN_CHAINS) --cells $(CELL_MODELS) \
-	--macros $(MACRO_MODELS) --work $(TESTS_DIR)/scan --simulator "$(SIMULATE) $(SIM_NETLIST)"
+VIEWS_DIR ?= build/views
+SCAN_DESCRIPTION ?= $(VIEWS_DIR)/sulafat_comp_scan.txt
+scan_run = python3 tests/scan/scan_shift.py --netlist $(1) --description $(2) --cells $(CELL_MODELS) \
+	--macros $(MACRO_MODELS) --work $(TESTS_DIR)/scan$(3) --simulator "$(SIMULATE) $(SIM_NETLIST)"
 
-scan_shift: $(CELL_MODELS)
-	@failed=0; for netlist in $(NETLISTS); do $(call scan_run,$$netlist) || failed=1; done; exit $$failed
+scan_shift: $(CELL_MODELS) $(SCAN_DESCRIPTION)
+	@failed=0; for netlist in $(NETLISTS); do $(call scan_run,$$netlist,$(SCAN_DESCRIPTION)) || failed=1; done; exit $$failed
 
 # the same check must fail on a copy with two scan inputs of chain 3 swapped
-scan_shift_broken: $(CELL_MODELS)
+scan_shift_broken: $(CELL_MODELS) $(SCAN_DESCRIPTION)
 	@mkdir -p $(TESTS_DIR)/scan
 	python3 tests/scan/break_chain.py --netlist $(FLOW_DIR)/scan_stitch.v --chains $(SCAN_CHAINS) --chain 3 \
 		--out $(TESTS_DIR)/scan/broken_chain.v
-	@if $(call scan_run,$(TESTS_DIR)/scan/broken_chain.v); then echo "scan shift passed a broken chain"; exit 1; \
+	@if $(call scan_run,$(TESTS_DIR)/scan/broken_chain.v,$(SCAN_DESCRIPTION)); then echo "scan shift passed a broken chain"; exit 1; \
 	else echo "scan shift caught the broken chain"; fi
+
+# and on the right netlist with a description in which one stage of chain 5 has the wrong inversion
+scan_description_broken: $(CELL_MODELS) $(SCAN_DESCRIPTION)
+	@mkdir -p $(TESTS_DIR)/scan
+	python3 tests/scan/break_description.py --description $(SCAN_DESCRIPTION) --chain 5 \
+		--out $(TESTS_DIR)/scan/broken_description.txt
+	@if $(call scan_run,$(lastword $(NETLISTS)),$(TESTS_DIR)/scan/broken_description.txt,/broken_description); then \
+		echo "scan shift passed a wrong description"; exit 1; \
+	else echo "scan shift caught the wrong description"; fi
 
 # four-state reset runs of the RTL, then of each netlist in functional mode
 reset_x: $(CELL_MODELS)

@@ -64,7 +64,11 @@ write_abstract_lef -bloat_occupied_layers $raw_file
 set input [open $raw_file]
 set lines [split [read $input] "\n"]
 close $input
-set output {}
+# The writer's own first line names the program and its build, so the release names its source instead.
+while {[string match "#*" [lindex $lines 0]]} { set lines [lrange $lines 1 end] }
+set output [list "# sulafat_comp abstract" \
+    "# written by views/abstract.tcl (make views, copied to handoff/ by make release_views)" \
+    "# from the layout database [file tail $::env(VIEW_DB)]"]
 set in_obstruction 0
 set layer ""
 foreach line $lines {

@@ -42,22 +42,27 @@ set spef_file $views_dir/sulafat_comp_$corner.spef
 if {$signoff_spef ne ""} {
     read_spef $signoff_spef
     set source "sign-off parasitics $signoff_spef"
+    set origin "the sign-off parasitics [file tail $signoff_spef]"
     file copy -force $signoff_spef $spef_file
 } elseif {$stage_spef ne "" && [file exists $stage_spef]} {
     read_spef $stage_spef
     set source "the flow's parasitics $stage_spef"
+    set origin "the layout's parasitics [file tail $stage_spef]"
     file copy -force $stage_spef $spef_file
 } elseif {[routed $block]} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef_file
     read_spef $spef_file
     set source "extracted wires"
+    set origin "parasitics extracted from its wires"
 } elseif {[globally_routed $block]} {
     estimate_parasitics -global_routing -spef_file $spef_file
     set source "global route estimate"
+    set origin "parasitics estimated from its global routes"
 } else {
     estimate_parasitics -placement -spef_file $spef_file
     set source "placement estimate"
+    set origin "parasitics estimated from its placement"
 }
 if {$corner eq "SS"} { write_verilog $views_dir/sulafat_comp.v }
 
@@ -65,4 +70,21 @@ if {$corner eq "SS"} { write_verilog $views_dir/sulafat_comp.v }
 puts "timing model $corner: $source, clock [expr {$::clock_tree_built ? "propagated" : "ideal"}]"
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name sulafat_comp_$corner -cell_name sulafat_comp $views_dir/sulafat_comp_$corner.lib
+set lib_file $views_dir/sulafat_comp_$corner.lib
+write_timing_model -library_name sulafat_comp_$corner -cell_name sulafat_comp $lib_file.raw
+
+# release header
+# The writer's own first line names the program and its build, so the release names its sources
+# instead. Neither carries a date or a path.
+set input [open $lib_file.raw]
+set text [read $input]
+close $input
+set start [string first "library (" $text]
+if {$start < 0} { error "timing model: no library group in $lib_file.raw" }
+set output [open $lib_file w]
+puts $output "/* sulafat_comp timing model at $corner */"
+puts $output "/* written by views/timing_model.tcl (make views, copied to handoff/ by make release_views) */"
+puts $output "/* from the layout database [file tail $::env(VIEW_DB)] with $origin */"
+puts -nonewline $output [string range $text $start end]
+close $output
+file delete $lib_file.raw

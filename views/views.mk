@@ -4,14 +4,18 @@ VIEW_LIMIT_PS := 10
 export VIEWS_BUILD := $(VIEWS_DIR)
 STA ?= sta -no_splash -exit
 
-# the furthest layout stage built, and sign-off's parasitics, read when they are newer than it
-VIEW_STAGES := place cts shift_hold global_route route eco finish
+# the furthest layout stage built, with the flow's own extraction
+# The views are made before the sign-off, which compares them with the committed copies, so they
+# read the flow's parasitics. VIEW_PARASITICS names a folder of SS, TT and FF SPEF to use instead,
+# read when they are newer than the database. The hand-off SPEF are sign-off's.
+VIEW_STAGES := place cts shift_hold global_route route eco scan_hold finish
 VIEW_DB ?= $(lastword $(wildcard $(foreach stage,$(VIEW_STAGES),$(FLOW_DIR)/$(stage).odb)))
 SIGNOFF_PARASITICS ?= build/signoff/sulafat_comp/parasitics
-signoff_spef = $(wildcard $(SIGNOFF_PARASITICS)/$(1).spef)
+VIEW_PARASITICS ?=
+signoff_spef = $(if $(VIEW_PARASITICS),$(wildcard $(VIEW_PARASITICS)/$(1).spef))
 VIEW_SCRIPTS := views/libraries.tcl views/constraints.tcl constraints/func.sdc constraints/common.sdc
 
-.PHONY: views check_views check_pair views_force
+.PHONY: views check_views check_pair views_force release_views check_handoff_sdc check_handoff_sdc_broken
 
 # The views follow the database through a stamp of its name, size and date, never through the flow's
 # own rules, so that making a view never starts a layout stage.
@@ -19,10 +23,13 @@ VIEW_STAMP := $(VIEWS_DIR)/stamps/database.txt
 $(VIEW_STAMP): views_force
 	@mkdir -p $(dir $@)
 	@test -f "$(VIEW_DB)" || { echo "views: no layout database in $(FLOW_DIR)"; exit 1; }
-	@ls -l --time-style=full-iso $(VIEW_DB) $(wildcard $(VIEW_DB:.odb=.spef) $(SIGNOFF_PARASITICS)/*.spef) > $@.new
+	@ls -l --time-style=full-iso $(VIEW_DB) $(wildcard $(VIEW_DB:.odb=.spef) $(if $(VIEW_PARASITICS),$(VIEW_PARASITICS)/*.spef)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-views: $(VIEWS_DIR)/sulafat_comp.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/sulafat_comp_$(corner).lib)
+SDC_MODES := func shift
+HANDOFF_SDC := $(foreach mode,$(SDC_MODES),$(VIEWS_DIR)/sulafat_comp_$(mode).sdc)
+views: $(VIEWS_DIR)/sulafat_comp.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/sulafat_comp_$(corner).lib) \
+	$(SCAN_DESCRIPTION) $(HANDOFF_SDC)
 
 $(VIEWS_DIR)/sulafat_comp.lef: $(VIEW_STAMP) views/abstract.tcl views/libraries.tcl
 	@mkdir -p $(VIEWS_DIR)/logs
@@ -50,15 +57,75 @@ $(VIEWS_DIR)/check/ports_%.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/su
 check_views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/check/ports_$(corner)_block.txt $(VIEWS_DIR)/check/ports_$(corner)_model.txt)
 	tclsh views/compare_ports.tcl $(VIEWS_DIR)/check $(VIEW_LIMIT_PS) $(VIEW_CORNERS)
 
-# the abutted pair through the models and flat, setup at SS and hold at FF
+# the abutted pair through the models and flat, setup at SS and hold at FF, and the block's own
+# paths alone and inside the flat pair
 check_pair: $(VIEWS_DIR)/sulafat_comp_SS.lib $(VIEWS_DIR)/sulafat_comp_FF.lib views/pair_timing.tcl views/netlists.tcl
 	@mkdir -p $(VIEWS_DIR)/logs
 	@status=0; \
-	for run in model:SS model:FF flat:SS flat:FF; do \
+	for run in model:SS model:FF flat:SS flat:FF alone:SS alone:FF; do \
 		source=$${run%%:*}; corner=$${run##*:}; \
 		PAIR_SOURCE=$$source VIEW_CORNER=$$corner PAIR_SPEF=$(VIEWS_DIR)/sulafat_comp_$$corner.spef $(STA) views/pair_timing.tcl \
 			> $(VIEWS_DIR)/logs/pair_$${source}_$$corner.log 2>&1 || status=1; \
 		grep -E "^(PASS|FAIL) pair" $(VIEWS_DIR)/logs/pair_$${source}_$$corner.log || { echo "FAIL pair $$source $$corner: no verdict"; status=1; }; \
 	done; \
-	tclsh views/pair_summary.tcl $(foreach run,model_SS model_FF flat_SS flat_FF,$(VIEWS_DIR)/logs/pair_$(run).log); \
+	tclsh views/pair_summary.tcl $(foreach run,model_SS model_FF flat_SS flat_FF alone_SS alone_FF,$(VIEWS_DIR)/logs/pair_$(run).log) || status=1; \
 	exit $$status
+
+# scan chain description, from the latest netlist and the layout's chain list
+SCAN_NETLIST ?= $(lastword $(NETLISTS))
+$(SCAN_DESCRIPTION): $(SCAN_NETLIST) $(SCAN_CHAINS) constraints/shift.sdc views/scan_description.py
+	python3 views/scan_description.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --shift-sdc constraints/shift.sdc \
+		--models $(KIT_MODELS) $(MACRO_MODELS) --source $(SCAN_NETLIST:.v=.odb) --out $@
+
+# hand-off constraints
+# Each mode's constraints are timed on the routed block at SS and FF, which gives the arrival at
+# each clock's reference register, and are then written out with those arrivals at the ports.
+SDC_CORNERS := SS FF
+SDC_LIMIT_PS := 0.1
+time_sdc = rm -f $(5); SDC_MODE=$(1) VIEW_CORNER=$(2) SDC_SIDE=$(3) SDC_FILE=$(4) CHECK_SPEF=$(VIEWS_DIR)/sulafat_comp_$(2).spef \
+	$(STA) views/sdc_timing.tcl > $(VIEWS_DIR)/logs/sdc_$(1)_$(2)_$(3).log 2>&1 || { tail -5 $(VIEWS_DIR)/logs/sdc_$(1)_$(2)_$(3).log; exit 1; }
+
+define sdc_timing
+$(VIEWS_DIR)/sdc/timing_$(1)_$(2)_project.txt $(VIEWS_DIR)/sdc/arrival_$(1)_$(2).txt &: constraints/$(1).sdc \
+		constraints/common.sdc views/sdc_timing.tcl $(VIEWS_DIR)/sulafat_comp_$(2).lib $(VIEWS_DIR)/sulafat_comp_SS.lib
+	@mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/sdc
+	$$(call time_sdc,$(1),$(2),project,constraints/$(1).sdc,$(VIEWS_DIR)/sdc/arrival_$(1)_$(2).txt $(VIEWS_DIR)/sdc/timing_$(1)_$(2)_project.txt)
+$(VIEWS_DIR)/sdc/timing_$(1)_$(2)_handoff.txt: $(VIEWS_DIR)/sulafat_comp_$(1).sdc views/sdc_timing.tcl
+	$$(call time_sdc,$(1),$(2),handoff,$(VIEWS_DIR)/sulafat_comp_$(1).sdc,$$@)
+endef
+$(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),$(eval $(call sdc_timing,$(mode),$(corner)))))
+
+$(VIEWS_DIR)/sulafat_comp_%.sdc: $(VIEWS_DIR)/sdc/arrival_%_SS.txt $(VIEWS_DIR)/sdc/arrival_%_FF.txt views/handoff_sdc.tcl \
+		constraints/%.sdc constraints/common.sdc
+	tclsh views/handoff_sdc.tcl constraints/$*.sdc $(word 1,$^) $(word 2,$^) $(VIEW_DB) $@
+
+# the routed block's worst slacks per path group and per port, under the project's and the hand-off's
+# constraints, setup at SS and hold at FF
+sdc_tables = $(foreach corner,SS FF,$(VIEWS_DIR)/sdc/timing_$(1)_$(corner)_project.txt $(VIEWS_DIR)/sdc/timing_$(1)_$(corner)_handoff.txt)
+check_handoff_sdc: $(foreach mode,$(SDC_MODES),$(call sdc_tables,$(mode)))
+	@status=0; for mode in $(SDC_MODES); do \
+		tclsh views/compare_sdc.tcl $$mode $(SDC_LIMIT_PS) $(foreach corner,SS FF,$(VIEWS_DIR)/sdc/timing_$${mode}_$(corner)_project.txt \
+			$(VIEWS_DIR)/sdc/timing_$${mode}_$(corner)_handoff.txt) || status=1; \
+	done; exit $$status
+
+# the same comparison must fail on a hand-off copy whose first maximum output delay is 10 ps larger
+ALTERED_SDC := $(VIEWS_DIR)/sdc/altered_func.sdc
+check_handoff_sdc_broken: $(call sdc_tables,func)
+	awk '!done && /^set_output_delay/ { for (i = 1; i < NF; i++) if ($$i == "-max") { $$(i + 1) = sprintf("%.3f", $$(i + 1) + 10); done = 1 } } { print }' \
+		$(VIEWS_DIR)/sulafat_comp_func.sdc > $(ALTERED_SDC)
+	@! diff $(VIEWS_DIR)/sulafat_comp_func.sdc $(ALTERED_SDC) || { echo "no output delay to alter"; exit 1; }
+	@$(call time_sdc,func,SS,altered,$(ALTERED_SDC),$(VIEWS_DIR)/sdc/timing_func_SS_altered.txt)
+	@if tclsh views/compare_sdc.tcl altered $(SDC_LIMIT_PS) $(VIEWS_DIR)/sdc/timing_func_SS_project.txt \
+		$(VIEWS_DIR)/sdc/timing_func_SS_altered.txt $(VIEWS_DIR)/sdc/timing_func_FF_project.txt \
+		$(VIEWS_DIR)/sdc/timing_func_FF_handoff.txt; \
+	then echo "the comparison passed an altered output delay"; exit 1; else echo "the comparison caught the altered output delay"; fi
+
+# commit-ready copies of the released views
+RELEASE_DIR := handoff
+RELEASED_VIEWS := sulafat_comp.lef $(foreach corner,$(VIEW_CORNERS),sulafat_comp_$(corner).lib) \
+	$(notdir $(SCAN_DESCRIPTION) $(HANDOFF_SDC))
+release_views: views
+	@! grep -l -E "(^|[^A-Za-z0-9_.])/(var|work|tmp|home|opt|root)/" $(addprefix $(VIEWS_DIR)/,$(RELEASED_VIEWS)) || \
+		{ echo "release_views: an absolute path in the files above"; exit 1; }
+	@mkdir -p $(RELEASE_DIR)
+	cp $(addprefix $(VIEWS_DIR)/,$(RELEASED_VIEWS)) $(RELEASE_DIR)/

@@ -53,14 +53,18 @@ module scan_tb;
     .scan_out        (scan_out)
   );
 
-  // chain description
+  // chain description: order and inversion of every stage
+  scan_stages stages ();
   int length [CHAINS];
-  int inverting [CHAINS];
+  bit inverting [CHAINS];
 
   // Each chain gets its own stream: an alternating flush of twice its length, a walking one
   // followed by zeros, and a pseudo-random pattern of twice its length. The bit shifted in at
-  // cycle n is expected at scan_out at cycle n + length, inverted when the chain has an odd
-  // number of inverting stages. The first length cycles show the unknown start state.
+  // cycle n is expected at scan_out at cycle n + length, inverted as the description's last stage
+  // says. The first length cycles show the unknown start state.
+  // Once the random pattern fills a chain, the input of every later stage is read for 16 cycles:
+  // after e edges stage k holds bit e - k, which reaches the next stage with stage k's inversion.
+  localparam int PROBES = 16;
   bit stream [CHAINS][$];
   int walk_start [CHAINS];
   int random_start [CHAINS];
@@ -70,14 +74,15 @@ module scan_tb;
     int errors [CHAINS];
     int unknown [CHAINS];
     int ones [CHAINS];
+    int stage_errors [CHAINS];
+    int stage_reads [CHAINS];
     int total_errors;
     string key;
 
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) ||
-          !$value$plusargs($sformatf("inverting%0d=%%d", chain), inverting[chain]) || length[chain] < 1) begin
-        $fatal(1, "chain %0d: no length or inverting count given", chain);
-      end
+      length[chain] = stages.length(chain);
+      if (length[chain] < 1) $fatal(1, "chain %0d: not in the description", chain);
+      inverting[chain] = stages.inverted(chain, length[chain] - 1);
     end
 
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -92,8 +97,8 @@ module scan_tb;
         stream[chain].push_back(lfsr[0]);
       end
       cycles = (stream[chain].size() + length[chain] > cycles) ? stream[chain].size() + length[chain] : cycles;
-      $display("chain %0d: %0d flops, %0d inverting, %0d bits", chain, length[chain], inverting[chain],
-               stream[chain].size());
+      $display("chain %0d: %0d flops, scan_out %0s, %0d bits", chain, length[chain],
+               inverting[chain] ? "inverted" : "upright", stream[chain].size());
     end
 
     // shift, 10 ns clocks in phase
@@ -104,7 +109,7 @@ module scan_tb;
         if (sent >= 0) begin
           bit expected;
           expected = (sent < stream[chain].size()) ? stream[chain][sent] : 1'b0;
-          expected ^= inverting[chain] % 2;
+          expected ^= inverting[chain];
           if ($isunknown(scan_out[chain])) begin
             unknown[chain]++;
             if (unknown[chain] <= 3) $display("chain %0d: x at scan_out, cycle %0d", chain, cycle);
@@ -113,8 +118,22 @@ module scan_tb;
             if (errors[chain] <= 3) $display("chain %0d: scan_out %b, expected %b, cycle %0d (bit %0d)",
                                              chain, scan_out[chain], expected, cycle, sent);
           end
-          if (sent >= walk_start[chain] && sent < random_start[chain] && scan_out[chain] === !(inverting[chain] % 2))
+          if (sent >= walk_start[chain] && sent < random_start[chain] && scan_out[chain] === !inverting[chain])
             ones[chain]++;
+        end
+        if (cycle >= random_start[chain] + length[chain] && cycle < random_start[chain] + length[chain] + PROBES) begin
+          for (int stage = 1; stage <= length[chain]; stage++) begin
+            logic seen;
+            bit expected;
+            seen = stages.value(chain, stage - 1);
+            stage_reads[chain]++;
+            expected = stream[chain][cycle - stage] ^ stages.inverted(chain, stage - 1);
+            if (seen !== expected) begin
+              stage_errors[chain]++;
+              if (stage_errors[chain] <= 3) $display("chain %0d: stage %0d passes on %b, expected %b, cycle %0d",
+                                                     chain, stage, seen, expected, cycle);
+            end
+          end
         end
         scan_in[chain] = (cycle < stream[chain].size()) ? stream[chain][cycle] : 1'b0;
       end
@@ -127,10 +146,11 @@ module scan_tb;
     end
 
     for (int chain = 0; chain < CHAINS; chain++) begin
-      total_errors += errors[chain] + unknown[chain] + (ones[chain] != 1);
-      $display("chain %0d: %0s, %0d mismatches, %0d unknown, walking one seen %0d times", chain,
-               (errors[chain] + unknown[chain] == 0 && ones[chain] == 1) ? "pass" : "FAIL",
-               errors[chain], unknown[chain], ones[chain]);
+      automatic bit read_all = stage_reads[chain] == PROBES * length[chain];
+      total_errors += errors[chain] + unknown[chain] + (ones[chain] != 1) + stage_errors[chain] + !read_all;
+      $display("chain %0d: %0s, %0d mismatches, %0d unknown, walking one seen %0d times, %0d of %0d stage reads wrong",
+               chain, (errors[chain] + unknown[chain] + stage_errors[chain] == 0 && ones[chain] == 1 && read_all) ?
+               "pass" : "FAIL", errors[chain], unknown[chain], ones[chain], stage_errors[chain], stage_reads[chain]);
     end
     if (total_errors == 0) begin
       $display("SCAN SHIFT PASS");
