@@ -27,10 +27,6 @@ what = "unread_input"
 names = ["row_tlast"]
 reason = "the block counts 256 beats to a row, and the stream's last marker, expected on beat 255, is not read"
 
-[[retimed]]
-registers = ["u_blend.partial_carry*", "u_blend.product*"]
-reason = "synthesis moves bits between the blend's partial carry and product registers, and the equivalence checker proves the stitched netlist equal to the RTL with registers free"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -73,9 +69,76 @@ reason = "the shadow registers are held from the commit to its acknowledge, and 
 scheme = "qualified"
 from = ["u_ring_interface.mesh_word", "u_ring_interface.mesh_address"]
 to = ["u_mesh_store.u_mesh_even.u_macro", "u_mesh_store.u_mesh_odd.u_macro"]
-reason = "the mesh word register is held while a write is in flight, and the mesh SRAMs take it only in the cycle that the synchronized write request starts"
+reason = "the mesh word and address registers hold from the ring request until the core's done level has returned through its synchronizer, and the core writes them into a mesh SRAM in the first cycle without a span-setup read after the synchronized request, while they hold"
 
 [power]
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+[[fault]]
+name = "scan_enable_tied_low"
+build = "python3 tests/faults/cut_scan_enable.py --netlist build/flow/finish.v --chains build/flow/scan_chains.json --chain 5"
+command = "make scan_shift SIM_THREADS=4"
+says = "finish: scan shift FAIL"
+needs = ["build/flow/scan_stitch.v", "build/flow/place.v", "build/flow/finish.v", "build/flow/finish.odb"]
+
+[[fault]]
+name = "fifo_count_reset"
+patch = "tests/faults/fifo_count_reset.patch"
+command = "make reset_x SIM_THREADS=4"
+says = "reset both: FAIL"
+needs = ["build/flow/scan_stitch.v", "build/flow/place.v", "build/flow/finish.v"]
+
+[[fault]]
+name = "port_register_clock_late"
+build = "make -f tests/faults/faults.mk port_clock_delay"
+command = "make check_routed -o build/flow/finish.odb THREADS=4"
+says = "FAIL  chain port registers within 10 ps of the mean arrival"
+needs = ["build/flow/finish.odb", "build/flow/finish.def", "build/flow/finish.spef", "build/flow/scan_swap.def"]
+
+[[fault]]
+name = "wire_on_m8"
+build = "python3 tests/faults/lift_wire.py --def build/flow/finish.def --layer M7 --to M8"
+command = "make check_routed -o build/flow/finish.odb THREADS=4"
+says = "FAIL  nothing of the block on M8 or M9"
+needs = ["build/flow/finish.odb", "build/flow/finish.def", "build/flow/finish.spef", "build/flow/scan_swap.def"]
+
+[[fault]]
+name = "west_pin_on_east_edge"
+build = "python3 tests/faults/move_pin.py --def build/flow/scan_stitch.def --pin 'chain_in_data[5]'"
+command = "make check_floorplan -o build/flow/scan_stitch.odb"
+says = "FAIL  chain_in and ring_in pins lie on the west edge"
+needs = ["build/flow/scan_stitch.def", "build/flow/scan_swap.def"]
+
+[[fault]]
+name = "model_setup_arc_late"
+build = "make build/views/sulafat_comp_SS.lib build/views/sulafat_comp_TT.lib build/views/sulafat_comp_FF.lib && python3 tests/faults/shift_arc.py --lib build/views/sulafat_comp_TT.lib --pin 'chain_in_data[12]' --timing-type setup_rising --ps 20 && rm -f build/views/check/ports_*.txt"
+command = "make check_views"
+says = "FAIL model ports TT"
+needs = ["build/flow/finish.odb", "build/flow/finish.spef", "build/views/sulafat_comp.v", "build/views/sulafat_comp_*.lib", "build/views/sulafat_comp_*.spef"]
+release = true
+
+[[fault]]
+name = "chain_output_off_clock_tree"
+build = "make build/views/sulafat_comp_SS.lib build/views/sulafat_comp_FF.lib && python3 tests/faults/clock_from_pin.py --netlist build/views/sulafat_comp.v --register 'u_blend.chain_out_eol$_DFF_P_'"
+command = "make check_pair"
+says = "FAIL pair flat hold FF"
+needs = ["build/flow/finish.odb", "build/flow/finish.spef", "build/views/sulafat_comp.v", "build/views/sulafat_comp_*.lib", "build/views/sulafat_comp_*.spef"]
+release = true
+
+[[rebuilt]]
+committed = "handoff/sulafat_comp.lef"
+built = "build/views/sulafat_comp.lef"
+
+[[rebuilt]]
+committed = "handoff/sulafat_comp_*.lib"
+built = "build/views/sulafat_comp_*.lib"
+
+[[rebuilt]]
+committed = "handoff/sulafat_comp_scan.txt"
+built = "build/views/sulafat_comp_scan.txt"
+
+[[rebuilt]]
+committed = "handoff/sulafat_comp_*.sdc"
+built = "build/views/sulafat_comp_*.sdc"

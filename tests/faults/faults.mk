@@ -1,0 +1,12 @@
+# deliberate test bugs that need the router, planted in a copy of the build
+THREADS ?= 4
+include tools/tools.mk
+
+FLOW_DIR ?= build/flow
+
+.PHONY: port_clock_delay
+
+# two buffers between a west chain port register and its clock leaf in the routed database
+port_clock_delay:
+	FAULT_DB=$(FLOW_DIR)/finish.odb FAULT_REGISTER='u_blend.input_word[23]$$_DFF_P_' FAULT_BUFFERS=2 \
+		$(PNR) tests/faults/delay_port_clock.tcl
