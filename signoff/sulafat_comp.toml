@@ -98,6 +98,13 @@ says = "FAIL  chain port registers within 10 ps of the mean arrival"
 needs = ["build/flow/finish.odb", "build/flow/finish.def", "build/flow/finish.spef", "build/flow/scan_swap.def"]
 
 [[fault]]
+name = "chain_input_path_long"
+build = "make -f tests/faults/faults.mk chain_input_delay"
+command = "make check_routed -o build/flow/finish.odb THREADS=4"
+says = "FAIL  chain input paths within 250 ps inside the block"
+needs = ["build/flow/finish.odb", "build/flow/finish.def", "build/flow/finish.spef", "build/flow/scan_swap.def"]
+
+[[fault]]
 name = "wire_on_m8"
 build = "python3 tests/faults/lift_wire.py --def build/flow/finish.def --layer M7 --to M8"
 command = "make check_routed -o build/flow/finish.odb THREADS=4"
@@ -125,6 +132,14 @@ build = "make build/views/sulafat_comp_SS.lib build/views/sulafat_comp_FF.lib &&
 command = "make check_pair"
 says = "FAIL pair flat hold FF"
 needs = ["build/flow/finish.odb", "build/flow/finish.spef", "build/views/sulafat_comp.v", "build/views/sulafat_comp_*.lib", "build/views/sulafat_comp_*.spef"]
+release = true
+
+[[fault]]
+name = "handoff_output_delay_late"
+build = "python3 tests/faults/shift_output_delay.py --sdc build/views/sulafat_comp_func.sdc --ps 10"
+command = "make check_handoff_sdc"
+says = "FAIL hand-off sdc func"
+needs = ["build/flow/finish.odb", "build/flow/finish.spef", "build/views/sulafat_comp.v", "build/views/sulafat_comp_*.lib", "build/views/sulafat_comp_*.spef", "build/views/sulafat_comp_*.sdc", "build/views/sdc/*"]
 release = true
 
 [[rebuilt]]

@@ -4,9 +4,14 @@ include tools/tools.mk
 
 FLOW_DIR ?= build/flow
 
-.PHONY: port_clock_delay
+.PHONY: port_clock_delay chain_input_delay
 
 # two buffers between a west chain port register and its clock leaf in the routed database
 port_clock_delay:
 	FAULT_DB=$(FLOW_DIR)/finish.odb FAULT_REGISTER='u_blend.input_word[23]$$_DFF_P_' FAULT_BUFFERS=2 \
 		$(PNR) tests/faults/delay_port_clock.tcl
+
+# eight buffers ahead of the data pin of a west chain port register in the routed database
+chain_input_delay:
+	FAULT_DB=$(FLOW_DIR)/finish.odb FAULT_REGISTER='u_blend.input_word[23]$$_DFF_P_' FAULT_BUFFERS=8 \
+		$(PNR) tests/faults/delay_chain_input.tcl
