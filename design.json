@@ -10,6 +10,7 @@
     "rtl/register_crossing.sv",
     "rtl/layer_context.sv",
     "rtl/mesh_store.sv",
+    "rtl/carry_save_tree.sv",
     "rtl/span_setup.sv",
     "rtl/perspective.sv",
     "rtl/texel_fetch.sv",

@@ -372,7 +372,7 @@ Row framing
 Every beat that the block takes is checked against its count. A beat
 with ``row_tlast`` high that is not beat 255 of its row, or beat 255 with
 ``row_tlast`` low, sets ROW_FRAMING. Beats discarded while the block hunts
-for ``row_tuser`` are not checked. The block does not realign on
+for ``row_tuser``, and beats flushed at a ``row_restart``, are not checked. The block does not realign on
 ``row_tlast``. It goes on counting 256 beats to a row, so after a short or
 long row every later row of the frame is shifted and its texels are
 wrong. The next ``row_restart`` or core reset realigns the stream on

@@ -158,6 +158,22 @@ def test_patterns():
     check(model.texel_pattern(5, 7, 0) == model.premul(model.hash32((7 << 10) | 5)), "texel index")
 
 
+# row framing
+
+def framed_row(beats):
+    return [False] * (beats - 1) + [True]
+
+
+def test_row_framing():
+    check(not model.row_framing([]), "framing of no beats")
+    check(not model.row_framing(framed_row(256) * 3), "framing of whole rows")
+    check(not model.row_framing(framed_row(256)[40:], first_beat=40), "framing from beat 40")
+    check(model.row_framing(framed_row(200) + framed_row(256)), "framing of a short row")
+    check(model.row_framing(framed_row(300)), "framing of a long row")
+    check(model.row_framing([False] * 256), "framing of beat 255 without last")
+    check(model.row_framing(framed_row(256)[1:] + framed_row(256)), "framing of a row one beat ahead")
+
+
 # deliberate faults, each must make the self-test fail
 
 def wrong_seed():
@@ -180,7 +196,12 @@ def wrong_span():
     model.span_values = stepped
 
 
-PERTURBATIONS = {"seed": wrong_seed, "blend": wrong_blend, "lerp": wrong_lerp, "span": wrong_span}
+def wrong_framing():
+    model.row_framing = lambda lasts, first_beat=0: False
+
+
+PERTURBATIONS = {"seed": wrong_seed, "blend": wrong_blend, "lerp": wrong_lerp, "span": wrong_span,
+                 "framing": wrong_framing}
 
 
 def main():
@@ -194,7 +215,8 @@ def main():
         PERTURBATIONS[arguments.perturb]()
 
     tests = [test_patterns, test_saturation, test_blend_divide, test_blend_examples, test_lerp,
-             lambda: test_span(1), test_identity, lambda: test_reciprocal(arguments.stride)]
+             lambda: test_span(1), test_identity, test_row_framing,
+             lambda: test_reciprocal(arguments.stride)]
     for test in tests:
         test()
 

@@ -6,6 +6,7 @@ SPAN_PIXELS = 32
 GRID_COLUMNS = 33
 GRID_ROWS = 61
 WINDOW_ROWS = 16
+ROW_BEATS = 256
 LAST_LAYER_ROW = 2047
 MESH_WORDS = 256
 
@@ -233,6 +234,14 @@ class TexelReader:
         if self.highest_read is None or row > self.highest_read:
             self.highest_read = row
         return self.row(row)[column]
+
+
+# row framing
+
+def row_framing(lasts, first_beat=0):
+    """lasts holds row_tlast of consecutive taken beats, the first being beat first_beat of a row"""
+    beats = range(first_beat, first_beat + len(lasts))
+    return any(bool(last) != (beat % ROW_BEATS == ROW_BEATS - 1) for beat, last in zip(beats, lasts))
 
 
 # window

@@ -29,9 +29,10 @@ module layer_context (
   logic frame_start_previous;
   logic frame_edge;
 
+  // a strobe already high at the last reset edge counts as held, not as an edge
   always_ff @(posedge clk) begin
     frame_start_sample <= frame_start;
-    frame_start_previous <= frame_start_sample;
+    frame_start_previous <= frame_start_sample || reset;
   end
 
   assign frame_edge = frame_start_sample && !frame_start_previous;

@@ -31,6 +31,7 @@ module perspective (
   localparam int TREE_WIDTH = 56;
 
   typedef logic [TREE_WIDTH-1:0] tree_row_t;
+  typedef tree_row_t [TREE_ROWS-1:0] tree_rows_t;
 
   // seed table, every entry has bit 15 set
   function automatic logic [4095:0] seed_table();
@@ -42,43 +43,6 @@ module perspective (
   endfunction
 
   localparam logic [4095:0] SEED = seed_table();
-
-  function automatic tree_row_t majority(tree_row_t a, tree_row_t b, tree_row_t c);
-    return (a & b) | (a & c) | (b & c);
-  endfunction
-
-  // carry-save reduction, 17 rows to two in six levels
-  function automatic logic [1:0][TREE_WIDTH-1:0] reduce(tree_row_t rows [TREE_ROWS]);
-    tree_row_t level1 [12];
-    tree_row_t level2 [8];
-    tree_row_t level3 [6];
-    tree_row_t level4 [4];
-    tree_row_t level5 [3];
-    for (int group = 0; group < 5; group++) begin
-      level1[2*group]   = rows[3*group] ^ rows[3*group+1] ^ rows[3*group+2];
-      level1[2*group+1] = majority(rows[3*group], rows[3*group+1], rows[3*group+2]) << 1;
-    end
-    level1[10] = rows[15];
-    level1[11] = rows[16];
-    for (int group = 0; group < 4; group++) begin
-      level2[2*group]   = level1[3*group] ^ level1[3*group+1] ^ level1[3*group+2];
-      level2[2*group+1] = majority(level1[3*group], level1[3*group+1], level1[3*group+2]) << 1;
-    end
-    for (int group = 0; group < 2; group++) begin
-      level3[2*group]   = level2[3*group] ^ level2[3*group+1] ^ level2[3*group+2];
-      level3[2*group+1] = majority(level2[3*group], level2[3*group+1], level2[3*group+2]) << 1;
-    end
-    level3[4] = level2[6];
-    level3[5] = level2[7];
-    for (int group = 0; group < 2; group++) begin
-      level4[2*group]   = level3[3*group] ^ level3[3*group+1] ^ level3[3*group+2];
-      level4[2*group+1] = majority(level3[3*group], level3[3*group+1], level3[3*group+2]) << 1;
-    end
-    level5[0] = level4[0] ^ level4[1] ^ level4[2];
-    level5[1] = majority(level4[0], level4[1], level4[2]) << 1;
-    level5[2] = level4[3];
-    return {majority(level5[0], level5[1], level5[2]) << 1, level5[0] ^ level5[1] ^ level5[2]};
-  endfunction
 
   // stall control
   logic                advance;
@@ -322,7 +286,7 @@ module perspective (
   end
 
   // stage 5: mantissa times seed, carry-save
-  tree_row_t   seed_rows [TREE_ROWS];
+  tree_rows_t  seed_rows;
   logic [1:0][TREE_WIDTH-1:0] seed_product;
   logic [39:0] stage5_sum;
   logic [39:0] stage5_carry;
@@ -343,8 +307,15 @@ module perspective (
     for (int row = 0; row < 16; row++) begin
       seed_rows[row] = seed[row] ? TREE_WIDTH'({1'b1, stage4_mantissa}) << row : '0;
     end
-    seed_product = reduce(seed_rows);
   end
+
+  carry_save_tree #(
+    .WIDTH (TREE_WIDTH)
+  ) u_seed_tree (
+    .rows  (seed_rows),
+    .sum   (seed_product[0]),
+    .carry (seed_product[1])
+  );
 
   always_ff @(posedge stage_clock[5]) begin
     stage5_sum      <= seed_product[0][39:0];
@@ -387,7 +358,7 @@ module perspective (
   end
 
   // stage 7: seed times e, carry-save, with the correction as one more row
-  tree_row_t   newton_rows [TREE_ROWS];
+  tree_rows_t  newton_rows;
   logic [1:0][TREE_WIDTH-1:0] newton_product;
   logic [38:0] stage7_sum;
   logic [38:0] stage7_carry;
@@ -408,8 +379,15 @@ module perspective (
     if (stage6_correction == 2'd0) begin
       newton_rows[16] = '0;
     end
-    newton_product = reduce(newton_rows);
   end
+
+  carry_save_tree #(
+    .WIDTH (TREE_WIDTH)
+  ) u_newton_tree (
+    .rows  (newton_rows),
+    .sum   (newton_product[0]),
+    .carry (newton_product[1])
+  );
 
   always_ff @(posedge stage_clock[7]) begin
     stage7_sum      <= newton_product[0][38:0];
@@ -449,7 +427,7 @@ module perspective (
 
   // stage 9: U and V times r1, radix-4 booth on r1, carry-save
   logic [26:0] booth_digits;
-  tree_row_t   coordinate_rows [2][TREE_ROWS];
+  tree_rows_t  coordinate_rows [2];
   logic [1:0][TREE_WIDTH-1:0] coordinate_product [2];
   logic [1:0][31:0] multiplicand;
   logic [1:0][TREE_WIDTH-1:0] stage9_sum;
@@ -489,8 +467,17 @@ module perspective (
       for (int row = 14; row < TREE_ROWS; row++) begin
         coordinate_rows[channel][row] = '0;
       end
-      coordinate_product[channel] = reduce(coordinate_rows[channel]);
     end
+  end
+
+  for (genvar channel = 0; channel < 2; channel++) begin : g_coordinate_tree
+    carry_save_tree #(
+      .WIDTH (TREE_WIDTH)
+    ) u_tree (
+      .rows  (coordinate_rows[channel]),
+      .sum   (coordinate_product[channel][0]),
+      .carry (coordinate_product[channel][1])
+    );
   end
 
   always_ff @(posedge stage_clock[9]) begin

@@ -12,8 +12,8 @@ module register_crossing (
   input  logic         ring_mesh_request,
   output logic         ring_mesh_busy,
   output logic         ring_core_in_reset,
-  output logic [2:0]   ring_core_status,
-  input  logic [2:0]   ring_status_clear,
+  output logic [3:0]   ring_core_status,
+  input  logic [3:0]   ring_status_clear,
   input  logic         ring_status_clear_request,
 
   output logic         core_commit_request,
@@ -24,14 +24,15 @@ module register_crossing (
   input  logic         mesh_write_done,
   input  logic         event_texel_miss,
   input  logic         event_outside,
-  input  logic         event_marker_slip
+  input  logic         event_marker_slip,
+  input  logic         event_row_framing
 );
 
   // ring side handshake levels
   logic       ring_commit_active;
   logic       ring_mesh_active;
   logic       ring_clear_active;
-  logic [2:0] ring_clear_mask;
+  logic [3:0] ring_clear_mask;
 
   // core side handshake levels
   logic       core_commit_done;
@@ -39,7 +40,7 @@ module register_crossing (
   logic       core_mesh_pending;
   logic       core_clear_done;
   logic       core_reset_level;
-  logic [2:0] core_status;
+  logic [3:0] core_status;
 
   // into the core
   logic commit_request_synchronized;
@@ -103,7 +104,7 @@ module register_crossing (
     .data_out (reset_answer_synchronized)
   );
 
-  for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : g_status_sync
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_status_sync
     synchronizer u_status_sync (
       .clk      (ring_clk),
       .data_in  (core_status[bit_index]),
@@ -227,10 +228,10 @@ module register_crossing (
 
   // core status bits
   logic       clear_apply;
-  logic [2:0] status_events;
+  logic [3:0] status_events;
 
   assign clear_apply = clear_request_synchronized && !core_clear_done && !crossing_reset;
-  assign status_events = {event_marker_slip, event_outside, event_texel_miss};
+  assign status_events = {event_row_framing, event_marker_slip, event_outside, event_texel_miss};
 
   always_ff @(posedge clk) begin
     if (crossing_reset) begin

@@ -24,8 +24,8 @@ module ring_interface (
   input  logic         mesh_busy,
 
   input  logic         core_in_reset,
-  input  logic [2:0]   core_status,
-  output logic [2:0]   status_clear,
+  input  logic [3:0]   core_status,
+  output logic [3:0]   status_clear,
   output logic         status_clear_request
 );
 
@@ -203,11 +203,11 @@ module ring_interface (
     end else begin
       commit_request <= last_byte && target && command_commit;
       mesh_request <= mesh_accept;
-      status_clear_request <= status_write && write_data[2:0] != 3'b000;
+      status_clear_request <= status_write && status_clear != 4'b0000;
     end
   end
 
-  assign status_clear = write_data[2:0];
+  assign status_clear = {write_data[6], write_data[2:0]};
 
   // ring status bits
   always_ff @(posedge clk) begin
@@ -256,10 +256,11 @@ module ring_interface (
       end
     end
     if (register_address == ADDRESS_STATUS) begin
-      read_word[2:0] = core_status;
+      read_word[2:0] = core_status[2:0];
       read_word[3] = write_dropped;
       read_word[4] = reset_dropped;
       read_word[5] = mesh_dropped;
+      read_word[6] = core_status[3];
       read_word[8] = commit_pending;
       read_word[9] = core_in_reset;
     end

@@ -11,9 +11,11 @@ module row_refill (
   input  logic [127:0] row_tdata,
   input  logic         row_tvalid,
   output logic         row_tready,
+  input  logic         row_tlast,
   input  logic         row_tuser,
   output logic         row_credit,
   output logic         row_restart,
+  output logic         event_row_framing,
 
   input  logic [10:0]  window_base,
   output logic [11:0]  filled_end,
@@ -57,11 +59,13 @@ module row_refill (
 
   // input register
   logic [127:0] input_data;
+  logic         input_last;
   logic         input_user;
   logic         input_valid;
 
   always_ff @(posedge clk) begin
     input_data <= row_tdata;
+    input_last <= row_tlast;
     input_user <= row_tuser;
     if (reset) begin
       input_valid <= 1'b0;
@@ -72,6 +76,7 @@ module row_refill (
 
   // skid buffer
   logic [127:0] skid_data [0:1];
+  logic         skid_last [0:1];
   logic         skid_user [0:1];
   logic [1:0]   skid_count;
   logic [1:0]   skid_count_next;
@@ -84,6 +89,7 @@ module row_refill (
   logic         take;
   logic         beat_valid;
   logic [127:0] beat_data;
+  logic         beat_last;
   logic         beat_user;
 
   // a copy of the occupancy for the control, apart from the wide data select
@@ -91,6 +97,7 @@ module row_refill (
 
   assign beat_valid = skid_occupied || input_valid;
   assign beat_data = (skid_count != 2'd0) ? skid_data[skid_head] : input_data;
+  assign beat_last = skid_occupied ? skid_last[skid_head] : input_last;
   assign beat_user = skid_occupied ? skid_user[skid_head] : input_user;
 
   assign skid_push = input_valid && !(take && !skid_occupied);
@@ -106,14 +113,17 @@ module row_refill (
     );
 
     logic [127:0] data;
+    logic         last;
     logic         user;
 
     always_ff @(posedge skid_gated_clk[entry]) begin
       data <= input_data;
+      last <= input_last;
       user <= input_user;
     end
 
     assign skid_data[entry] = data;
+    assign skid_last[entry] = last;
     assign skid_user[entry] = user;
   end
 
@@ -211,6 +221,15 @@ module row_refill (
       if (beat_index == 8'd255) begin
         row_number <= row_number + 12'd1;
       end
+    end
+  end
+
+  // row framing check on every counted beat
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      event_row_framing <= 1'b0;
+    end else begin
+      event_row_framing <= take && !skip && beat_last != (beat_index == 8'd255);
     end
   end
 

@@ -30,43 +30,7 @@ module span_setup (
   localparam logic [5:0] LAST_COLUMN = 6'd32;
 
   typedef logic [TREE_WIDTH-1:0] tree_row_t;
-
-  function automatic tree_row_t majority(tree_row_t a, tree_row_t b, tree_row_t c);
-    return (a & b) | (a & c) | (b & c);
-  endfunction
-
-  // carry-save reduction, 17 rows to two in six levels
-  function automatic logic [1:0][TREE_WIDTH-1:0] reduce(tree_row_t rows [TREE_ROWS]);
-    tree_row_t level1 [12];
-    tree_row_t level2 [8];
-    tree_row_t level3 [6];
-    tree_row_t level4 [4];
-    tree_row_t level5 [3];
-    for (int group = 0; group < 5; group++) begin
-      level1[2*group]   = rows[3*group] ^ rows[3*group+1] ^ rows[3*group+2];
-      level1[2*group+1] = majority(rows[3*group], rows[3*group+1], rows[3*group+2]) << 1;
-    end
-    level1[10] = rows[15];
-    level1[11] = rows[16];
-    for (int group = 0; group < 4; group++) begin
-      level2[2*group]   = level1[3*group] ^ level1[3*group+1] ^ level1[3*group+2];
-      level2[2*group+1] = majority(level1[3*group], level1[3*group+1], level1[3*group+2]) << 1;
-    end
-    for (int group = 0; group < 2; group++) begin
-      level3[2*group]   = level2[3*group] ^ level2[3*group+1] ^ level2[3*group+2];
-      level3[2*group+1] = majority(level2[3*group], level2[3*group+1], level2[3*group+2]) << 1;
-    end
-    level3[4] = level2[6];
-    level3[5] = level2[7];
-    for (int group = 0; group < 2; group++) begin
-      level4[2*group]   = level3[3*group] ^ level3[3*group+1] ^ level3[3*group+2];
-      level4[2*group+1] = majority(level3[3*group], level3[3*group+1], level3[3*group+2]) << 1;
-    end
-    level5[0] = level4[0] ^ level4[1] ^ level4[2];
-    level5[1] = majority(level4[0], level4[1], level4[2]) << 1;
-    level5[2] = level4[3];
-    return {majority(level5[0], level5[1], level5[2]) << 1, level5[0] ^ level5[1] ^ level5[2]};
-  endfunction
+  typedef tree_row_t [TREE_ROWS-1:0] tree_rows_t;
 
   // sequencing, one end point every 14 cycles
   logic        running;
@@ -203,7 +167,7 @@ module span_setup (
   // product tree, radix-4 booth on the line coordinate, accumulated in carry-save
   logic [22:0]                booth_digits;
   logic signed [23:0]         bias;
-  tree_row_t                  pose_rows [TREE_ROWS];
+  tree_rows_t                 pose_rows;
   logic [1:0][TREE_WIDTH-1:0] pose_product;
   logic [TREE_WIDTH-1:0]      accumulator_sum;
   logic [TREE_WIDTH-1:0]      accumulator_carry;
@@ -243,8 +207,15 @@ module span_setup (
     for (int row = 14; row < TREE_ROWS; row++) begin
       pose_rows[row] = '0;
     end
-    pose_product = reduce(pose_rows);
   end
+
+  carry_save_tree #(
+    .WIDTH (TREE_WIDTH)
+  ) u_pose_tree (
+    .rows  (pose_rows),
+    .sum   (pose_product[0]),
+    .carry (pose_product[1])
+  );
 
   clock_gate u_accumulator_gate (
     .clk         (clk),

@@ -78,8 +78,8 @@ module sulafat_comp #(
   logic         ring_mesh_request;
   logic         ring_mesh_busy;
   logic         ring_core_in_reset;
-  logic [2:0]   ring_core_status;
-  logic [2:0]   ring_status_clear;
+  logic [3:0]   ring_core_status;
+  logic [3:0]   ring_status_clear;
   logic         ring_status_clear_request;
 
   ring_interface u_ring_interface (
@@ -118,6 +118,7 @@ module sulafat_comp #(
   logic         event_texel_miss;
   logic         event_outside;
   logic         event_marker_slip;
+  logic         event_row_framing;
 
   register_crossing u_register_crossing (
     .ring_clk                  (ring_clk),
@@ -143,7 +144,8 @@ module sulafat_comp #(
     .mesh_write_done           (mesh_write_done),
     .event_texel_miss          (event_texel_miss),
     .event_outside             (event_outside),
-    .event_marker_slip         (event_marker_slip)
+    .event_marker_slip         (event_marker_slip),
+    .event_row_framing         (event_row_framing)
   );
 
   // active configuration
@@ -348,29 +350,31 @@ module sulafat_comp #(
   );
 
   row_refill u_row_refill (
-    .clk              (clk),
-    .reset            (core_reset),
-    .test_enable      (test_enable),
-    .frame_begin      (frame_begin),
-    .frame_starting   (frame_starting),
-    .config_first_row (config_first_row),
-    .config_last_row  (config_last_row),
-    .row_tdata        (row_tdata),
-    .row_tvalid       (row_tvalid),
-    .row_tready       (row_tready),
-    .row_tuser        (row_tuser),
-    .row_credit       (row_credit),
-    .row_restart      (row_restart),
-    .window_base      (window_base),
-    .filled_end       (filled_end),
-    .slot_clear       (slot_clear),
-    .slot_clear_index (slot_clear_index),
-    .write_valid      (bank_write_valid),
-    .write_urgent     (bank_write_urgent),
-    .write_bank       (bank_write_bank),
-    .write_address    (bank_write_address),
-    .write_data       (bank_write_data),
-    .write_done       (bank_write_done)
+    .clk               (clk),
+    .reset             (core_reset),
+    .test_enable       (test_enable),
+    .frame_begin       (frame_begin),
+    .frame_starting    (frame_starting),
+    .config_first_row  (config_first_row),
+    .config_last_row   (config_last_row),
+    .row_tdata         (row_tdata),
+    .row_tvalid        (row_tvalid),
+    .row_tready        (row_tready),
+    .row_tlast         (row_tlast),
+    .row_tuser         (row_tuser),
+    .row_credit        (row_credit),
+    .row_restart       (row_restart),
+    .event_row_framing (event_row_framing),
+    .window_base       (window_base),
+    .filled_end        (filled_end),
+    .slot_clear        (slot_clear),
+    .slot_clear_index  (slot_clear_index),
+    .write_valid       (bank_write_valid),
+    .write_urgent      (bank_write_urgent),
+    .write_bank        (bank_write_bank),
+    .write_address     (bank_write_address),
+    .write_data        (bank_write_data),
+    .write_done        (bank_write_done)
   );
 
   // filter, fifo and blend

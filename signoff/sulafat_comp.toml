@@ -22,11 +22,6 @@ model = ["rtl/models/fakeram7_256x256.sv"]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
 
-[[allow]]
-what = "unread_input"
-names = ["row_tlast"]
-reason = "the block counts 256 beats to a row, and the stream's last marker, expected on beat 255, is not read"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
