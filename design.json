@@ -65,17 +65,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=stalls +seed=1",
-      "+test=ring",
-      "+test=commit",
-      "+test=core_reset:short_reset",
-      "+test=ring_reset:ring_cut",
-      "+test=misses",
+      "+test=stalls +seed=1 +row_latency=4",
+      "+test=ring:status_commit:clear_event",
+      "+test=commit:row_framing",
+      "+test=core_reset:short_reset:core_first:held_frame",
+      "+test=ring_reset:ring_cut:ring_first",
+      "+test=misses:capture_reset",
       "+test=row_jump:base_jump",
-      "+test=disabled:early_frame +row_latency=8",
+      "+test=disabled:early_frame:disabled_credits +row_latency=8",
       "+test=slips",
-      "+test=early_frame:early_sof:row_restart",
-      "+test=stalls +seed=2"
+      "+test=early_frame:early_sof:row_restart +row_latency=3",
+      "+test=stalls +seed=2 +row_latency=2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -12,13 +12,17 @@ module clock_reset (
   real ring_period_ns = 5.0;
 
   // the count is raised just before each rising edge, so a check at an
-  // edge reads that edge's number
+  // edge reads that edge's number; edges are placed on the grid of the
+  // period, because half a period as a delay would be rounded to the time
+  // precision at every edge (0.4705 ns runs as 0.471 ns)
   initial begin
+    longint half = 0;
     void'($value$plusargs("period_ns=%f", period_ns));
     clk = 1'b0;
     cycle = 0;
     forever begin
-      #(period_ns / 2.0);
+      half++;
+      #(real'(half) * period_ns / 2.0 - $realtime);
       if (!clk) cycle++;
       clk = ~clk;
     end

@@ -189,6 +189,19 @@ module pair_tb;
     .row_restart (east_restart)
   );
 
+  // the row sources judge row_restart at every edge from the reset pin
+  initial begin
+    u_west_rows.reset_pin_known = 1;
+    u_west_rows.reset_pin_low = 1;
+    u_east_rows.reset_pin_known = 1;
+    u_east_rows.reset_pin_low = 1;
+  end
+
+  always @(rst_n) begin
+    u_west_rows.reset_pin_low = !rst_n;
+    u_east_rows.reset_pin_low = !rst_n;
+  end
+
   upstream_source u_upstream (
     .clk            (clk),
     .cycle          (cycle),
@@ -206,7 +219,7 @@ module pair_tb;
     .chain_out_ready (chain_out_ready)
   );
 
-  chain_checker u_checker (
+  chain_checker #(.INSTANCES(2)) u_checker (
     .clk             (clk),
     .cycle           (cycle),
     .core_quiet      (core_quiet),
@@ -222,7 +235,13 @@ module pair_tb;
     .chain_out_valid (chain_out_valid),
     .chain_out_ready (chain_out_ready),
     .chain_out_sof   (chain_out_sof),
-    .chain_out_eol   (chain_out_eol)
+    .chain_out_eol   (chain_out_eol),
+    .row_tvalid      (west_tvalid),
+    .row_tready      (west_tready),
+    .row_tlast       (west_tlast),
+    .row_tuser       (west_tuser),
+    .row_credit      (west_credit),
+    .row_restart     (west_restart)
   );
 
   // the link between the instances keeps the same hold rule, but for the
@@ -249,6 +268,11 @@ module pair_tb;
     link_held = {link_sof, link_eol, link_data};
     if (link_valid && link_ready) link_transfers++;
   end
+
+  // sof marks taken at the chain input
+  longint sof_taken [$];
+
+  always @(posedge clk) if (chain_in_valid && chain_in_ready && chain_in_sof) sof_taken.push_back(cycle);
 
   int seed = 1;
 
@@ -382,28 +406,8 @@ module pair_tb;
     end
   endtask
 
-  // one instance blends the case, the other passes it on
-  task automatic run_pair_frame(vector_case c, bit east_blends, bit cut = 0);
+  function automatic void push_frame(vector_case c);
     entry_t entry;
-    longint start;
-    configure(c, 8'(east_blends), 1, !cut);
-    configure(c, 8'(!east_blends), 0, !cut);
-    if (cut) begin
-      run_ring_cut(c);
-      u_ring.commit(0);
-      u_ring.commit(1);
-    end
-    u_ring.idle(6);
-    u_west_rows.next_first_row = c.first_row();
-    u_west_rows.next_last_row = c.last_row();
-    u_west_rows.next_seed = c.texel_seed();
-    u_east_rows.next_first_row = c.first_row();
-    u_east_rows.next_last_row = c.last_row();
-    u_east_rows.next_seed = c.texel_seed();
-    @(negedge clk);
-    frame_start = 1'b1;
-    @(negedge clk);
-    frame_start = 1'b0;
     for (int n = 0; n < c.lines() * COLUMNS; n++) begin
       entry.data = upstream_pixel(n, c.upstream_seed());
       entry.sof = (n == 0);
@@ -415,10 +419,142 @@ module pair_tb;
       entry.strict_latency = 0;
       u_upstream.push(entry);
     end
-    start = cycle;
+  endfunction
+
+  // upstream pixels that no own pixel is left for
+  function automatic entry_t old_pixel(int number, bit sof);
+    entry_t entry;
+    entry.data = upstream_pixel(number, 32'h01d0_f5a3);
+    entry.sof = sof;
+    entry.eol = 1'b0;
+    entry.expected = entry.data;
+    entry.alternative = 0;
+    entry.check_data = 1;
+    entry.has_alternative = 0;
+    entry.strict_latency = 0;
+    return entry;
+  endfunction
+
+  task automatic wait_drained(string what);
+    longint start = cycle;
     while ((u_upstream.remaining() > 0 || chain_in_valid || u_checker.pending() > 0) && cycle - start < 200000)
       @(posedge clk);
-    if (cycle - start >= 200000) fail("pixels stuck in the pair");
+    if (cycle - start >= 200000) fail({"pixels stuck in the pair ", what});
+  endtask
+
+  function automatic void set_rows(vector_case c);
+    u_west_rows.next_first_row = c.first_row();
+    u_west_rows.next_last_row = c.last_row();
+    u_west_rows.next_seed = c.texel_seed();
+    u_east_rows.next_first_row = c.first_row();
+    u_east_rows.next_last_row = c.last_row();
+    u_east_rows.next_seed = c.texel_seed();
+  endfunction
+
+  // one instance blends the case, the other passes it on
+  task automatic run_pair_frame(vector_case c, bit east_blends, bit cut = 0);
+    configure(c, 8'(east_blends), 1, !cut);
+    configure(c, 8'(!east_blends), 0, !cut);
+    if (cut) begin
+      run_ring_cut(c);
+      u_ring.commit(0);
+      u_ring.commit(1);
+    end
+    u_ring.idle(6);
+    set_rows(c);
+    @(negedge clk);
+    frame_start = 1'b1;
+    @(negedge clk);
+    frame_start = 1'b0;
+    push_frame(c);
+    wait_drained("");
+  endtask
+
+  // The first source holds an sof pixel across a frame start and clears
+  // its marker at the second edge, the latest allowed. It waits either
+  // offered to a chain stopped by old pixels, for which no own pixel is
+  // left, or queued until it is taken at the second edge itself, with the
+  // new frame's sof pixel at the third. Old pixels leave unblended without
+  // sof, and only the enabled instance sets MARKER_SLIP.
+  task automatic run_held_sof(vector_case c, bit east_blends, bit blocked);
+    longint frame_edge;
+    longint start;
+    longint quiet;
+    bit [31:0] value;
+    longint old_inputs;
+    int fillers;
+    string taken;
+    string side = east_blends ? "east" : "west";
+
+    configure(c, 8'(east_blends), 1);
+    configure(c, 8'(!east_blends), 0);
+    for (int hop = 0; hop < 2; hop++) u_ring.write_register(STATUS, 32'h1 << MARKER_SLIP, 8'(hop));
+    u_ring.idle(6);
+    set_rows(c);
+    u_upstream.stall_percent = 0;
+    u_upstream.late_sof_clear = 1;
+
+    old_inputs = u_checker.inputs;
+    if (blocked) begin
+      u_upstream.wait_for_ready = 1;
+      for (int n = 0; n < 64; n++) u_upstream.push(old_pixel(n, 0));
+      start = cycle;
+      quiet = 0;
+      while (quiet < 50 && cycle - start < 5000) begin
+        @(posedge clk);
+        quiet = chain_in_ready ? 0 : quiet + 1;
+      end
+      @(negedge clk);
+      fillers = int'(u_checker.inputs - old_inputs);
+      if (quiet < 50 || chain_in_valid || fillers == 0 || fillers == 64)
+        fail($sformatf("the chain did not stop on old pixels (%0d taken)", fillers));
+      u_upstream.drop_waiting();
+      u_upstream.wait_for_ready = 0;
+      u_upstream.push(old_pixel(64, 1));
+    end else begin
+      u_upstream.hold = 1;
+      u_upstream.push(old_pixel(64, 1));
+    end
+
+    sof_taken.delete();
+    repeat (3) @(negedge clk);
+    frame_start = 1'b1;
+    @(posedge clk);
+    frame_edge = cycle;
+    if (blocked && !(chain_in_valid && chain_in_sof && !chain_in_ready))
+      fail("no sof pixel waits offered at the stopped chain at the frame start");
+    @(negedge clk);
+    frame_start = 1'b0;
+    if (!blocked) begin
+      @(posedge clk);
+      u_upstream.hold = 0;
+    end
+    push_frame(c);
+    wait_drained("after a held sof");
+    u_upstream.late_sof_clear = 0;
+
+    if (blocked) begin
+      if (sof_taken.size() != 1 || sof_taken[0] <= frame_edge + 3)
+        fail($sformatf("%0d sof taken at the chain input, expected the new frame's alone after edge %0d",
+                       sof_taken.size(), frame_edge + 3));
+    end else if (sof_taken.size() != 2 || sof_taken[0] != frame_edge + 2 || sof_taken[1] != frame_edge + 3) begin
+      fail($sformatf("%0d sof taken at the chain input, expected the held one at edge %0d and the new one at %0d",
+                     sof_taken.size(), frame_edge + 2, frame_edge + 3));
+    end
+    taken = "";
+    foreach (sof_taken[i]) taken = {taken, $sformatf(" %0d", sof_taken[i])};
+    if (blocked)
+      $display("held sof offered behind %0d old pixels, %s blending: frame start at edge %0d, sof taken at%s",
+               fillers, side, frame_edge, taken);
+    else $display("held sof queued, %s blending: frame start at edge %0d, sof taken at%s", side, frame_edge, taken);
+
+    u_ring.idle(10);
+    for (int hop = 0; hop < 2; hop++) begin
+      u_ring.read_register(STATUS, value, 8'(hop));
+      if (value[MARKER_SLIP] !== (hop == int'(east_blends)))
+        fail($sformatf("STATUS of hop %0d is 0x%03h after a held sof, MARKER_SLIP expected %0d", hop, value,
+                       hop == int'(east_blends)));
+    end
   endtask
 
   initial begin
@@ -441,6 +577,9 @@ module pair_tb;
     u_sink.stall_percent = 10;
     u_upstream.stall_percent = 50;
     run_pair_frame(identity, 1, 1);
+    u_sink.stall_percent = 30;
+    run_held_sof(identity, 0, 1);
+    run_held_sof(identity, 1, 0);
 
     repeat (20) @(posedge clk);
     $display("FIGURE cycles %0d", cycle);

@@ -117,12 +117,25 @@ module ring_agent #(
   bit [7:0]  hop;
   bit [7:0]  command;
   bit [31:0] read_value;
-  int        reset_edges = 0;
-  int        reset_run = 0;
-  bit        resync = 0;
-  int        release_edges = 2;
+
+  // a ring reset ends at the third edge after the pin rises, which is the
+  // first edge that the ring logic samples out of reset; it takes effect
+  // at the third edge after the pin falls at the latest, so the two edges
+  // before that are unknown
   int        release_hold = 3;
-  initial void'($value$plusargs("ring_release_hold=%d", release_hold));
+  int        release_edges = 3;
+  bit        low_now = 0;
+  bit        low_before = 0;
+  bit        low_earlier = 0;
+  bit        reset_before = 0;
+  bit        unknown_before = 1;
+
+  // in test mode the ring logic follows the pin
+  bit        direct_reset = 0;
+
+  // after a reset nothing is forwarded or decoded up to an idle cycle
+  // sampled out of reset
+  bit        armed = 0;
 
   // checks paused while a run judges the ring bytes itself; it resumes
   // only after idle cycles, so no byte is in flight
@@ -139,10 +152,28 @@ module ring_agent #(
   always @(posedge ring_clk) begin
     bit [7:0] expected;
     bit       replaced;
+    bit       reset_now;
+    bit       unknown_now;
+    bit       forward;
 
-    // output against the input of the edge before
+    low_earlier = low_before;
+    low_before = low_now;
+    low_now = !ring_rst_n;
+    if (direct_reset) begin
+      reset_now = low_now;
+      unknown_now = 0;
+    end else begin
+      reset_now = low_earlier;
+      unknown_now = !low_earlier && (low_now || low_before);
+    end
+    release_edges = low_now ? 0 : release_edges + 1;
+
+    // the output register as loaded at the edge before
     if (paused) position = 0;
-    if (ring_rst_n && release_edges >= release_hold && !paused) begin
+    if (!paused && reset_before && ring_out_valid) begin
+      $display("BENCH ERROR ring: at %0t ring_out_valid after an edge in ring reset", $time);
+      errors++;
+    end else if (!paused && !reset_before && !unknown_before) begin
       if (ring_out_valid !== previous_valid) begin
         $display("BENCH ERROR ring: at %0t ring_out_valid %b, expected %b", $time, ring_out_valid, previous_valid);
         errors++;
@@ -176,37 +207,16 @@ module ring_agent #(
       end
     end
 
-    // nothing is forwarded while the ring is in reset, once the reset has
-    // passed its synchronizer, nor in the three cycles after it
-    if (!ring_rst_n) begin
-      reset_edges++;
-      release_edges = 0;
-      if (reset_edges > 3 && ring_out_valid) begin
-        $display("BENCH ERROR ring: at %0t ring_out_valid during ring reset", $time);
-        errors++;
-      end
-      position = 0;
-      previous_valid = 0;
-      resync = 1;
-      foreach (delay_valid[i]) delay_valid[i] = 0;
-    end else if (release_edges < release_hold) begin
-      if (release_edges == 0) reset_run = reset_edges;
-      reset_edges = 0;
-      release_edges++;
-      // an idle cycle once the reset has passed its synchronizer counts
-      if (release_edges >= 2 && !ring_in_valid) resync = 0;
-      // a reset of fewer than three edges may not have reached the output yet
-      if (ring_out_valid && reset_run + release_edges > 3) begin
-        $display("BENCH ERROR ring: at %0t ring_out_valid while leaving ring reset", $time);
-        errors++;
-      end
+    // this edge
+    if (reset_now || unknown_now) begin
+      armed = 0;
       position = 0;
       previous_valid = 0;
       foreach (delay_valid[i]) delay_valid[i] = 0;
     end else begin
-      // after a reset nothing is forwarded up to the first idle cycle
-      if (resync && !ring_in_valid) resync = 0;
-      delay_valid[INSTANCES - 1] = ring_in_valid && !resync && !paused;
+      forward = ring_in_valid && armed && !paused;
+      if (!ring_in_valid) armed = 1;
+      delay_valid[INSTANCES - 1] = forward;
       delay_data[INSTANCES - 1] = ring_in_data;
       previous_valid = delay_valid[0];
       previous_data = delay_data[0];
@@ -215,6 +225,8 @@ module ring_agent #(
         delay_data[i] = delay_data[i + 1];
       end
     end
+    reset_before = reset_now;
+    unknown_before = unknown_now;
   end
 
   function automatic bit in_reset();

@@ -31,6 +31,20 @@ module row_source
   int latency = 1;
   initial void'($value$plusargs("row_latency=%d", latency));
 
+  // a row of another length than 256 beats, with row_tlast on its own last
+  // beat, for the row framing checks; and a stop after a given beat
+  int odd_row = -1;
+  int odd_beats = 256;
+  int stop_row = -1;
+  int stop_beat = -1;
+
+  // one beat offered apart from the rows, held until it is taken
+  bit     single_request = 0;
+  bit     single_user = 0;
+  bit     single_last = 0;
+  bit     single_active = 0;
+  longint single_edge = -1;
+
   // stray credits, added to the first credit of the next frame
   int stray_credits = 0;
   int stray_pending = 0;
@@ -84,6 +98,7 @@ module row_source
 
     if (row_tvalid && row_tready && core_armed) begin
       if (core_quiet) fail("row beat accepted while the core is in reset");
+      if (single_active) single_edge = cycle;
       accepted = 1;
     end
     if (row_credit && core_armed && core_quiet) fail("row_credit while the core is in reset");
@@ -136,10 +151,46 @@ module row_source
   longint quiet_edge = -100;
   longint ready_low_until = -100;
 
+  // a bench that copies the core reset pin in here has row_restart judged
+  // at every edge: the core logic is in reset at an edge if the pin was low
+  // two edges before, and may be from the edge that first sees it low; a
+  // frame start needs the strobe low at the edge before and its own edge
+  // out of reset, and its row_restart is lost if the reset acts at either
+  // of the next two edges; without the pin, edges within 8 of a core reset
+  // are excused
+  bit     reset_pin_known = 0;
+  bit     reset_pin_low = 0;
+  bit     pin_low [3] = '{0, 0, 0};
+  bit     reset_edge [4] = '{0, 0, 0, 0};
+  bit     unknown_edge [4] = '{1, 1, 1, 1};
+  bit     start_edge [4] = '{0, 0, 0, 0};
+
   always @(posedge clk) begin
+    bit expected;
+    bit unsure;
+
+    for (int i = 3; i > 0; i--) begin
+      reset_edge[i] = reset_edge[i - 1];
+      unknown_edge[i] = unknown_edge[i - 1];
+      start_edge[i] = start_edge[i - 1];
+    end
+    pin_low[2] = pin_low[1];
+    pin_low[1] = pin_low[0];
+    pin_low[0] = reset_pin_low;
+    reset_edge[0] = pin_low[2];
+    unknown_edge[0] = !pin_low[2] && (pin_low[0] || pin_low[1]);
+    start_edge[0] = frame_start && !frame_start_previous && !reset_edge[0] && !unknown_edge[0];
+
+    if (core_armed && reset_pin_known) begin
+      expected = start_edge[3] && !reset_edge[2] && !reset_edge[1] && !unknown_edge[2] && !unknown_edge[1];
+      unsure = start_edge[3] && !reset_edge[2] && !reset_edge[1] && !expected;
+      if (row_restart && !expected && !unsure) fail("row_restart without a frame start three edges before");
+      if (!row_restart && expected) fail($sformatf("no row_restart at edge %0d, the third after the frame start", cycle));
+    end
+
     if (core_armed) begin
       if (core_quiet) quiet_edge = cycle;
-      while (expected_restarts.size() > 0 && expected_restarts[0] < cycle) begin
+      while (!reset_pin_known && expected_restarts.size() > 0 && expected_restarts[0] < cycle) begin
         if (expected_restarts[0] - quiet_edge > 8)
           fail($sformatf("no row_restart at edge %0d, the third after the frame start", expected_restarts[0]));
         void'(expected_restarts.pop_front());
@@ -147,6 +198,7 @@ module row_source
       if (row_restart) begin
         if (core_quiet) begin
           fail("row_restart while the core is in reset");
+        end else if (reset_pin_known) begin
         end else if (expected_restarts.size() > 0 && expected_restarts[0] == cycle) begin
           void'(expected_restarts.pop_front());
         end else if (cycle - quiet_edge > 8) begin
@@ -157,7 +209,7 @@ module row_source
       end
       if (row_tready && cycle <= ready_low_until)
         fail($sformatf("row_tready high %0d edges after row_restart", cycle - ready_low_until + 7));
-      if (frame_start && !frame_start_previous) expected_restarts.push_back(cycle + 3);
+      if (frame_start && !frame_start_previous && !reset_pin_known) expected_restarts.push_back(cycle + 3);
     end
     frame_start_previous = frame_start;
   end
@@ -175,28 +227,43 @@ module row_source
   always @(negedge clk) begin
     if (restart) begin
       restart = 0;
+      single_active = 0;
       row_tvalid = 1'b0;
       row = first_row;
       beat = 0;
       first_beat_of_frame = 1;
     end
-    if (accepted) begin
+    if (accepted && single_active) begin
+      accepted = 0;
+      single_active = 0;
+      row_tvalid = 1'b0;
+    end else if (accepted) begin
       accepted = 0;
       row_tvalid = 1'b0;
       beats_sent++;
       first_beat_of_frame = 0;
+      if (row == stop_row && beat == stop_beat) hold = 1;
       beat++;
-      if (beat == 256) begin
+      if (beat == (row == odd_row ? odd_beats : 256)) begin
         beat = 0;
         row++;
         rows_sent++;
         credits--;
       end
     end
+    if (!row_tvalid && single_request) begin
+      single_request = 0;
+      single_active = 1;
+      single_edge = -1;
+      row_tdata = {4{32'h5a5a_0000}};
+      row_tlast = single_last;
+      row_tuser = single_user;
+      row_tvalid = 1'b1;
+    end
     if (!row_tvalid && credits > 0 && row <= last_row && !hold
         && !(stall_percent > 0 && ($urandom % 100) < stall_percent)) begin
-      for (int i = 0; i < 4; i++) row_tdata[32 * i +: 32] = texel(4 * beat + i, row, seed);
-      row_tlast = (beat == 255);
+      for (int i = 0; i < 4; i++) row_tdata[32 * i +: 32] = texel(4 * (beat % 256) + i, row, seed);
+      row_tlast = (beat == (row == odd_row ? odd_beats : 256) - 1);
       row_tuser = first_beat_of_frame;
       row_tvalid = 1'b1;
     end

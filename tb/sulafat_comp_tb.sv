@@ -126,6 +126,14 @@ module sulafat_comp_tb;
     .row_restart (row_restart)
   );
 
+  // the row source judges row_restart at every edge from the reset pin
+  initial begin
+    u_rows.reset_pin_known = 1;
+    u_rows.reset_pin_low = 1;
+  end
+
+  always @(rst_n) u_rows.reset_pin_low = !rst_n;
+
   upstream_source u_upstream (
     .clk            (clk),
     .cycle          (cycle),
@@ -159,8 +167,37 @@ module sulafat_comp_tb;
     .chain_out_valid (chain_out_valid),
     .chain_out_ready (chain_out_ready),
     .chain_out_sof   (chain_out_sof),
-    .chain_out_eol   (chain_out_eol)
+    .chain_out_eol   (chain_out_eol),
+    .row_tvalid      (row_tvalid),
+    .row_tready      (row_tready),
+    .row_tlast       (row_tlast),
+    .row_tuser       (row_tuser),
+    .row_credit      (row_credit),
+    .row_restart     (row_restart)
   );
+
+  // row stream and chain input at the pins; credits sampled after the edge
+  // of row_restart belong to the new frame
+  int     frame_credits = 0;
+  longint frame_beats = 0;
+  int     restarts_seen = 0;
+  longint restart_pin_edge = -100;
+  longint restart_log [$];
+  longint chain_accept_edge = -1;
+
+  always @(posedge clk) if (core_armed) begin
+    if (row_restart) begin
+      frame_credits = 0;
+      frame_beats = 0;
+      restarts_seen++;
+      restart_pin_edge = cycle;
+      restart_log.push_back(cycle);
+    end else if (row_credit) begin
+      frame_credits++;
+    end
+    if (row_tvalid && row_tready) frame_beats++;
+    if (chain_in_valid && chain_in_ready) chain_accept_edge = cycle;
+  end
 
   string test = "workload";
   int    seed = 1;
@@ -180,6 +217,21 @@ module sulafat_comp_tb;
   bit [31:0]  file_words [0:MAX_LINES * COLUMNS - 1];
   bit [127:0] file_mesh [0:MESH_WORDS - 1];
   bit [11:0]  file_bases [0:MAX_LINES - 1];
+
+  // a line past the frame's lines holds the base after the last line
+  function automatic int read_final_base(string file, int lines);
+    int handle = $fopen(file, "r");
+    string text;
+    int count = 0;
+    int value = -1;
+    if (handle == 0) return -1;
+    while ($fgets(text, handle) > 0) begin
+      if (count == lines) void'($sscanf(text, "%h", value));
+      if (text.len() > 1) count++;
+    end
+    $fclose(handle);
+    return count > lines ? value : -1;
+  endfunction
 
   function automatic vector_case load_case(string name);
     vector_case c = new();
@@ -211,6 +263,7 @@ module sulafat_comp_tb;
     $readmemh({folder, "bases.hex"}, file_bases, 0, c.lines() - 1);
     c.bases = new[c.lines()];
     foreach (c.bases[i]) c.bases[i] = int'(file_bases[i]);
+    c.final_base = read_final_base({folder, "bases.hex"}, c.lines());
     return c;
   endfunction
 
@@ -235,7 +288,7 @@ module sulafat_comp_tb;
 
   task automatic read_status(output bit [31:0] value);
     u_ring.read_register(STATUS, value);
-    if (value[31:10] != 0 || value[7:6] != 0) fail($sformatf("STATUS 0x%08h has bits that are not listed", value));
+    if (value[31:10] != 0 || value[7] != 0) fail($sformatf("STATUS 0x%08h has bits that are not listed", value));
   endtask
 
   task automatic expect_status(int position, bit expected, string where);
@@ -271,18 +324,19 @@ module sulafat_comp_tb;
     for (int i = 0; i < 9; i++) check_register(8'(POSE + i), c.config_word[3 + i]);
   endtask
 
-  // the controller leaves 8 idle ring cycles after each mesh packet
+  // the controller leaves 8 idle ring cycles after each mesh packet, the
+  // first of them the idle cycle that ends every packet
   int mesh_gap = 8;
   initial void'($value$plusargs("mesh_gap=%d", mesh_gap));
 
   task automatic load_mesh(vector_case c);
     for (int i = 0; i < c.even_words(); i++) begin
       u_ring.mesh_write(1'b0, 8'(i), c.mesh_even[i]);
-      u_ring.idle(mesh_gap);
+      u_ring.idle(mesh_gap - 1);
     end
     for (int i = 0; i < c.odd_words(); i++) begin
       u_ring.mesh_write(1'b1, 8'(i), c.mesh_odd[i]);
-      u_ring.idle(mesh_gap);
+      u_ring.idle(mesh_gap - 1);
     end
   endtask
 
@@ -294,11 +348,11 @@ module sulafat_comp_tb;
     for (int i = 0; i < c.even_words() || i < c.odd_words(); i++) begin
       if (i < c.even_words()) begin
         u_ring.mesh_write(1'b0, 8'(i), c.mesh_even[i]);
-        u_ring.idle(mesh_gap);
+        u_ring.idle(mesh_gap - 1);
       end
       if (i < c.odd_words()) begin
         u_ring.mesh_write(1'b1, 8'(i), c.mesh_odd[i]);
-        u_ring.idle(mesh_gap);
+        u_ring.idle(mesh_gap - 1);
       end
     end
     if (u_checker.frame_first_edge > frame_edge && u_checker.frame_pixels >= (c.lines() - 2) * COLUMNS)
@@ -393,36 +447,54 @@ module sulafat_comp_tb;
     if (cycle - start >= limit) fail($sformatf("frame output stuck at pixel %0d", u_checker.frame_pixels));
   endtask
 
-  // credits counted up to the first pixel of each output line stay within
-  // the rule for the base of the next line; at the first line every
-  // initial credit has been issued
-  task automatic watch_credits(vector_case c);
-    longint frame;
-    int bound;
+  function automatic int credit_bound(vector_case c, int base);
+    int bound = base + 16;
+    if (bound > c.last_row() + 1) bound = c.last_row() + 1;
+    return bound - c.first_row();
+  endfunction
 
-    // the frame's credits follow its row_restart
-    while (u_rows.restart_pin_edge < frame_edge + 3 && cycle - frame_edge < 20) @(posedge clk);
-    if (u_rows.restart_pin_edge < frame_edge + 3) begin
-      fail("the row source saw no row_restart after the frame start");
+  // credits at the pins: at the first output pixel of line L the fetch has
+  // retired lines 0 to L - 1 and not line L, since it runs less than a line
+  // ahead, so base is bases[L] and no credit past its bound has been issued;
+  // at line 0 every initial credit has been issued; after the last line the
+  // count settles at the bound of the base that the last line leaves
+  task automatic watch_credits(vector_case c);
+    int     restarts;
+    int     bound;
+    int     line = 0;
+    longint done_edge = -1;
+
+    while (restart_pin_edge < frame_edge + 3 && cycle - frame_edge < 20) @(negedge clk);
+    if (restart_pin_edge < frame_edge + 3) begin
+      fail("no row_restart after the frame start");
       return;
     end
-    frame = u_rows.frames;
-    for (int line = 0; line < c.lines(); line++) begin
-      while (u_checker.frame_pixels <= longint'(line) * COLUMNS || u_checker.frame_first_edge < frame_edge) begin
-        @(posedge clk);
-        if (u_rows.frames != frame) return;
+    restarts = restarts_seen;
+    forever begin
+      @(negedge clk);
+      if (restarts_seen != restarts || core_quiet) return;
+      if (u_checker.frame_first_edge < frame_edge) continue;
+      if (line < c.lines() && u_checker.frame_pixels > longint'(line) * COLUMNS) begin
+        bound = credit_bound(c, c.bases[line]);
+        if (frame_credits > bound)
+          fail($sformatf("%0d rows credited at the first pixel of line %0d, the rule allows %0d", frame_credits,
+                         line, bound));
+        bound = credit_bound(c, c.first_row());
+        if (line == 0 && frame_credits < bound)
+          fail($sformatf("%0d rows credited at the first output pixel, expected %0d", frame_credits, bound));
+        line++;
       end
-      if (line + 1 < c.lines()) bound = c.bases[line + 1] + 16;
-      else bound = c.last_row() + 1;
-      if (bound > c.last_row() + 1) bound = c.last_row() + 1;
-      bound -= c.first_row();
-      if (u_rows.credited_rows > bound)
-        fail($sformatf("%0d rows credited by line %0d, the rule allows %0d", u_rows.credited_rows, line, bound));
-      if (line == 0) begin
-        bound = c.last_row() + 1 - c.first_row();
-        if (bound > 16) bound = 16;
-        if (u_rows.credited_rows < bound)
-          fail($sformatf("%0d rows credited at the first output pixel, expected %0d", u_rows.credited_rows, bound));
+      if (line == c.lines() && u_checker.frame_pixels >= longint'(c.lines()) * COLUMNS) begin
+        if (done_edge < 0) done_edge = cycle;
+        if (cycle - done_edge >= 64) begin
+          bound = credit_bound(c, c.bases[c.lines() - 1]);
+          if (c.final_base >= 0 && frame_credits != credit_bound(c, c.final_base))
+            fail($sformatf("%0d rows credited after the last line, expected %0d", frame_credits,
+                           credit_bound(c, c.final_base)));
+          else if (frame_credits < bound)
+            fail($sformatf("%0d rows credited after the last line, at least %0d expected", frame_credits, bound));
+          return;
+        end
       end
     end
   endtask
@@ -446,6 +518,7 @@ module sulafat_comp_tb;
     expect_status(TEXEL_MISS, texel_miss, {"after case ", c.name});
     expect_status(OUTSIDE, outside, {"after case ", c.name});
     expect_status(MARKER_SLIP, 0, {"after case ", c.name});
+    expect_status(ROW_FRAMING, 0, {"after case ", c.name});
   endtask
 
   // runs
@@ -480,6 +553,7 @@ module sulafat_comp_tb;
     check_miss_bits(identity);
 
     // long stalls downstream, short ones upstream
+    u_rows.latency = (u_rows.latency + 2) % 8 + 1;
     u_sink.stall_percent = 70;
     u_upstream.stall_percent = 10;
     u_rows.stall_percent = 50;
@@ -709,6 +783,7 @@ module sulafat_comp_tb;
     u_clock.core_reset_assert();
     repeat (4) @(negedge clk);
     test_mode = 1'b1;
+    u_ring.direct_reset = 1;
     u_ring.idle(2);
     fork
       begin
@@ -727,16 +802,86 @@ module sulafat_comp_tb;
     repeat (u_ring.release_hold + 1) @(posedge ring_clk);
     @(negedge clk);
     test_mode = 1'b0;
+    u_ring.direct_reset = 0;
     u_clock.core_reset_release();
     u_ring.write_register(LINES, 32'd7);
     check_register(LINES, 32'd7);
   endtask
 
+  // a commit pending at a ring reset, and a frame start at a given core edge
+  // from the reset's third ring edge (1 is the first core edge after it);
+  // the pin falls at a falling ring edge, and the reset may act from the
+  // ring edge after it; a frame start before that edge takes the commit
+  // (kind 0), one from the third core edge after the third ring edge keeps
+  // the old configuration (kind 2), and one between may take either (kind 1)
+  // the first core edge after a time; rising edge n is at (n - 0.5) periods
+  function automatic longint edge_after(real time_ns);
+    return longint'($floor(time_ns / u_clock.period_ns + 0.5)) + 1;
+  endfunction
+
+  task automatic ring_reset_frame(vector_case c, vector_case short_frame, int offset, output int kind);
+    real    fall_time;
+    real    first_ring_edge;
+    real    third_ring_edge;
+    longint target;
+    longint seen;
+    entry_t entry;
+
+    u_ring.write_register(CONTROL, c.config_word[0]);
+    u_ring.commit();
+    u_ring.idle(4);
+    expect_status(COMMIT_PENDING, 1, "before the ring reset");
+    u_rows.next_first_row = short_frame.first_row();
+    u_rows.next_last_row = short_frame.last_row();
+    u_rows.next_seed = short_frame.texel_seed();
+    @(posedge ring_clk);
+    fall_time = $realtime + 2.5 * u_clock.ring_period_ns;
+    first_ring_edge = fall_time + 0.5 * u_clock.ring_period_ns;
+    third_ring_edge = first_ring_edge + 2.0 * u_clock.ring_period_ns;
+    target = edge_after(third_ring_edge) + offset - 1;
+    seen = edge_after(third_ring_edge) + 2;
+    if ((real'(target) - 0.5) * u_clock.period_ns < first_ring_edge) kind = 0;
+    else if (target >= seen) kind = 2;
+    else kind = 1;
+    fork
+      begin
+        #(fall_time - $realtime);
+        ring_rst_n_force(1'b0);
+      end
+      begin
+        while (cycle < target - 1) @(posedge clk);
+        if (cycle != target - 1) fail("bench fault: frame start edge already passed");
+        pulse_frame_start();
+      end
+    join
+    for (int n = 0; n < 2 * COLUMNS; n++) begin
+      entry = frame_entry(short_frame, n);
+      if (kind == 2) begin
+        entry.expected = entry.data;
+      end else if (kind == 1) begin
+        entry.alternative = entry.data;
+        entry.has_alternative = 1;
+      end
+      u_upstream.push(entry);
+    end
+    $display("ring reset: frame start at core edge %0d from the reset's third ring edge, kind %0d", offset, kind);
+    u_ring.idle(6);
+    u_clock.ring_reset_release();
+    repeat (u_ring.release_hold) @(posedge ring_clk);
+    check_register(CONTROL, c.config_word[0]);
+    check_register(LINES, 32'd2);
+    for (int i = 0; i < 9; i++) check_register(8'(POSE + i), c.config_word[3 + i]);
+    wait_drained();
+    settle_status();
+    expect_status(COMMIT_PENDING, 0, "after the ring reset");
+  endtask
+
   task automatic run_ring_reset();
-    int delays [5] = '{1, 2, 3, 4, 40};
+    int offsets [10] = '{-13, -9, -4, 0, 1, 2, 3, 4, 6, 20};
+    int kinds [3] = '{0, 0, 0};
+    int kind;
     vector_case c = load_case("identity");
     vector_case short_frame = load_case("identity");
-    entry_t entry;
 
     check_test_mode_ring_reset();
     configure(c);
@@ -781,56 +926,33 @@ module sulafat_comp_tb;
     u_ring.write_register(LINES, c.config_word[2]);
     expect_status(MESH_DROPPED, 0, "after a mesh packet cut by a ring reset");
 
-    // ring reset with a commit pending, then a frame start at the first to
-    // fourth core edge after it: the frame follows either the old or the new
-    // configuration; forty cycles later the commit is lost
+    // ring reset with a commit pending and a frame start swept from before
+    // the reset can reach the ring logic to after the core has seen the
+    // commit withdrawn
     short_frame.config_word[2] = 32'd2;
     short_frame.expected = new[2 * COLUMNS] (c.expected);
     u_ring.write_register(LINES, 32'd2);
-    foreach (delays[k]) begin
-      u_ring.write_register(CONTROL, c.config_word[0] & ~32'h1);
-      commit_and_start(short_frame);
-      push_unblended(COLUMNS, 32'h1000 + k, 1);
-      wait_drained();
-      expect_commit_taken();
-
-      u_ring.write_register(CONTROL, c.config_word[0]);
-      u_ring.commit();
-      u_ring.idle(4);
-      expect_status(COMMIT_PENDING, 1, "before the ring reset");
-      u_rows.next_first_row = short_frame.first_row();
-      u_rows.next_last_row = short_frame.last_row();
-      u_rows.next_seed = short_frame.texel_seed();
-      @(negedge clk);
-      ring_rst_n_force(1'b0);
-      repeat (delays[k] - 1) @(negedge clk);
-      frame_start = 1'b1;
-      @(negedge clk);
-      frame_start = 1'b0;
-      for (int n = 0; n < 2 * COLUMNS; n++) begin
-        entry = frame_entry(short_frame, n);
-        if (delays[k] > 4) begin
-          entry.expected = entry.data;
-        end else begin
-          entry.alternative = entry.data;
-          entry.has_alternative = 1;
-        end
-        u_upstream.push(entry);
+    u_ring.write_register(CONTROL, c.config_word[0] & ~32'h1);
+    commit_and_start(short_frame);
+    push_unblended(2 * COLUMNS, 32'h1000, 1);
+    wait_drained();
+    expect_commit_taken();
+    foreach (offsets[k]) begin
+      ring_reset_frame(c, short_frame, offsets[k], kind);
+      kinds[kind]++;
+      if (kind != 2) begin
+        u_ring.write_register(CONTROL, c.config_word[0] & ~32'h1);
+        commit_and_start(short_frame);
+        push_unblended(2 * COLUMNS, 32'h1100 + k, 1);
+        wait_drained();
+        expect_commit_taken();
       end
-      u_ring.idle(6);
-      u_clock.ring_reset_release();
-      repeat (u_ring.release_hold) @(posedge ring_clk);
-      check_register(CONTROL, c.config_word[0]);
-      check_register(LINES, 32'd2);
-      for (int i = 0; i < 9; i++) check_register(8'(POSE + i), c.config_word[3 + i]);
-      wait_drained();
-      settle_status();
-      expect_status(COMMIT_PENDING, 0, "after the ring reset");
     end
     u_checker.close_alternative();
-    $display("frames after a ring reset: %0d with the new configuration, %0d with the old",
-             u_checker.primary_frames, u_checker.alternative_frames);
-    if (u_checker.primary_frames + u_checker.alternative_frames != 4)
+    $display("frames after a ring reset: %0d new, %0d either (%0d with the new configuration), %0d old", kinds[0],
+             kinds[1], u_checker.primary_frames, kinds[2]);
+    if (kinds[0] == 0 || kinds[2] < 4) fail("the sweep missed a side of the ring reset");
+    if (u_checker.primary_frames + u_checker.alternative_frames != kinds[1])
       fail("a frame after a ring reset followed neither configuration");
 
     // the next commit works
@@ -1000,8 +1122,10 @@ module sulafat_comp_tb;
     wait_drained();
     expect_commit_taken();
 
-    // again during the fill of the window, before any upstream pixel; an
-    // upstream sof already taken would pair with the new own sof
+    // again during the fill of the window, before any upstream pixel, with
+    // another source latency; an upstream sof already taken would pair with
+    // the new own sof
+    u_rows.latency = (u_rows.latency + 2) % 8 + 1;
     start_frame(c);
     repeat (300) @(posedge clk);
     $display("frame start at edge %0d, row %0d beat %0d, %0d credits unused", cycle, u_rows.row, u_rows.beat,
@@ -1252,20 +1376,20 @@ module sulafat_comp_tb;
         watch_credits(c);
         begin
           longint start = cycle;
-          while (u_rows.restart_pin_edge < frame_edge + 3 && cycle - start < 20) @(posedge clk);
-          while (u_rows.credited_rows <= 16 && cycle - start < 100000) @(posedge clk);
-          $display("rate %0d%%: base moved at edge %0d, %0d rows complete, row %0d at beat %0d, line %0d out",
-                   100 - rates[k], cycle, u_rows.rows_sent, u_rows.row, u_rows.beat,
+          while (restart_pin_edge < frame_edge + 3 && cycle - start < 20) @(negedge clk);
+          while (frame_credits <= 16 && cycle - start < 100000) @(negedge clk);
+          $display("rate %0d%%: base moved at edge %0d, %0d rows taken, row %0d at beat %0d, line %0d out",
+                   100 - rates[k], cycle, frame_beats / 256, c.first_row() + frame_beats / 256, frame_beats % 256,
                    u_checker.frame_pixels / COLUMNS);
-          if (u_rows.beat > 0 && u_rows.row < c.first_row() + 16) in_progress++;
+          if (frame_beats % 256 != 0 && frame_beats / 256 < 16) in_progress++;
         end
       join_none
       wait_drained();
       if (k == 0) expect_commit_taken();
       repeat (500) @(posedge clk);
-      if (u_rows.credited_rows != expected || u_rows.rows_sent != expected)
-        fail($sformatf("%0d rows credited and %0d sent in the frame, expected %0d", u_rows.credited_rows,
-                       u_rows.rows_sent, expected));
+      if (frame_credits != expected || frame_beats != 256 * expected)
+        fail($sformatf("%0d rows credited and %0d beats taken in the frame, expected %0d rows", frame_credits,
+                       frame_beats, expected));
     end
     if (in_progress < 3) fail($sformatf("a row was in progress at only %0d of the jumps", in_progress));
     check_miss_bits(c);
@@ -1314,6 +1438,444 @@ module sulafat_comp_tb;
     push_frame(short_frame);
     wait_drained();
     expect_commit_taken();
+  endtask
+
+  // packets whose first byte meets the first or the second ring edge out of
+  // a ring reset of 1 to 6 edges: the first is neither forwarded nor
+  // decoded, the second, after an idle first edge, is taken as usual; the
+  // ring agent checks what is forwarded
+  task automatic ring_release_packet(int hold, int late, byte unsigned packet [$]);
+    u_ring.idle(2);
+    u_clock.ring_reset_assert();
+    repeat (hold) @(posedge ring_clk);
+    u_clock.ring_reset_release();
+    repeat (2 + late) @(posedge ring_clk);
+    u_ring.send_packet(packet);
+  endtask
+
+  task automatic run_ring_first();
+    int holds [4] = '{1, 2, 3, 6};
+    bit [31:0] value;
+    bit [31:0] lines_value = 32'd1;
+    int results;
+    int count = 0;
+
+    u_ring.write_register(CONTROL, 32'h0);
+    u_ring.write_register(LINES, lines_value);
+    foreach (holds[h]) begin
+      for (int late = 0; late < 2; late++) begin
+        // register write
+        count++;
+        ring_release_packet(holds[h], late, '{8'h00, 8'h01, LINES, 8'(count + 100), 8'h00, 8'h00, 8'h00});
+        if (late) lines_value = count + 100;
+        check_register(LINES, lines_value);
+
+        // register write for the next instance
+        ring_release_packet(holds[h], late, '{8'h01, 8'h01, LINES, 8'h55, 8'h00, 8'h00, 8'h00});
+        check_register(LINES, lines_value);
+
+        // register read
+        results = u_ring.read_results.size();
+        ring_release_packet(holds[h], late, '{8'h00, 8'h02, LINES, 8'hc3, 8'h3c, 8'ha5, 8'h5a});
+        u_ring.idle(4);
+        if (u_ring.read_results.size() != results + late) begin
+          fail($sformatf("read at ring edge %0d out of a reset of %0d edges: %0d results, expected %0d", late + 1,
+                         holds[h], u_ring.read_results.size() - results, late));
+        end else if (late) begin
+          value = u_ring.read_results.pop_back();
+          if (value !== lines_value)
+            fail($sformatf("read at the second ring edge out of reset returned 0x%08h, expected 0x%08h", value,
+                           lines_value));
+        end
+
+        // commit
+        ring_release_packet(holds[h], late, '{8'h00, 8'h04, 8'h00});
+        u_ring.idle(4);
+        expect_status(COMMIT_PENDING, late, $sformatf("after a commit at ring edge %0d out of reset", late + 1));
+        if (late) begin
+          pulse_frame_start();
+          expect_commit_taken();
+        end
+      end
+    end
+    check_register(LINES, lines_value);
+    read_status(value);
+    if (value[5:0] != 0) fail($sformatf("STATUS 0x%03h after packets at the release of ring resets", value));
+  endtask
+
+  // one beat apart from the rows, offered at the next falling edge
+  function automatic void offer_beat(bit user, bit last);
+    u_rows.single_edge = -1;
+    u_rows.single_user = user;
+    u_rows.single_last = last;
+    u_rows.single_request = 1;
+  endfunction
+
+  // a core reset whose pin is low for the given edges; returns the first
+  // edge with the pin high, so the reset ends at that edge plus 2
+  task automatic core_pulse(int low_edges, output longint high_edge);
+    u_clock.core_reset_assert();
+    repeat (low_edges) @(posedge clk);
+    u_clock.core_reset_release();
+    high_edge = cycle + 1;
+  endtask
+
+  task automatic wait_edge(longint edge_number);
+    while (cycle < edge_number) @(posedge clk);
+  endtask
+
+  // accesses at the first core edge out of reset: a row beat without
+  // row_tuser is discarded unchecked, a one-beat row with row_tuser and
+  // row_tlast sets ROW_FRAMING, and an upstream pixel with sof passes
+  // unblended in 5 cycles, since the reset disables the layer
+  task automatic run_core_first();
+    longint high;
+    longint start;
+
+    u_rows.hold = 1;
+    core_pulse(8, high);
+    while (row_tvalid && cycle - high < 2000) @(posedge clk);
+
+    // a beat offered through the release without row_tuser
+    u_clock.core_reset_assert();
+    repeat (6) @(posedge clk);
+    offer_beat(0, 1);
+    u_clock.core_reset_release();
+    high = cycle + 1;
+    start = cycle;
+    while (u_rows.single_edge < 0 && cycle - start < 100) @(posedge clk);
+    $display("core release: beat without row_tuser taken at edge %0d, the reset ending at %0d", u_rows.single_edge,
+             high + 2);
+    if (u_rows.single_edge < high + 2) fail("no beat taken after the core reset");
+    settle_status();
+    expect_status(ROW_FRAMING, 0, "after a beat discarded while hunting for row_tuser");
+
+    // a beat with row_tuser and row_tlast offered at the first edge
+    core_pulse(8, high);
+    wait_edge(high + 1);
+    offer_beat(1, 1);
+    start = cycle;
+    while (u_rows.single_edge < 0 && cycle - start < 100) @(posedge clk);
+    $display("core release: one-beat row offered at edge %0d, taken at edge %0d", high + 2, u_rows.single_edge);
+    if (u_rows.single_edge < high + 2) fail("no one-beat row taken after the core reset");
+    settle_status();
+    expect_status(ROW_FRAMING, 1, "after a one-beat row at the first edge out of a core reset");
+    clear_status(32'h1 << ROW_FRAMING);
+    expect_status(ROW_FRAMING, 0, "after clearing it");
+
+    // an upstream pixel offered at the first edge
+    u_upstream.hold = 1;
+    push_unblended(1, 32'h2b00, 1, 1);
+    core_pulse(8, high);
+    wait_edge(high + 1);
+    u_checker.strict_latency_max = 0;
+    u_upstream.hold = 0;
+    wait_drained();
+    $display("core release: pixel offered at edge %0d, taken at edge %0d", high + 2, chain_accept_edge);
+    if (chain_accept_edge < high + 2) fail("no pixel taken after the core reset");
+    if (u_checker.strict_latency_max != 5)
+      fail($sformatf("pixel after a core reset passed in %0d cycles, expected 5", u_checker.strict_latency_max));
+    u_rows.hold = 0;
+  endtask
+
+  // a frame strobe that rises in a core reset and is held across its end
+  // starts no frame; one that rises at the first edge out of reset or later
+  // does, with row_restart three edges on and exactly one credit, since the
+  // reset leaves rows 0 to 0 active; the next rise of a held strobe starts
+  // a frame too
+  task automatic expect_strobe_frame(longint rise, bit starts, string where);
+    int credits;
+    wait_edge(rise + 400);
+    @(negedge clk);
+    credits = frame_credits;
+    if (starts && (restart_log.size() != 1 || restart_log[0] != rise + 3))
+      fail($sformatf("%0d row_restart pulses for a frame strobe %s, expected one at edge %0d", restart_log.size(),
+                     where, rise + 3));
+    if (!starts && restart_log.size() != 0)
+      fail($sformatf("row_restart at edge %0d for a frame strobe %s, expected none", restart_log[0], where));
+    if (starts && (credits != 1 || frame_beats != 256))
+      fail($sformatf("%0d credits and %0d beats after a frame strobe %s, expected 1 and 256", credits, frame_beats,
+                     where));
+  endtask
+
+  task automatic run_held_frame();
+    int rises [6] = '{-4, 0, 1, 2, 3, 6};
+    longint high;
+    longint rise;
+
+    u_rows.next_first_row = 0;
+    u_rows.next_last_row = 0;
+    u_rows.next_seed = 32'h77;
+    foreach (rises[k]) begin
+      u_clock.core_reset_assert();
+      high = cycle + 11;
+      rise = high + rises[k];
+      fork
+        begin
+          repeat (10) @(posedge clk);
+          u_clock.core_reset_release();
+        end
+        begin
+          wait_edge(rise - 1);
+          @(negedge clk);
+          frame_start = 1'b1;
+        end
+      join
+      restart_log.delete();
+      expect_strobe_frame(rise, rises[k] >= 2, $sformatf("rising %0d edges from the first with rst_n high", rises[k]));
+
+      // the next rise
+      @(negedge clk);
+      frame_start = 1'b0;
+      repeat (2) @(negedge clk);
+      restart_log.delete();
+      frame_start = 1'b1;
+      rise = cycle + 1;
+      expect_strobe_frame(rise, 1, "rising after a held one");
+      @(negedge clk);
+      frame_start = 1'b0;
+    end
+  endtask
+
+  // a STATUS write while a commit is pending is taken: it clears the sticky
+  // bits written as 1, ring and core alike, sets no WRITE_DROPPED and leaves
+  // the commit pending; two STATUS writes one idle cycle apart both act
+  task automatic own_sof_waiting(vector_case c);
+    configure(c);
+    commit_and_start(c);
+    repeat (3000) @(posedge clk);
+    push_unblended(3, 32'h3a00, 0);
+    wait_drained();
+    expect_commit_taken();
+    settle_status();
+    expect_status(MARKER_SLIP, 1, "after upstream pixels ahead of the sof");
+  endtask
+
+  task automatic run_status_commit();
+    vector_case c = load_case("identity");
+    bit [31:0] value;
+
+    own_sof_waiting(c);
+    u_ring.commit();
+    u_ring.idle(4);
+    u_ring.write_register(LINES, 32'd3);
+    expect_status(WRITE_DROPPED, 1, "after a write during a pending commit");
+    clear_status((32'h1 << WRITE_DROPPED) | (32'h1 << MARKER_SLIP));
+    read_status(value);
+    if (value[WRITE_DROPPED] || value[MARKER_SLIP] || !value[COMMIT_PENDING])
+      fail($sformatf("STATUS 0x%03h after a STATUS write during a pending commit", value));
+
+    // two writes in a row
+    push_unblended(2, 32'h3b00, 0);
+    wait_drained();
+    u_ring.write_register(LINES, 32'd3);
+    settle_status();
+    expect_status(MARKER_SLIP, 1, "after more upstream pixels ahead of the sof");
+    u_ring.write_register(STATUS, (32'h1 << TEXEL_MISS) | (32'h1 << ROW_FRAMING));
+    u_ring.write_register(STATUS, (32'h1 << WRITE_DROPPED) | (32'h1 << MARKER_SLIP));
+    settle_status();
+    read_status(value);
+    if (value[WRITE_DROPPED] || value[MARKER_SLIP] || !value[COMMIT_PENDING])
+      fail($sformatf("STATUS 0x%03h after two STATUS writes one idle cycle apart", value));
+
+    // the commit is still taken, without the dropped writes
+    start_frame(c);
+    expect_commit_taken();
+    check_register(LINES, c.config_word[2]);
+  endtask
+
+  // an upstream pixel passed unblended ahead of the own sof sets MARKER_SLIP;
+  // with such a pixel taken at core edges swept across a STATUS write that
+  // clears the bit, one that has left before the write's last byte must
+  // leave it clear, one taken 8 ring cycles or more after it must set it, and the
+  // outcome changes once along the sweep; which edge a clear takes is not
+  // seen at the ports, so the rule for an event in the clear's own cycle
+  // shows only as that single change
+  task automatic run_clear_event();
+    vector_case c = load_case("identity");
+    bit [31:0] value;
+    real    last_byte;
+    longint target;
+    int     step = 1000;
+    int     late;
+    string  outcomes = "";
+
+    own_sof_waiting(c);
+    late = $rtoi(8.0 * u_clock.ring_period_ns / u_clock.period_ns) + 1;
+    u_upstream.hold = 1;
+    for (int offset = -10; offset <= late + 6; offset++) begin
+      push_unblended(1, 32'h3c00 + offset, 0);
+      u_upstream.hold = 0;
+      wait_drained();
+      u_upstream.hold = 1;
+      settle_status();
+      push_unblended(1, 32'h3d00 + offset, 0);
+
+      @(posedge ring_clk);
+      last_byte = $realtime + 7.0 * u_clock.ring_period_ns;
+      target = edge_after(last_byte) + offset;
+      fork
+        u_ring.write_register(STATUS, 32'h1 << MARKER_SLIP);
+        begin
+          wait_edge(target - 1);
+          if (cycle != target - 1) fail("bench fault: pixel edge already passed");
+          u_upstream.hold = 0;
+          @(posedge clk);
+          u_upstream.hold = 1;
+          @(negedge clk);
+          if (chain_accept_edge != target)
+            fail($sformatf("pixel taken at edge %0d, offered at %0d", chain_accept_edge, target));
+        end
+      join
+      wait_drained();
+      settle_status();
+      read_status(value);
+      if (offset <= -6 && value[MARKER_SLIP])
+        fail($sformatf("MARKER_SLIP set by a pixel that left %0d core edges before the clear's last byte", -offset - 5));
+      if (offset >= late && !value[MARKER_SLIP])
+        fail($sformatf("MARKER_SLIP clear after a pixel taken %0d core edges after the clear's last byte", offset));
+      outcomes = {outcomes, value[MARKER_SLIP] ? "1" : "0"};
+      if (value[MARKER_SLIP] && step == 1000) step = offset;
+      if (!value[MARKER_SLIP] && step != 1000)
+        fail($sformatf("MARKER_SLIP clear at offset %0d after it was set at offset %0d", offset, step));
+    end
+    u_upstream.hold = 0;
+    $display("clear and event: MARKER_SLIP after pixels taken -10 to %0d core edges from the clear's last byte: %s",
+             late + 6, outcomes);
+    $display("clear and event: pixels taken from %0d core edges after the clear's last byte set MARKER_SLIP", step);
+  endtask
+
+  // credits while the layer is disabled: base stays at the first row, so
+  // each frame start gets min(first + 16, last + 1) - first credits and the
+  // rows they ask for are taken
+  task automatic run_disabled_credits();
+    vector_case c = load_case("disabled");
+    bit [31:0] rows [3] = '{32'h07ff_0000, 32'h07ff_07f8, 32'h0009_0005};
+    int expected [3] = '{16, 8, 5};
+
+    write_registers(c);
+    foreach (rows[k]) begin
+      c.config_word[1] = rows[k];
+      u_ring.write_register(ROWS, rows[k]);
+      for (int again = 0; again < 2; again++) begin
+        if (again == 0) commit_and_start(c);
+        else start_frame(c);
+        repeat (256 * expected[k] + 600) @(posedge clk);
+        @(negedge clk);
+        if (again == 0) expect_commit_taken();
+        if (frame_credits != expected[k] || frame_beats != 256 * expected[k])
+          fail($sformatf("%0d credits and %0d beats with the layer disabled on rows %0d to %0d, expected %0d rows",
+                         frame_credits, frame_beats, rows[k][10:0], rows[k][26:16], expected[k]));
+      end
+    end
+  endtask
+
+  // row framing: a short row sets ROW_FRAMING at its last beat and a long
+  // row at its beat 255 and again at its row_tlast; later rows of the frame
+  // are shifted, the bit clears on a STATUS write with bit 6, and the next
+  // row_restart realigns the stream
+  task automatic stop_rows_at(int row, int beat);
+    longint start = cycle;
+    u_rows.stop_row = row;
+    u_rows.stop_beat = beat;
+    u_rows.hold = 0;
+    while (!u_rows.hold && cycle - start < 20000) @(posedge clk);
+    if (!u_rows.hold) fail($sformatf("row %0d beat %0d never sent", row, beat));
+    u_rows.stop_row = -1;
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic wait_rows_idle();
+    longint beats = -1;
+    longint since = cycle;
+    while (cycle - since < 300) begin
+      @(posedge clk);
+      if (frame_beats != beats) begin
+        beats = frame_beats;
+        since = cycle;
+      end
+    end
+  endtask
+
+  task automatic odd_row_frame(vector_case c, int beats, int stops [], bit flags []);
+    int checked_lines = beats < 256 ? 2 : 3;
+    entry_t entry;
+    u_rows.odd_row = 3;
+    u_rows.odd_beats = beats;
+    u_rows.hold = 1;
+    start_frame(c);
+    for (int n = 0; n < c.lines() * COLUMNS; n++) begin
+      entry = frame_entry(c, n);
+      entry.check_data = n < checked_lines * COLUMNS;
+      u_upstream.push(entry);
+    end
+    foreach (stops[i]) begin
+      stop_rows_at(3, stops[i]);
+      settle_status();
+      expect_status(ROW_FRAMING, flags[i], $sformatf("with a row of %0d beats sent up to beat %0d", beats, stops[i]));
+      if (flags[i]) clear_status(32'h1 << ROW_FRAMING);
+    end
+    u_rows.hold = 0;
+    wait_drained();
+    wait_rows_idle();
+    settle_status();
+    expect_status(ROW_FRAMING, 1, $sformatf("after the rows shifted by a row of %0d beats", beats));
+    clear_status(32'h1 << ROW_FRAMING);
+    expect_status(ROW_FRAMING, 0, "after clearing it");
+    u_rows.odd_row = -1;
+  endtask
+
+  task automatic run_row_framing();
+    vector_case c = load_case("identity");
+    longint start;
+
+    configure(c);
+    run_frame(c);
+    check_miss_bits(c);
+
+    odd_row_frame(c, 100, '{98, 99}, '{0, 1});
+    run_frame(c, 0);
+    check_miss_bits(c);
+
+    odd_row_frame(c, 296, '{254, 255, 294, 295}, '{0, 1, 0, 1});
+
+    // a beat with row_tlast ahead of row_tuser after row_restart is not
+    // checked
+    u_rows.hold = 1;
+    start_frame(c);
+    push_frame(c);
+    wait_edge(frame_edge + 12);
+    offer_beat(0, 1);
+    start = cycle;
+    while (u_rows.single_edge < 0 && cycle - start < 100) @(posedge clk);
+    if (u_rows.single_edge < 0) fail("no beat taken ahead of row_tuser");
+    u_rows.hold = 0;
+    fork
+      watch_credits(c);
+    join_none
+    wait_drained();
+    check_miss_bits(c);
+  endtask
+
+  // a core reset while the fetch holds words in its capture registers, then
+  // a frame of another case, whose rows of other texels take the same
+  // slots; its pixels must come from the new rows
+  task automatic run_capture_reset();
+    vector_case c = load_case("identity");
+    vector_case next = load_case("layer_edges");
+    longint high;
+
+    configure(c);
+    commit_and_start(c);
+    push_frame(c, 0, 3 * COLUMNS + 300);
+    wait_drained();
+    repeat (20) @(posedge clk);
+    core_pulse(6, high);
+    u_ring.idle(12);
+    clear_status(32'h1 << RESET_DROPPED);
+    configure(next);
+    run_frame(next);
+    check_miss_bits(next);
   endtask
 
   // watchdog: pixels in flight with neither an output nor a row beat
@@ -1401,6 +1963,14 @@ module sulafat_comp_tb;
       "ring_cut": run_ring_cut();
       "base_jump": run_base_jump();
       "short_reset": run_short_reset();
+      "ring_first": run_ring_first();
+      "core_first": run_core_first();
+      "held_frame": run_held_frame();
+      "status_commit": run_status_commit();
+      "clear_event": run_clear_event();
+      "disabled_credits": run_disabled_credits();
+      "row_framing": run_row_framing();
+      "capture_reset": run_capture_reset();
       default: fail({"unknown test ", name});
     endcase
   endtask

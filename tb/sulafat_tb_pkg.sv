@@ -20,6 +20,7 @@ package sulafat_tb_pkg;
   localparam int WRITE_DROPPED = 3;
   localparam int RESET_DROPPED = 4;
   localparam int MESH_DROPPED = 5;
+  localparam int ROW_FRAMING = 6;
   localparam int COMMIT_PENDING = 8;
   localparam int CORE_RESET = 9;
 
@@ -49,6 +50,7 @@ package sulafat_tb_pkg;
     bit [127:0] mesh_odd [MESH_WORDS];
     bit [31:0]  expected [];
     int         bases [];
+    int         final_base = -1;
 
     function bit enable();
       return config_word[0][0];

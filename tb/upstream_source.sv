@@ -19,12 +19,21 @@ module upstream_source
   bit drop_request = 0;
   bit accepted = 0;
 
+  // keep sof on the held pixels up to the second edge after a frame start,
+  // the latest that the blocks allow, instead of clearing it at once
+  bit late_sof_clear = 0;
+
+  // offer a pixel only while chain_in_ready is high, so that a blocked
+  // chain never sees one offered
+  bit wait_for_ready = 0;
+
   entry_t pending [$];
 
   // pixels held at the last frame start, and the first edge at which a
   // pixel pushed after it may be offered
   int     held = 0;
   longint new_frame_edge = 0;
+  longint sof_clear_edge = -1;
   bit     frame_start_previous = 0;
   bit     sof_cleared = 0;
 
@@ -56,9 +65,12 @@ module upstream_source
   always @(posedge clk) begin
     if (chain_in_valid && chain_in_ready) accepted = 1;
     if (frame_start && !frame_start_previous) begin
-      foreach (pending[i]) pending[i].sof = 0;
       held = pending.size();
       new_frame_edge = cycle + 3;
+      sof_clear_edge = late_sof_clear ? cycle + 2 : cycle;
+    end
+    if (cycle == sof_clear_edge) begin
+      for (int i = 0; i < held && i < pending.size(); i++) pending[i].sof = 0;
       sof_cleared = 1;
     end
     frame_start_previous = frame_start;
@@ -75,8 +87,10 @@ module upstream_source
     end
     if (sof_cleared) begin
       sof_cleared = 0;
-      offered.sof = 0;
-      chain_in_sof = 1'b0;
+      if (chain_in_valid && held > 0) begin
+        offered.sof = 0;
+        chain_in_sof = 1'b0;
+      end
     end
     if (drop_request) begin
       pending.delete();
@@ -85,7 +99,7 @@ module upstream_source
       drop_request = 0;
     end
     if (!chain_in_valid && pending.size() > 0 && !hold && (held > 0 || cycle + 1 >= new_frame_edge)
-        && !(stall_percent > 0 && ($urandom % 100) < stall_percent)) begin
+        && (!wait_for_ready || chain_in_ready) && !(stall_percent > 0 && ($urandom % 100) < stall_percent)) begin
       offered = pending[0];
       chain_in_data = pending[0].data;
       chain_in_sof = pending[0].sof;
