@@ -232,7 +232,7 @@ module blend (
   // partial products
   logic [31:0] reduced [4];
   logic [15:0] partial_sum [4];
-  logic [14:5] partial_carry [4];
+  logic [9:0]  partial_carry [4];
   logic [31:0] source_first;
   logic        eol_first;
   logic        sof_first;
@@ -243,7 +243,8 @@ module blend (
     end
   end
 
-  // the lowest five and the top carry bits are always zero
+  // the lowest five and the top carry bits are always zero, so only carry
+  // bits 14:5 are kept, numbered from 0 as the equivalence reference names them
   always_ff @(posedge stage_clk[0]) begin
     for (int channel = 0; channel < 4; channel++) begin
       partial_sum[channel] <= reduced[channel][15:0];
