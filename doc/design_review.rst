@@ -68,7 +68,8 @@ recorded them.
        rest of the frame is black.
      - Rows are retired by the lowest row computed for the line's valid
        pixels, inside the window or not. A credited row that arrives below
-       ``base`` is discarded and its credit issued again.
+       ``base`` is accepted and discarded. Its credit is not issued again,
+       since credits are counted against ``base`` and never returned (R4).
      - Bench run ``row_jump``, whose rows jump by more than 16 between
        lines.
    * - L5
@@ -272,7 +273,8 @@ specification or the integration notes.
        across a reset release, a status event in the cycle of its clear,
        a STATUS write during a pending commit, credits while disabled.
      - Each outcome is stated once in the interface specification.
-     - Bench runs ``core_reset`` and ``ring``.
+     - Tests ``held_frame``, ``status_commit``, ``clear_event`` and
+       ``disabled_credits`` (C6).
 
 Cases from a second review of the plan
 --------------------------------------
@@ -353,10 +355,158 @@ example), and the twelve runs of ``tb/runs.txt`` pass at commit
      - Test ``short_reset`` (16 pulses of 3 cycles over a ``ring_clk``
        period and 4 of 1 cycle, each with a commit pending).
 
-These weaknesses of the new runs are known: the pair bench has no frame
-with a held ``sof``, so the pair's link check never meets the one allowed
-marker change; ``base_jump`` judges that a row was in progress from the
-source's beat count, and a stale slot would show only in pixel values;
-only ``row_restart`` and one ``early_frame`` run use a source latency other
-than one cycle; and the row stream's pulse check excuses frame starts within
-8 edges of a core reset.
+The weaknesses of these runs that were known at the time are closed by
+the closure review below. The pair bench has two frames with a held
+``sof``. ``base_jump`` judges a row in progress at the pins. Row source
+latencies of 1 to 8 cycles are spread over the stall, early-frame and
+restart runs. The row source checks ``row_restart`` at every edge from the
+reset pin. The credit count is checked against each line's bound and,
+from the base after the last line that the vectors now carry, exactly at
+the end of the frame.
+
+Closure review of the signed-off block
+--------------------------------------
+
+The block signed off in run 07 was read again as a chip team reads a block
+at hand-off, against its margins, its cell count, the claims of the review
+table and the reasons of its exceptions. Each finding was worked through
+the RTL and the testbench by hand and confirmed before it was fixed. The
+tests that were added were each seen to fail once on the fault they target,
+planted in a copy of the RTL or the bench. The changes to the RTL after the
+freeze (commit ``eff17cb``, and ``partial_carry`` in the blend) are made
+for this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - serious
+     - Hold at FF was +5.3 ps in run 07, under the flow's own 8 ps. The
+       worst endpoints were scan paths from a neighbour's ``QN`` straight
+       into ``SI``, most of all under a leaf that the clock ECO had
+       delayed. The routed block was repaired to 5 ps only.
+     - The ECO stage repairs hold on extracted wires to 10 ps whether or
+       not it inserts a buffer, and a new stage repairs the routed block
+       under the shift constraints.
+     - Sign-off hold at FF, run 08.
+   * - C2
+     - serious
+     - ``scan_en`` was held constant in both modes, so its tree to every
+       scan flop was timed in none. Once timed, per-endpoint repair of
+       its hold took about 2,000 buffers after routing.
+     - ``scan_en`` is an input of the core clock in shift mode, with the
+       mode's 3 ns budget, and the crossing bounds of that mode start at
+       the registers. One delay buffer at the port gives every SE path
+       30 ps of hold before routing.
+     - Sign-off slack in shift mode, run 08.
+   * - C3
+     - minor
+     - The cell count was compared with the estimate after synthesis
+       (36,781), while the estimate counts placed cells (52,934 at 48
+       entries in run 07). ``PIXEL_FIFO_DEPTH`` had been set on the wrong
+       count.
+     - The block was laid out at 16, 32 and 48 entries and the depth
+       chosen by the routed count and the workload.
+     - Run 08, sizing table.
+   * - C4
+     - minor
+     - No test sent a ring byte in the first cycle after a ring reset, and
+       the ring agent expected bytes 1 onward of such a packet at
+       ``ring_out``.
+     - The interface specification states that a packet whose first byte
+       arrives at the edge at which the reset ends is dropped whole, and
+       one at the next edge is taken. The agent follows it.
+     - Test ``ring_first`` (resets of 1, 2, 3 and 6 edges, four kinds of
+       packet at each edge).
+   * - C5
+     - minor
+     - The L5 test raised ``frame_start`` 1 to 4 ``clk`` cycles after
+       ``ring_rst_n`` fell, 10 to 15 ns before the reset reaches the ring
+       logic, so the window in which a commit is withdrawn was never hit.
+     - Frame starts swept from 13 edges before to 20 after the reset's
+       third ``ring_clk`` edge, with the old configuration required once
+       the core has seen the request fall.
+     - Test ``ring_reset``.
+   * - C6
+     - serious
+     - S10 claimed coverage that the runs did not give. Worked by hand, a
+       frame strobe that rose at the last edge of a core reset and stayed
+       high started a frame, which the specification forbids. The row
+       source also excused ``row_restart`` checks within 8 edges of a core
+       reset.
+     - The edge detector counts a sample taken in reset as high (RTL).
+       The four cases of S10 have tests with exact outcomes, and the row
+       source judges ``row_restart`` from the reset pin at every edge.
+     - Tests ``held_frame``, ``status_commit``, ``clear_event``,
+       ``disabled_credits`` and ``core_first``.
+   * - C7
+     - minor
+     - The 6-cycle pass-through was asserted only on pixels marked strict,
+       the first 24 after a long hold, so a steady-state blended pixel
+       taking 7 cycles passed.
+     - Every blended pixel whose own pixel was waiting and whose output
+       saw no stall is held to 6 cycles in the workload and stall runs,
+       and the pixels after the hold to exactly 5.
+     - Chain checker (32,198 pixels counted in ``workload``); an extra
+       pipeline stage fails it.
+   * - C8
+     - minor
+     - ``row_tlast`` was unread, so a row of the wrong length shifted
+       every later row of the frame and nothing showed it.
+     - STATUS bit 6, ROW_FRAMING, is set when ``row_tlast`` disagrees with
+       beat 255 (*Row framing*). The block does not realign on it.
+     - Test ``row_framing`` (rows of 100 and 296 beats).
+   * - C9
+     - minor
+     - The ``[[retimed]]`` entry for the blend's carry and product
+       registers said that synthesis moves bits between them. Synthesis
+       keeps them and their names. Without the entry the sign-off's
+       register match failed on 44 of them, because the equivalence
+       reference numbers the bits of ``partial_carry [14:5]`` from 0 and
+       synthesis keeps the declared numbers.
+     - ``partial_carry`` is declared ``[9:0]`` with the same function,
+       and the entry is gone.
+     - Sign-off check ``rtl``, run 08.
+   * - C10
+     - minor
+     - The mesh crossing's reason said the SRAMs take the word in the
+       cycle the synchronized request starts. ``mesh_store`` waits for a
+       cycle without a read.
+     - The reason states what the RTL does.
+     - Sign-off check ``crossings``.
+   * - C11
+     - minor
+     - The review table's L4 said that a credit is issued again, which
+       contradicts R4 and the RTL.
+     - L4 corrected.
+     - Test ``base_jump``.
+   * - C12
+     - minor
+     - The carry-save reduction was written twice, in ``perspective.sv``
+       and ``span_setup.sv``.
+     - One module, ``carry_save_tree``, used by both. The synthesized
+       netlist is byte-identical.
+     - Equivalence check, sign-off checks ``equiv`` and ``rtl``.
+   * - C13
+     - minor
+     - Two layout scripts called the router's own commands by name.
+     - They are procedures in the tools folder's hooks.
+     - Every layout run.
+
+These weaknesses remain. The reset term of a line-buffer capture gate's
+enable is not observable at the ports: the capture register is read only
+by the fetch's extraction register, which loads only for a pixel fired
+after the reset, and such a pixel's bank is read, and the capture loaded
+again, before extraction samples it. The mutant that removes the term
+survives, and test ``capture_reset`` passes with and without it. An event
+in the cycle of a STATUS clear cannot be told from one a cycle later at
+the ports, since the clear takes effect at a time that is only bounded.
+The pass-through criterion assumes that the own path has no stall once
+its rows are in, which the ports alone cannot show.
+

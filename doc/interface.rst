@@ -158,10 +158,11 @@ instance coming out of a ring reset forwards and decodes nothing until it
 has seen a cycle with ``ring_in_valid`` low, so a packet cut by a reset
 never reaches the next instance as a misaligned one. That cycle counts only
 once the ring logic is out of reset. A packet whose first byte arrives at
-the first ``ring_clk`` edge after the ring reset ends is therefore neither
-forwarded nor decoded by that instance, and the next instance sees none of
-it. A packet whose first byte arrives at the second edge, after an idle
-first edge, is taken as usual. The bytes of a cut
+the edge at which the ring reset ends (the third ``ring_clk`` edge after
+``ring_rst_n`` rises) is therefore neither forwarded nor decoded by that
+instance, and the next instance sees none of it. A packet whose first byte
+arrives at the next edge, after an idle cycle at the edge at which the
+reset ends, is taken as usual. The bytes of a cut
 packet that an instance forwarded before its reset reach the next instance
 as a short run, which that instance forwards and its target discards. Only
 the cut packet is lost; the next packet is decoded by every instance.
@@ -518,8 +519,13 @@ falls at the latest, and ends at the third edge after the pin rises. "While it i
 table above counts from those edges. No port accepts a transfer while the
 logic behind it is in reset. An access
 in the first cycle after a reset ends is accepted by the rules above.
-``frame_start`` held high while the core reset ends does not start a frame;
-the next rising edge does.
+``row_tready`` and ``chain_in_ready`` are registered, so they are still low
+at the edge at which the core reset ends, and the first beat or upstream
+pixel is taken at the next edge at the earliest. ``frame_start`` is
+sampled from the edge at which the core reset ends. A strobe that is first
+seen high at that edge starts a frame, and one that is already high at the
+last edge of the reset, and stays high while the reset ends, does not. The
+next rising edge does.
 Both resets must be asserted together at power-up, because the shadow
 registers have no reset.
 
