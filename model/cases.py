@@ -240,7 +240,7 @@ def generate(case):
     write_lines(folder / "mesh_even.hex", [f"{word:032x}" for word in even])
     write_lines(folder / "mesh_odd.hex", [f"{word:032x}" for word in odd])
     write_lines(folder / "expected.hex", [f"{pixel:08x}" for pixel in frame.pixels])
-    write_lines(folder / "bases.hex", [f"{base:03x}" for base in frame.bases])
+    write_lines(folder / "bases.hex", [f"{base:03x}" for base in frame.bases + [frame.final_base]])
     text = summary(case, frame, even_words, odd_words)
     write_lines(folder / "summary.txt", text)
     return text

@@ -305,6 +305,7 @@ class Frame:
     misses: dict = field(default_factory=dict)
     lowest_read: object = None
     highest_read: object = None
+    final_base: int = 0
 
     @property
     def bases(self):
@@ -358,10 +359,12 @@ def render_frame(config, mesh_even, mesh_odd):
         for pixel in range(config.lines * COLUMNS):
             frame.pixels.append(upstream_pattern(pixel, config.upstream_seed))
         frame.lines = [LineStatistics(base=config.first_row) for _ in range(config.lines)]
+        frame.final_base = config.first_row
         return frame
     reader = TexelReader(config)
     for line in range(config.lines):
         frame.lines.append(render_line(config, mesh_even, mesh_odd, line, reader, frame.pixels))
+    frame.final_base = reader.base
     frame.misses = dict(reader.misses)
     frame.lowest_read = reader.lowest_read
     frame.highest_read = reader.highest_read

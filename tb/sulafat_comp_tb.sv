@@ -216,7 +216,7 @@ module sulafat_comp_tb;
   // vectors
   bit [31:0]  file_words [0:MAX_LINES * COLUMNS - 1];
   bit [127:0] file_mesh [0:MESH_WORDS - 1];
-  bit [11:0]  file_bases [0:MAX_LINES - 1];
+  bit [11:0]  file_bases [0:MAX_LINES];
 
   // a line past the frame's lines holds the base after the last line
   function automatic int read_final_base(string file, int lines);
