@@ -411,8 +411,9 @@ for this review.
        (36,781), while the estimate counts placed cells (52,934 at 48
        entries in run 07). ``PIXEL_FIFO_DEPTH`` had been set on the wrong
        count.
-     - The block was laid out at 16, 32 and 48 entries and the depth
-       chosen by the routed count and the workload.
+     - The block was laid out at 16, 32 and 48 entries, and the depth
+       is chosen by the count after the clock tree and its repair among
+       those that keep the throughput. It stays at 48 (47,193 cells).
      - Run 08, sizing table.
    * - C4
      - minor

@@ -467,7 +467,8 @@ With the row stream sending at full rate, upstream pixels always valid and
 ``chain_out_ready`` always high, the block delivers at least 0.95 pixels
 per cycle over 32 consecutive lines of a warped layer in steady state. The
 initial fill of the window after a frame start is not counted. The figure
-holds for a pixel FIFO of 32 entries.
+holds for the pixel FIFO of 48 entries that the block is built with
+(``PIXEL_FIFO_DEPTH``).
 
 Resets
 ------
