@@ -15,6 +15,7 @@ help:
 	@echo "make place      floorplan, power grid, scan and placement"
 	@echo "make ci         what CI runs"
 	@echo "make signoff    rebuild everything and run the sign-off"
+	@echo "make release    the release bars on that build"
 
 include tools/tools.mk
 include model/model.mk
@@ -41,6 +42,13 @@ signoff:
 		echo "== $$check"; $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
 	done; \
 	exit $$status
+
+# the sign-off's release bars, on the build of the last make signoff, after its figures are recorded
+# (make signoff SIGNOFF_FLAGS=--record); the command takes --record and --release only in runs of
+# their own
+.PHONY: release
+release:
+	signoff run -j 8 --release --out $(BUILD)/signoff/release signoff/sulafat_comp.toml
 
 # hand-off set for chip integration, from the routed block and its sign-off parasitics
 HANDOFF_DIR ?= $(BUILD)/handoff

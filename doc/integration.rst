@@ -9,10 +9,8 @@ blended pixels and the configuration ring pass between them without chip
 routing. The behaviour at the ports is specified in the interface
 specification, and the sizes and budgets are derived in the plan.
 
-Figures of the routed block are those of run 04, the sign-off of the
-frozen RTL before its clock tree was rebuilt, of run 06, the first sign-off
-that passed, or of run 07, the sign-off of the RTL that adds
-``row_restart``. Each figure names its run.
+Figures of the routed block are those of run 08, the sign-off of release
+1.0, unless a figure names another run.
 
 Placement and abutment
 ----------------------
@@ -43,12 +41,11 @@ layer, so the pins of the two instances meet at the shared edge.
 
 The chain input of the first instance and the chain output of the second
 are routed by the chip, as are the ring ends and every south pin. The die
-is 215.040 x 301.056 um, 70 groups of 48 M7 tracks (3.072 um) wide (run
-04). Each instance's west edge must lie on a group boundary of the chip's
+is 215.040 x 301.056 um, 70 groups of 48 M7 tracks (3.072 um) wide. Each instance's west edge must lie on a group boundary of the chip's
 M7 track pattern, so that the free tracks of both instances line up with
 the chip's routes.
 
-The pins of run 07 are placed as follows. Offsets are to the pin centre
+The pins of run 08 are placed as follows. Offsets are to the pin centre
 from the die's south-west corner.
 
 .. list-table::
@@ -105,6 +102,11 @@ Port budgets
      - 3,000 ps
      - 0
      - outputs load 10 fF
+   * - ``scan_en`` in shift mode
+     - ``clk``
+     - 3,000 ps
+     - 0
+     - reaches every scan flop
 
 Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_L``. The
 delays count from the mean arrival of the clock inside the block.
@@ -116,7 +118,7 @@ constraint at the matching port leaves it the same 583 ps. A path across
 the abutment has 913 ps for both sides together, so each side must
 actually stay within the 330 ps that the other assumes. The block keeps
 its chain pin-to-register and register-to-pin paths under 250 ps for
-this reason (231.5 ps in and 190.9 ps out in run 07, by
+this reason (227.3 ps in and 184.7 ps out in run 08, by
 ``make check_routed``), and the pair is timed flat and through the
 models. For the
 row stream the source, which is far away, has 520 ps, and the block
@@ -128,7 +130,7 @@ within 10 ps of the mean arrival to keep the pair's hold margin.
 
 Two abutted instances meet these budgets. ``make check_pair`` times the
 pair through the Liberty models and flat on the routed netlist, setup at
-SS and hold at FF. The worst slacks of run 04 are:
+SS and hold at FF. The worst slacks of run 08 are:
 
 .. list-table::
    :header-rows: 1
@@ -139,21 +141,36 @@ SS and hold at FF. The worst slacks of run 04 are:
      - Ready (ps)
      - Ring (ps)
    * - setup at SS, models
-     - 516.7
-     - 437.4
-     - 4,192.3
+     - 556.4
+     - 530.7
+     - 4,147.1
    * - setup at SS, flat
-     - 521.4
-     - 442.6
-     - 4,231.9
+     - 577.5
+     - 544.2
+     - 4,152.3
    * - hold at FF, models
-     - 78.7
-     - 128.4
-     - 108.6
+     - 68.1
+     - 88.6
+     - 111.4
    * - hold at FF, flat
-     - 80.1
-     - 129.9
-     - 93.8
+     - 57.2
+     - 84.7
+     - 101.8
+
+These slacks give the clock skew between the two instances of a chain
+that the pair tolerates. The chain paths run west to east and the ready
+path east to west, and hold at FF binds in both directions. Through the
+models, the east instance's ``clk`` may arrive up to 68.1 ps after the
+west one's (chain hold) or up to 88.6 ps before it (ready hold), and flat
+up to 57.2 ps after and 84.7 ps before. The ring runs west to east only,
+so the east ``ring_clk`` may arrive up to 101.8 ps after the west one
+(flat) and far earlier. The chip's tree must keep the skew between the
+two clock pins of a chain inside these bounds, less its own margin.
+
+Timed flat, the paths inside each instance keep the block's own worst
+slack: 33.1 ps of setup at SS and 13.6 ps of hold at FF both alone and in
+the pair (``make check_pair``, with the flow's extraction). A chip timed
+flat therefore reads the block's internal hold as the block does.
 
 Clocks
 ------
@@ -168,17 +185,17 @@ Clocks
      - Insertion delay at TT and FF
    * - ``clk``
      - 0.941 ns, 10 ns
-     - 288.6 to 340.2 ps (run 04), limit 350 ps
-     - 221.0 to 261.4 ps and 183.2 to 217.1 ps (run 04)
+     - 277.6 to 335.4 ps, limit 350 ps
+     - 219.9 to 261.7 ps and 187.0 to 220.6 ps
    * - ``ring_clk``
      - 5.0 ns, 10 ns
-     - 186.1 to 206.0 ps (run 04), limit 350 ps
-     - 144.8 to 162.8 ps and 121.5 to 137.5 ps (run 04)
+     - 153.7 to 169.4 ps, limit 350 ps
+     - 121.6 to 134.1 ps and 103.0 to 114.0 ps
 
 The insertion delays are the earliest and latest clock tree paths of the
-Liberty models, from the model's clock pin for a rising edge with a sharp
-input transition. The ``clk`` tree was rebuilt after run 04, which lowers
-its figures (run 04).
+Liberty models at each corner (``make check_views``). The latest ``clk``
+register of the routed block is clocked 335.5 ps after the pin at SS
+(``make check_routed``), 14.5 ps inside the limit.
 
 The two clocks are asynchronous, and the block synchronizes every
 crossing. The Liberty models carry each clock's insertion delay, so the
@@ -214,9 +231,23 @@ the packet's own bytes, which leave the end of the ring one cycle per
 instance after they entered.
 
 After power-up the layer is disabled and the shadow registers hold no
-defined value. The chip writes every configuration and pose register and
-loads the mesh over the ring before the first commit. A commit takes
-effect at the next ``frame_start``.
+defined value. The ring controller programs each instance in this order:
+
+#. Keep ``ring_in_valid`` low until the edge at which the ring reset ends,
+   the third ``ring_clk`` edge after ``ring_rst_n`` rises, since a packet
+   that begins at that edge is dropped whole.
+#. Write CONTROL with the layer disabled, then ROWS, LINES and the nine
+   POSE entries.
+#. Load the mesh, with 8 idle cycles after each mesh packet, and read
+   STATUS to see that MESH_DROPPED and RESET_DROPPED are clear.
+#. Write CONTROL with the layer enabled and send a commit.
+#. The next ``frame_start`` takes the commit, and COMMIT_PENDING then
+   reads 0.
+
+For later frames the controller writes the changed registers and commits
+again. A write that arrives between a commit and its acknowledge is
+dropped with WRITE_DROPPED, so the controller waits for COMMIT_PENDING to
+fall before the next write.
 
 Row stream source
 -----------------
@@ -225,7 +256,9 @@ The row stream and ``frame_start`` come from a source outside the chain.
 The source has these obligations:
 
 - It sends rows in order from the active first row, one row of 256 beats
-  for each ``row_credit`` pulse, with ``row_tlast`` on beat 255.
+  for each ``row_credit`` pulse, with ``row_tlast`` on beat 255 and on no
+  other beat. A row of another length sets ROW_FRAMING, and every later
+  row of the frame lands shifted until the next ``row_restart``.
 - It sets ``row_tuser`` on the first beat of the first row of each frame.
 - At each ``row_restart`` pulse it drops every unused credit and any
   partial row, and begins again with the first row and ``row_tuser``. It
@@ -286,12 +319,10 @@ tracks. The chip's grid on M8 and M9 connects to them.
 The static drop limit of 2% per rail is shared between the levels. The
 block is signed off at 0.5% measured from its M7 pins, and the chip's grid
 must hold its own drop to the block's pins within 1.5%. The block's static
-drop is 0.334% on VDD and 0.299% on VSS at its M7 pins (run 07; 0.301%
-and 0.248% in run 06, 0.421% and 0.453% in run 04 before the M5 straps
-were made denser).
+drop is 0.258% on VDD and 0.209% on VSS at its M7 pins.
 
-On the workload at TT the block draws 103.0 mW (run 07), 1.6 W/mm2 on
-average over the die. The ten SRAM macros draw 83.9 mW of it in their
+On the workload at TT the block draws 103.2 mW, 1.6 W/mm2 on
+average over the die. The ten SRAM macros draw most of it in their
 25,153 um2, so they are the hot spots:
 
 .. list-table::
@@ -317,7 +348,10 @@ Test
 Each instance has eight scan chains, ``scan_in[6:0]`` and
 ``scan_out[6:0]`` on ``clk`` and ``scan_in[7]`` and ``scan_out[7]`` on
 ``ring_clk``. The chains shift at up to 100 MHz with ``scan_en`` and
-``test_mode`` both high. ``test_mode`` opens every clock gate and takes
+``test_mode`` both high. ``scan_en`` is timed as an input of ``clk`` in
+the shift mode, with 3 ns outside, so it may switch between the shift and
+capture cycles of a test at that budget. In a capture cycle the tester
+pulses one domain's clock at a time. ``test_mode`` opens every clock gate and takes
 each reset from its pin without the synchronizer. In functional operation
 both are held low. The SRAMs are not in the chains.
 
@@ -379,12 +413,16 @@ from edge ``m + k - 1`` on, and appears at scan-out after edge
 Hand-off views
 --------------
 
-``make views`` builds the abstract LEF and the Liberty models from the
-latest layout database, with the sign-off's parasitics where they are
-newer than it. ``make check_views``
-compares each model's port timing with the routed block's at its corner,
-and ``make check_pair`` times two abutted instances through the models
-and flat. Both checks run after the sign-off in ``make signoff``.
+``make views`` builds the abstract LEF, the Liberty models, the scan chain
+description and the hand-off SDCs from the routed block, with the flow's
+own extraction, and ``make release_views`` copies them into ``handoff/``
+of the repository, where the sign-off compares them with the build.
+``make check_views`` compares each model's port timing with the routed
+block's at its corner, ``make check_pair`` times two abutted instances
+through the models and flat, and ``make check_handoff_sdc`` times the
+block under the project's and the hand-off's constraints. ``make
+handoff`` gathers the set in ``build/handoff/`` with the sign-off's
+parasitics and a manifest of sizes and checksums.
 
 .. list-table::
    :header-rows: 1
@@ -399,12 +437,16 @@ and flat. Both checks run after the sign-off in ``make signoff``.
        left open, and the M7 supply pins.
    * - Liberty at SS, TT and FF
      - Port timing and clock insertion delay. The port timing of each
-       model is within 10 ps of the routed block's at its corner (0.9 ps
-       in run 04).
+       model is within 10 ps of the routed block's at its corner (6.4 ps
+       at SS, 4.8 ps at TT and 3.7 ps at FF).
    * - scan chain description
-     - The order, length and inversion count of each of the eight chains.
+     - Ports, clock, edge, length, cell order and the inversion at every
+       stage of each of the eight chains (*Scan chain description*).
    * - SDC
-     - The constraints of the modes ``func`` and ``shift``.
+     - The constraints of the modes ``func`` and ``shift``, each in one
+       file with the port delays counted from the clock pins and nothing
+       sourced. Timed on the routed block they give its own slacks within
+       0.001 ps.
    * - netlist
      - The routed Verilog netlist.
    * - SPEF
@@ -422,25 +464,25 @@ Results
      - Result
    * - die size
      - fixed at RTL freeze
-     - 215.040 x 301.056 um (run 04)
+     - 215.040 x 301.056 um
    * - ``clk`` insertion delay at SS
      - at most 350 ps
-     - 248.3 to 306.5 ps in the model (run 07)
+     - 277.6 to 335.4 ps in the model
    * - ``ring_clk`` insertion delay at SS
      - at most 350 ps
-     - 150.0 to 168.6 ps in the model (run 07)
+     - 153.7 to 169.4 ps in the model
    * - pair setup through the models at SS
      - no violation
-     - chain slack 550.9 ps, flat 568.9 ps (run 07)
+     - chain slack 556.4 ps, flat 577.5 ps
    * - pair hold through the models at FF
      - no violation
-     - chain slack 76.6 ps, flat 69.5 ps (run 07)
+     - chain slack 68.1 ps, flat 57.2 ps
    * - model port timing against the routed block
      - within 10 ps
-     - within 6.4 ps at SS, TT and FF (run 07)
+     - 6.4 ps at SS, 4.8 ps at TT, 3.7 ps at FF
    * - static IR drop in the block
      - at most 0.5%
-     - 0.334% VDD, 0.299% VSS (run 07, estimate)
+     - 0.258% VDD, 0.209% VSS (estimate)
    * - power at TT on the workload
      - about 80 mW (estimate)
-     - 103.0 mW, macros 83.9 mW (run 07, estimate)
+     - 103.2 mW (estimate)
