@@ -83,3 +83,12 @@ the sign-off's record check compares with.
      - 0
      - 0
      - 54.0% of 215.040 x 301.056 um
+   * - `08 <08-release-1.0.rst>`_
+     - ``c9b1131``
+     - SIGNOFF PASS (record); own checks pass; release 1.0 at ``d0dfdee``
+     - +41.0
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 54.2% of 215.040 x 301.056 um

@@ -11,105 +11,114 @@ eight instances as four abutted chains of two.
 
 ![Routed block](doc/images/layout.png)
 
-The picture is the routed block of run 07 (`build/flow/finish.def`), drawn
+The picture is the routed block of run 08 (`build/flow/finish.def`), drawn
 by `flow/picture.tcl` at `PICTURE_RESOLUTION=0.5`: the eight line-buffer
 SRAMs in two rows with their two channels, the two mesh SRAMs in the
 north-west, and the logic of the north band.
 
-## Status
+## Release 1.0
 
-Run 07, a clean `make signoff` at commit `3a74ea8`, ended in **SIGNOFF
-PASS**, and every one of the project's own checks of the routed block, the
-views and the abutted pair passed in the same run. The block is **signed
-off** at that commit; `signoff/pending` is empty and removed.
+Release 1.0 is commit `d0dfdee` (tag `release-1.0`), signed off by run 08.
+A clean `make signoff` at commit `c9b1131` rebuilt the block to GDS and
+passed every one of the project's own checks. On that build the sign-off
+command gave **SIGNOFF PASS** with `--record` (30 checks passed, nothing
+open), and commit `d0dfdee` adds only the recorded figures
+(`runs/signoff.csv`). `signoff run --release` on the same build then
+gave **SIGNOFF PASS** under the release bars (31 checks passed, nothing
+open, the record compared, all nine faults caught). The command refuses `--record` and `--release` in one run,
+which is why the two were run apart. `make handoff` from that build gives
+the hand-off set, whose files, sizes and checksums are listed in the run
+record (`runs/08-release-1.0.rst`). The abstract, the three Liberty
+models, the scan chain description and the hand-off SDCs are also
+committed in `handoff/`, and the sign-off checks that they equal what the
+layout builds. Later commits must keep `make signoff` passing at this one.
 
-The RTL was frozen at commit `6a642aa` and changed once since, for three
-cases of a second reading of the plan (commit `6886af1`): a `row_restart`
-output for the row source, `sof` cleared on held upstream pixels at a
-frame start, and a core reset answered across the clock crossing. It
-synthesizes to 36,781 cells with `PIXEL_FIFO_DEPTH` at 48, on the die of
-215.040 x 301.056 um fixed at the freeze (70 groups of 48 M7 tracks wide,
-1.4 times as high, 51.3% starting utilization).
+The RTL was frozen at commit `6a642aa` and changed after it twice: for
+three cases of a second reading of the plan (`6886af1`), and for a closure
+review of the signed-off block (`eff17cb`, `716b317`), which added the
+ROW_FRAMING status bit, made a frame strobe held across a core reset
+release start no frame, shared one carry-save tree between the two
+multipliers and renumbered the blend's kept carry bits.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 941 ps, setup met | +38.4 ps (func), +674.8 ps (shift) | 07 |
-| Hold at FF | met | +5.3 ps | 07 |
-| Ring clock | 5 ns, asynchronous | met (in the slack above) | 07 |
-| Uncertainty | 28 ps setup, 8 ps hold | in the constraints; the sign-off's sdc check passes | 07 |
-| Modes | functional and scan shift (100 MHz) | both signed in every corner | 07 |
-| Port delays | 330 ps chain, 520 ps stream, 1.75 ns ring | in the constraints; sdc check passes | 07 |
-| Insertion delay at SS | at most 350 ps on both clocks | clk 297.7 ps, ring_clk 185.6 ps | 07 |
-| Chain port registers | within 10 ps of the mean arrival | -7.4 ps at worst | 07 |
-| Chain paths inside the block | under 250 ps (plan) | 231.5 ps in, 190.9 ps out | 07 |
-| Vt mix | SLVT at most 28% of cells | 2.0% of 52,934 cells (routed, fill and taps aside) | 07 |
-| Outline | h = 1.4 w, 52% starting utilization | 215.040 x 301.056 um, 51.3% at the floorplan | 07 |
-| Pins | chain and ring in west, out east at equal offsets; the rest south | as planned (floorplan check) | 07 |
-| Layers | M1 to M7, one third of M7 tracks free | 70 of 70 groups of 16 free tracks clean, nothing on M8/M9 | 07 |
-| Static IR drop | 0.5% of the supply per rail (block share of 2%) | VDD 0.334%, VSS 0.299% (estimate: the SRAMs have typical-only views) | 07 |
-| Throughput | at least 0.95 pixels per cycle over 32 lines | 0.999 | 07 (bench) |
-| Chain pass-through | at most 6 cycles | 5 cycles (bench assertion) | 07 (bench) |
-| Cells | about 50,000 (estimate) | 36,781 after synthesis, FIFO at 48 entries | 07 |
-| Models against the block | within 10 ps at SS, TT, FF | within 6.4 ps at every corner | 07 |
-| Abutted pair | setup at SS, hold at FF | models: setup 550.9 ps, hold 76.6 ps on the chain; flat: setup 568.9 ps, hold 69.5 ps | 07 |
-| DRC and LVS | no error beyond a stock block's | DRC 0 violations, LVS 0 opens and shorts | 07 |
+All figures are from run 08. Setup is at SS and hold at FF.
+
+| Target | Specification | Measured |
+|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 941 ps, setup met | +41.0 ps (func), +672.9 ps (shift) |
+| Hold at FF | met | +9.0 ps (both modes; the flow repairs to 10 ps) |
+| Ring clock | 5 ns, asynchronous | met (in the slack above) |
+| Uncertainty | 28 ps setup, 8 ps hold | in the constraints; the sign-off's sdc check passes |
+| Modes | functional and scan shift (100 MHz) | both signed in every corner; `scan_en` timed in shift |
+| Port delays | 330 ps chain, 520 ps stream, 1.75 ns ring, 3 ns in shift | in the constraints; sdc check passes |
+| Insertion delay at SS | at most 350 ps on both clocks | clk 335.5 ps (latest register), ring_clk 190.1 ps |
+| Chain port registers | within 10 ps of the mean arrival | +7.8 ps at worst |
+| Chain paths inside the block | under 250 ps (plan) | 227.3 ps in, 184.7 ps out |
+| Vt mix | SLVT at most 28% of cells | 1.9% of 54,264 cells |
+| Outline | h = 1.4 w, 52% starting utilization | 215.040 x 301.056 um, 51.4% at the floorplan |
+| Pins | chain and ring in west, out east at equal offsets; the rest south | as planned (floorplan check) |
+| Layers | M1 to M7, one third of M7 tracks free | 70 of 70 groups of 16 free tracks clean, nothing on M8/M9 |
+| Static IR drop | 0.5% of the supply per rail (block share of 2%) | VDD 0.258%, VSS 0.209% (estimate: the SRAMs have typical-only views) |
+| Throughput | at least 0.95 pixels per cycle over 32 lines | 0.999 |
+| Chain pass-through | at most 6 cycles | 5 cycles on every unstalled blended pixel (bench assertion) |
+| Cells | about 50,000 placed (estimate) | 47,193 after the clock tree and its repair, 54,264 routed (taps and fill aside); 36,884 synthesized; FIFO at 48 entries |
+| Models against the block | within 10 ps at SS, TT, FF | 6.4 ps at SS, 4.8 ps at TT, 3.7 ps at FF |
+| Abutted pair | setup at SS, hold at FF | models: setup 556.4 ps, hold 68.1 ps on the chain; flat: setup 577.5 ps, hold 57.2 ps |
+| DRC and LVS | no error beyond a stock block's | DRC 0 violations, LVS 0 opens and shorts |
 
 ## Closed items
 
-- Specification, arithmetic, interface and review table (`doc/`), with a
-  second review of the specification whose ten findings were fixed or
-  stated as rules, and five cases of a second reading of the plan: three
-  fixed in the RTL (row stream restart, `sof` at an early frame start,
-  short core resets) and two that the design already handled (cut ring
-  packets, rows passed by a jump of `base`), each with a test that was
-  first run on the design as it stood.
+- Specification, arithmetic, interface and review table (`doc/`), with
+  the architecture review, a second review of the specification, five
+  cases of a second reading of the plan and the thirteen findings of a
+  closure review of the signed-off block, each with its fix and covering
+  test or run.
 - Bit-exact reference model with its self-test (`make model`) and the
   vectors of nine cases (`tests/cases/`).
-- Full-size RTL of every unit, frozen at `6a642aa` and changed at
-  `6886af1` for the review cases.
-- Testbench written from the specification: 18 tests in the sign-off's
-  twelve runs (all pass, 15 s together), the pair bench, mutants (29 of 30,
-  20 of 20) and coverage (99.5% of lines, 98.6% of branches) in CI.
-- Synthesis, floorplan, power grid, scan (seven `clk` chains of 1,557 or
-  1,558 flops and one `ring_clk` chain of 594), placement, clock tree, routing,
-  clock ECO, fill and GDS, all from `make signoff`; the layout holds the
-  chain port paths to the plan's 250 ps.
-- The project's own checks: scan shift through every chain and the
-  four-state reset simulation on the RTL and every netlist, floorplan and
-  routed-layout checks, insertion delay, chain port registers and chain
-  paths inside the block, views against the block, the abutted pair through
-  the models and flat.
-- Hand-off views from `make handoff`: GDS, abstract LEF leaving the chip's
-  M7 tracks open, Liberty at SS, TT and FF, netlist, parasitics,
-  constraints and the scan chain description.
+- Full-size RTL of every unit.
+- Testbench written from the specification: 24 tests in the sign-off's
+  twelve runs, the pair bench, mutants (29 of 30 and 20 of 20) and coverage
+  (99.4% of lines, 98.6% of branches).
+- Synthesis, floorplan, power grid, scan (seven `clk` chains of 1,558 or
+  1,559 flops and one `ring_clk` chain of 597), placement, clock tree,
+  routing, the clock ECO, hold repair of the routed block in both modes,
+  fill and GDS, all from `make signoff`.
+- The project's own checks, each with a `[[fault]]` entry that the
+  sign-off plants to see it fail: scan shift against the scan chain
+  description, four-state reset, floorplan and routed-layout checks,
+  insertion delay, chain port registers and chain paths inside the block,
+  views against the block at every corner, the hand-off SDCs against the
+  project's, and the abutted pair through the models and flat with the
+  block's own paths alone and inside the pair.
+- Hand-off views from `make handoff`, and the released ones in `handoff/`.
 
 ## Open items
 
 - The figures that pass through the SRAMs (their paths, power and IR drop)
   rest on the macros' typical-only views and are estimates. The fakeram
   macros have no layout, so DRC and LVS take them at their LEF pins.
-- Hold at FF is +5.3 ps (run 07, +9.6 ps in run 06). A block's internal
-  hold paths can read 4 to 6 ps worse when a top is timed flat, and the
-  pair check times only the paths between two instances.
-- One drawn mutant of the sign-off's sample survives (29 of 30 caught): the
-  reset term in a line-buffer capture gate's enable, which no sequence at
-  the ports was found to show (run 04 record, survivor 10).
-- Known weaknesses of the review-case tests (review table): the pair bench
-  has no frame with a held `sof`; `base_jump` judges a row in progress from
-  the source's beat count; few tests use a row source latency other than
-  one cycle; the row stream's pulse check excuses frame starts within 8
-  edges of a core reset; no test checks the credit count after a frame's
-  last line moves `base`.
+- One drawn mutant survives (29 of 30 caught in run 07's sample): the
+  reset term in a line-buffer capture gate's enable. It cannot be seen at
+  the ports, since what the term loads in reset is always overwritten
+  before the capture register is read (review table, closure review).
+- The `clk` tree reaches its latest register at 335.5 ps against the
+  350 ps limit. On this netlist the tree builder balanced to a deeper
+  gated branch than in run 07 (297.7 ps).
+- CI took 1,583 s (26 minutes) in a fresh clone at `5c5a8f8` with its checks
+  side by side, against 32 minutes before and an aim of 20. The
+  sign-off's three bench builds each compile one large file of the
+  testbench, which sets the time, and the tests added since make that file
+  larger: the sign-off's bench build took 40 minutes in run 08. CI was not
+  timed again at the release commit.
+- An event in the cycle of a STATUS clear cannot be told at the ports from
+  one a cycle later, and the pass-through criterion assumes that the own
+  path has no stall once its rows are in (review table).
 - The plan's M7 clock trunk was not built as such; the tree builder routes
   the trunk on the clock layers M4 to M7, and the root buffer stands at the
   clock pin (plan, Clock tree).
-- The cell count is about 13,000 under the 50,000 estimate with the sizing
-  parameter at the top of its range; no function was added to reach it
-  (run 01).
-- The duplicates check shows the carry-save multiplier code repeated
-  between `perspective.sv` and `span_setup.sv`; it was left as written.
+- About 7,000 of the routed cells are hold buffers, most of them on scan
+  paths and SRAM inputs.
 
 ## Documents
 
@@ -130,24 +139,31 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's self-test, the sign-off's lock, design, bench, mutant
-and coverage checks, the flow through global placement, the equivalence of
-that netlist with the RTL, the early sign-off on the placed DEF and the
-floorplan and scan check, and ends with a line `N passed, N failed`. It took
-about 16 minutes in a fresh clone at commit `658df04`, and 32 minutes at
-commit `f8ed904`, where the bench's build is longer (6 passed, 0 failed).
+It runs the model's self-test and the sign-off's lock, design, bench, mutant
+and coverage checks beside the flow through global placement, then the
+equivalence of that netlist with the RTL, the early sign-off on the placed
+DEF and the floorplan and scan check side by side, and ends with a line
+`N passed, N failed`. It took 1,583 s in a fresh clone at commit `5c5a8f8`
+(6 passed, 0 failed), against 1,950 s with the checks one after another.
 
 `make signoff` rebuilds the block from a clean build to GDS (synthesis,
-floorplan, power grid, scan, placement, clock tree, routing, the clock ECO,
-fill), runs the project's own checks of the routed block, the scan shift
-and four-state reset simulations, then the sign-off command, then writes
-the hand-off views and checks them and the abutted pair. `make handoff`
+floorplan, power grid, scan, placement, clock tree, routing, the clock ECO
+and hold repair of the routed block, fill), runs the project's own checks
+of the routed block and the scan shift and four-state reset simulations,
+builds the views and checks the hand-off SDCs against the project's, runs
+the sign-off command, which compares the views with `handoff/`, and then
+checks the views against the block and the abutted pair. `make handoff`
 gathers the GDS, the abstract LEF, the SS, TT and FF Liberty models, the
-netlist, the parasitics, the constraints and the scan chain description in
-`build/handoff/`. Other targets: `make model`, `make vectors`, `make bench`,
-`make pair`, `make synth`, `make place`, `make check_routed`,
+netlist, the sign-off's parasitics, the hand-off SDCs and the scan chain
+description in `build/handoff/` with a manifest, and `make release_views`
+refreshes `handoff/`. Other targets: `make model`, `make vectors`,
+`make bench`, `make pair`, `make synth`, `make place`, `make check_routed`,
 `make scan_shift`, `make reset_x`, `make views`, `make check_views`,
-`make check_pair`.
+`make check_pair`, `make check_handoff_sdc`, and `make release`, which runs
+the sign-off with its release bars on the last build after `make signoff
+SIGNOFF_FLAGS=--record`. `scripts/fifo_depth_sizes.sh`
+lays the block out at chosen FIFO depths, and `scripts/exception_reach.tcl`
+lists the endpoints that each timing exception reaches.
 
 `build/` is meant to be a link to a folder outside the checkout (under
 `/var/cache`), made by hand, so that clean runs and CI start empty.
