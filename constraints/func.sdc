@@ -15,7 +15,10 @@ if {[info exists ::env(SCAN_ENABLE_FREE)]} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
-# port loads, light where the neighbour abuts
+# port loads
+# An abutted output drives only the neighbour's port buffer, which sits at the pin and reads under
+# 1 fF in the models, so the specification's 3 fF floor is the load. The pair check holds each such
+# load at or above the largest capacitance of the pin it drives at every corner.
 set_load 3 [get_ports {chain_in_ready chain_out_data* chain_out_valid chain_out_sof chain_out_eol ring_out_data* ring_out_valid}]
 set_load 10 [get_ports {row_tready row_credit row_restart scan_out*}]
 

@@ -37,6 +37,39 @@ foreach port [get_ports -filter "direction == output"] {
 }
 detailed_placement
 
+# port buffers beside their pins
+# Placement left input buffers up to 50 um inside the block, so the neighbour's driver charged that
+# wire and its pin read 6 fF, and hold repair split the port net ahead of the buffer. Each port
+# buffer is moved into the row beside its pin and held there, and its port net is kept from repair.
+# scan_en is left out, since the shift stage delays its root.
+set core [$block getCoreArea]
+set port_buffers {}
+foreach port [concat [get_ports -filter "direction == input"] [get_ports -filter "direction == output"]] {
+    set name [get_name $port]
+    if {$name in {clk ring_clk scan_en}} continue
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} continue
+    set side [expr {[get_property $port direction] eq "input" ? "input" : "output"}]
+    set pins [get_pins -quiet -of_objects $net -filter "direction == $side"]
+    if {![llength $pins]} continue
+    set_dont_touch $net
+    set pin_box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    foreach pin $pins {
+        set inst [$block findInst [get_name [$pin instance]]]
+        set master [$inst getMaster]
+        set left [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set bottom [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $inst setLocation $left $bottom
+        $inst setPlacementStatus PLACED
+        lappend port_buffers $inst
+    }
+}
+detailed_placement
+foreach inst $port_buffers { $inst setPlacementStatus FIRM }
+puts "cts: [llength $port_buffers] port buffers beside their pins"
+
 # The tree runs on M5 to M7, so its wires are estimated with M5's RC in place of the platform's
 # 51 ohm/um, which would ask for a deeper tree than the routed one needs.
 set_wire_rc -clock -layer M5
@@ -57,10 +90,13 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
 # The tree builder put the root buffer 110 um from the pin, into the west channel, so the port's
 # weak driver charged that wire with a slew of 65 ps and the root took 47 ps. Next to the pin the
 # root drives the wire itself.
-set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set root [$block findInst clkbuf_0_clk]
-$root setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$pin_box yMax]
-$root setPlacementStatus PLACED
+# The ring root stood 100 um from its pin, which then read 13 fF.
+foreach clock {clk ring_clk} {
+    set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+    set root [$block findInst clkbuf_0_$clock]
+    $root setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$pin_box yMax]
+    $root setPlacementStatus PLACED
+}
 detailed_placement
 
 estimate_parasitics -placement
