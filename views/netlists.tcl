@@ -68,3 +68,28 @@ proc write_pair {ports target} {
     close $file
     return [lmap link $links {list [lindex $link 0] [lindex $link 4]}]
 }
+
+# Each bit of each link as: top net, driving instance and port, receiving instance and port.
+proc write_link_list {ports target} {
+    set file [open $target w]
+    foreach port $ports {
+        lassign $port direction range name
+        if {![regexp {^(chain|ring)_out_(.+)$} $name -> bus suffix]} continue
+        set partner ${bus}_in_$suffix
+        set bits {""}
+        if {[regexp {\[(\d+):(\d+)\]} $range -> high low]} {
+            set bits {}
+            for {set bit $high} {$bit >= $low} {incr bit -1} { lappend bits $bit }
+        }
+        foreach bit $bits {
+            set index [expr {$bit eq "" ? "" : "\[$bit\]"}]
+            if {$direction eq "output"} {
+                puts $file "link_${bus}_$suffix$index u_west $name$index u_east $partner$index"
+            } else {
+                puts $file "link_${bus}_$suffix$index u_east $partner$index u_west $name$index"
+            }
+        }
+    }
+    close $file
+    return $target
+}

@@ -1,7 +1,6 @@
 # Slack through the models less flat slack, for each check and group of links, from the pair logs.
-# A path across the abutment passes through two models, each held within 10 ps of its block, so a
-# pair through the models more than 20 ps more optimistic than flat fails, as does a missing figure.
-set optimism_limit 20.0
+# A model more than 10 ps more optimistic than the flat pair fails, as does a figure that is missing.
+set optimism_limit 10.0
 set failed 0
 set figures {}
 foreach log $argv {

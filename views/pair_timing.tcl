@@ -46,6 +46,10 @@ if {$source eq "alone"} {
     if {$source eq "flat"} {
         read_spef -path u_west $spef
         read_spef -path u_east $spef
+        set link_spef $pair_dir/links_$corner.spef
+        exec python3 views/link_spef.py --spef $spef --links [write_link_list [block_ports $netlist] $pair_dir/links.txt] \
+            --clocks clk ring_clk --instances u_west u_east --out $link_spef
+        read_spef $link_spef
     }
 }
 

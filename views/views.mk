@@ -15,7 +15,7 @@ VIEW_PARASITICS ?=
 signoff_spef = $(if $(VIEW_PARASITICS),$(wildcard $(VIEW_PARASITICS)/$(1).spef))
 VIEW_SCRIPTS := views/libraries.tcl views/constraints.tcl constraints/func.sdc constraints/common.sdc
 
-.PHONY: views check_views check_pair views_force release_views check_handoff_sdc check_handoff_sdc_broken
+.PHONY: views check_views check_pair check_neighbour_load views_force release_views check_handoff_sdc check_handoff_sdc_broken
 
 # The views follow the database through a stamp of its name, size and date, never through the flow's
 # own rules, so that making a view never starts a layout stage.
@@ -57,9 +57,10 @@ $(VIEWS_DIR)/check/ports_%.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/su
 check_views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/check/ports_$(corner)_block.txt $(VIEWS_DIR)/check/ports_$(corner)_model.txt)
 	tclsh views/compare_ports.tcl $(VIEWS_DIR)/check $(VIEW_LIMIT_PS) $(VIEW_CORNERS)
 
-# the abutted pair through the models and flat, setup at SS and hold at FF, and the block's own
-# paths alone and inside the flat pair
-check_pair: $(VIEWS_DIR)/sulafat_comp_SS.lib $(VIEWS_DIR)/sulafat_comp_FF.lib views/pair_timing.tcl views/netlists.tcl
+# the abutted pair through the models and flat, setup at SS and hold at FF, the block's own paths
+# alone and inside the flat pair, and each abutted output's load against the neighbour's pin
+check_pair: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/sulafat_comp_$(corner).lib) views/pair_timing.tcl views/netlists.tcl \
+		views/link_spef.py views/neighbour_load.tcl
 	@mkdir -p $(VIEWS_DIR)/logs
 	@status=0; \
 	for run in model:SS model:FF flat:SS flat:FF alone:SS alone:FF; do \
@@ -69,7 +70,13 @@ check_pair: $(VIEWS_DIR)/sulafat_comp_SS.lib $(VIEWS_DIR)/sulafat_comp_FF.lib vi
 		grep -E "^(PASS|FAIL) pair" $(VIEWS_DIR)/logs/pair_$${source}_$$corner.log || { echo "FAIL pair $$source $$corner: no verdict"; status=1; }; \
 	done; \
 	tclsh views/pair_summary.tcl $(foreach run,model_SS model_FF flat_SS flat_FF alone_SS alone_FF,$(VIEWS_DIR)/logs/pair_$(run).log) || status=1; \
+	$(NEIGHBOUR_LOAD) || status=1; \
 	exit $$status
+
+NEIGHBOUR_LOAD = tclsh views/neighbour_load.tcl constraints/func.sdc $(VIEWS_DIR)/sulafat_comp.v \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/sulafat_comp_$(corner).lib)
+check_neighbour_load: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/sulafat_comp_$(corner).lib) views/neighbour_load.tcl
+	$(NEIGHBOUR_LOAD)
 
 # scan chain description, from the latest netlist and the layout's chain list
 SCAN_NETLIST ?= $(lastword $(NETLISTS))
