@@ -93,6 +93,13 @@ says = "FAIL  chain port registers within 10 ps of the mean arrival"
 needs = ["build/flow/finish.odb", "build/flow/finish.def", "build/flow/finish.spef", "build/flow/scan_swap.def"]
 
 [[fault]]
+name = "clock_insertion_late"
+build = "make -f tests/faults/faults.mk insertion_delay"
+command = "make check_routed -o build/flow/finish.odb THREADS=4"
+says = "FAIL  clk insertion delay"
+needs = ["build/flow/finish.odb", "build/flow/finish.def", "build/flow/finish.spef", "build/flow/scan_swap.def"]
+
+[[fault]]
 name = "chain_input_path_long"
 build = "make -f tests/faults/faults.mk chain_input_delay"
 command = "make check_routed -o build/flow/finish.odb THREADS=4"
@@ -126,6 +133,14 @@ name = "chain_output_off_clock_tree"
 build = "make build/views/sulafat_comp_SS.lib build/views/sulafat_comp_FF.lib && python3 tests/faults/clock_from_pin.py --netlist build/views/sulafat_comp.v --register 'u_blend.chain_out_eol$_DFF_P_'"
 command = "make check_pair"
 says = "FAIL pair flat hold FF"
+needs = ["build/flow/finish.odb", "build/flow/finish.spef", "build/views/sulafat_comp.v", "build/views/sulafat_comp_*.lib", "build/views/sulafat_comp_*.spef"]
+release = true
+
+[[fault]]
+name = "neighbour_pin_heavy"
+build = "make build/views/sulafat_comp_SS.lib build/views/sulafat_comp_TT.lib build/views/sulafat_comp_FF.lib && python3 tests/faults/raise_pin_capacitance.py --lib build/views/sulafat_comp_TT.lib --pin 'chain_in_data[9]' --ff 4.5"
+command = "make check_neighbour_load"
+says = "FAIL neighbour load"
 needs = ["build/flow/finish.odb", "build/flow/finish.spef", "build/views/sulafat_comp.v", "build/views/sulafat_comp_*.lib", "build/views/sulafat_comp_*.spef"]
 release = true
 
