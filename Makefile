@@ -26,15 +26,15 @@ include views/views.mk
 
 # sign-off
 SIGNOFF_FLAGS ?=
-# The block is rebuilt from synthesis to GDS, the project's own checks of the routed block run, the
-# views are made for the sign-off to compare with the committed ones, and then the sign-off command
-# runs. Every part runs even when an earlier one fails.
+# The block is rebuilt from synthesis to GDS, the project's own checks of the routed block and the
+# pair bench run, the views are made for the sign-off to compare with the committed ones, and then
+# the sign-off command runs. Every part runs even when an earlier one fails.
 .PHONY: signoff
 signoff:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(BENCH_DIR)
 	$(MAKE) --no-print-directory gds
 	@status=0; \
-	for check in check_routed scan_shift reset_x views check_handoff_sdc; do \
+	for check in check_routed scan_shift reset_x pair views check_handoff_sdc; do \
 		echo "== $$check"; $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
 	done; \
 	signoff run -j 8 $(SIGNOFF_FLAGS) signoff/sulafat_comp.toml || status=1; \
