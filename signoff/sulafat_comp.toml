@@ -129,6 +129,14 @@ needs = ["build/flow/finish.odb", "build/flow/finish.spef", "build/views/sulafat
 release = true
 
 [[fault]]
+name = "model_insertion_late"
+build = "make build/views/sulafat_comp_SS.lib build/views/sulafat_comp_TT.lib build/views/sulafat_comp_FF.lib && python3 tests/faults/shift_insertion.py --lib build/views/sulafat_comp_FF.lib --clock clk --timing-type max_clock_tree_path --ps 20 && rm -f build/views/check/ports_*.txt"
+command = "make check_views"
+says = "FAIL model insertion FF"
+needs = ["build/flow/finish.odb", "build/flow/finish.spef", "build/views/sulafat_comp.v", "build/views/sulafat_comp_*.lib", "build/views/sulafat_comp_*.spef"]
+release = true
+
+[[fault]]
 name = "chain_output_off_clock_tree"
 build = "make build/views/sulafat_comp_SS.lib build/views/sulafat_comp_FF.lib && python3 tests/faults/clock_from_pin.py --netlist build/views/sulafat_comp.v --register 'u_blend.chain_out_eol$_DFF_P_'"
 command = "make check_pair"
@@ -146,9 +154,9 @@ release = true
 
 [[fault]]
 name = "handoff_output_delay_late"
-build = "python3 tests/faults/shift_output_delay.py --sdc build/views/sulafat_comp_func.sdc --ps 10"
+build = "python3 tests/faults/shift_output_delay.py --sdc build/views/sulafat_comp_func_FF.sdc --ps 10"
 command = "make check_handoff_sdc"
-says = "FAIL hand-off sdc func"
+says = "FAIL hand-off sdc func FF"
 needs = ["build/flow/finish.odb", "build/flow/finish.spef", "build/views/sulafat_comp.v", "build/views/sulafat_comp_*.lib", "build/views/sulafat_comp_*.spef", "build/views/sulafat_comp_*.sdc", "build/views/sdc/*"]
 release = true
 

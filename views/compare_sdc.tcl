@@ -1,6 +1,10 @@
-# Worst slacks of the routed block under the project's constraints and under the hand-off's, setup
-# from the SS tables and hold from the FF tables, per path group and per port, within the limit in ps.
-lassign $argv label limit project_setup handoff_setup project_hold handoff_hold
+# Worst slacks of the routed block at one corner under the project's constraints and under the
+# hand-off's, setup and hold, per path group and per port, within the limit in ps.
+lassign $argv label limit project_file handoff_file
+if {$handoff_file eq ""} {
+    puts stderr "usage: tclsh views/compare_sdc.tcl LABEL LIMIT PROJECT_TABLE HANDOFF_TABLE"
+    exit 2
+}
 
 proc read_table {file check} {
     if {![file exists $file]} { error "missing $file" }
@@ -20,8 +24,8 @@ set faults {}
 set compared 0
 set worst {0.0 - -}
 set groups {}
-foreach check {setup hold} side {max min} files [list [list $project_setup $handoff_setup] [list $project_hold $handoff_hold]] {
-    if {[catch {lmap file $files {read_table $file $side}} tables]} {
+foreach check {setup hold} side {max min} {
+    if {[catch {lmap file [list $project_file $handoff_file] {read_table $file $side}} tables]} {
         puts "FAIL hand-off sdc $label: $tables"
         exit 1
     }

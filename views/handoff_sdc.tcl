@@ -1,10 +1,11 @@
-# A self-contained copy of a mode's constraints for the chip. The project's SDC runs in a child
-# interpreter whose SDC commands only record themselves, so its variables, conditions and sourced
-# project files come out as plain commands. Port delays that count from a reference register are
-# moved to the clock port with the arrival that the routed block's timing found at that register.
-lassign $argv source_sdc setup_arrivals hold_arrivals database target
+# A self-contained copy of a mode's constraints for the chip at one corner. The project's SDC runs in
+# a child interpreter whose SDC commands only record themselves, so its variables, conditions and
+# sourced project files come out as plain commands. Port delays that count from a reference register
+# are moved to the clock port with the arrival that the routed block's timing at this corner found
+# at that register.
+lassign $argv source_sdc corner arrival_file database target
 if {$target eq ""} {
-    puts stderr "usage: tclsh views/handoff_sdc.tcl SDC SS_ARRIVALS FF_ARRIVALS DATABASE TARGET"
+    puts stderr "usage: tclsh views/handoff_sdc.tcl SDC CORNER ARRIVALS DATABASE TARGET"
     exit 2
 }
 
@@ -23,8 +24,7 @@ proc read_arrivals {file} {
     if {![dict size $arrivals]} { error "hand-off sdc: no clock arrivals in $file" }
     return $arrivals
 }
-set setup [read_arrivals $setup_arrivals]
-set hold [read_arrivals $hold_arrivals]
+set arrivals [read_arrivals $arrival_file]
 
 set objects {get_ports get_clocks get_pins get_cells get_nets get_lib_cells all_inputs all_outputs all_clocks all_registers}
 set commands {create_clock create_generated_clock set_clock_uncertainty set_clock_latency set_clock_transition
@@ -60,9 +60,8 @@ proc record {command args} {
     }
 }
 
-# A maximum delay carries the late SS arrival and a minimum delay the early FF arrival, as the
-# block's own timing takes them. An input arrives later by the arrival, and an output is required
-# earlier by it.
+# A maximum delay carries the late arrival and a minimum delay the early one, as the block's own
+# timing takes them. An input arrives later by the arrival, and an output is required earlier by it.
 proc resolve {command words at} {
     set reference [lindex $words $at+1]
     if {![regexp {^@mean_arrival:(.+)$} $reference -> clock]} {
@@ -91,10 +90,9 @@ proc resolve {command words at} {
     }
     if {![llength $sides]} { set sides {-max -min} }
     set lines {}
+    if {![dict exists $::arrivals $clock]} { error "hand-off sdc: no arrival of $clock" }
     foreach side $sides {
-        set arrivals [expr {$side eq "-max" ? $::setup : $::hold}]
-        if {![dict exists $arrivals $clock]} { error "hand-off sdc: no arrival of $clock" }
-        set arrival [lindex [dict get $arrivals $clock] [expr {$side eq "-max" ? 1 : 2}]]
+        set arrival [lindex [dict get $::arrivals $clock] [expr {$side eq "-max" ? 1 : 2}]]
         set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
         set value [format %.3f [expr {$delay + $sign * $arrival}]]
         lappend lines [join [list $command {*}[lmap arg [list {*}$flags $side $value] {word $arg}] [word $ports]]]
@@ -162,17 +160,15 @@ while {[lindex $kept end] eq ""} { set kept [lrange $kept 0 end-1] }
 
 set mode [file rootname [file tail $source_sdc]]
 set header [list \
-    "# sulafat_comp constraints of the $mode mode for chip integration" \
+    "# sulafat_comp constraints of the $mode mode at $corner for chip integration" \
     "# written by views/handoff_sdc.tcl (make views, copied to handoff/ by make release_views)" \
-    "# from constraints/$mode.sdc and the clock arrivals of the layout database [file tail $database]" \
-    "# The port delays count from the clock edge at the clock port and assume propagated clocks. Each" \
-    "# -max delay holds the late SS arrival, and each -min delay the early FF arrival, at the register"]
-lappend header "# nearest the clock's mean arrival:"
-dict for {clock entry} $setup {
-    lassign $entry pin late
-    if {![dict exists $hold $clock]} { error "hand-off sdc: no FF arrival of $clock" }
-    lassign [dict get $hold $clock] hold_pin - early
-    lappend header "#   $clock at SS $late ps ($pin)" "#   $clock at FF $early ps ($hold_pin)"
+    "# from constraints/$mode.sdc and the clock arrivals of the layout database [file tail $database] at $corner" \
+    "# The port delays count from the clock edge at the clock port and assume propagated clocks, and" \
+    "# they serve timing at $corner only. Each -max delay holds the late arrival, and each -min delay" \
+    "# the early arrival, at $corner of the register nearest the clock's mean arrival:"]
+dict for {clock entry} $arrivals {
+    lassign $entry pin late early
+    lappend header "#   $clock late $late ps, early $early ps ($pin)"
 }
 set file [open $target.new w]
 puts $file [join [concat $header [list ""] $kept] "\n"]

@@ -83,37 +83,80 @@ foreach port [concat [all_inputs] [all_outputs]] {
     puts $table "[get_full_name $port] $direction $setup $hold"
 }
 
-# clock insertion, least and greatest, as the block's registers see it or as the model states it
-proc block_insertion {clock file} {
-    report_clock_latency -clock $clock > $file
+# clock insertion at each clock pin slew, earliest and latest register, rising edge
+# The model's clock tree paths hold nominal delays from the pin, so the block's derates are taken
+# off here, after its port slacks, and each slew is set at the clock port with no driving cell. The
+# earliest register is still timed early and the latest late, as in the model, and the two differ
+# even without derates through the cells' pin capacitance ranges.
+set clocks $::env(CHECK_CLOCKS)
+set slews $::env(CHECK_SLEWS)
+
+proc block_insertion {clock slew file} {
+    set_input_transition $slew [get_ports $clock]
+    report_clock_latency -clock $clock -digits 3 > $file
     set input [open $file]
     set text [read $input]
     close $input
-    if {![regexp -line {^\s*([-\d.]+)\s+([-\d.]+) latency$} $text -> least greatest]} { return {- -} }
+    set start [string first "rise -> rise" $text]
+    if {$start < 0 || ![regexp -line -start $start {^\s*([-\d.]+)\s+([-\d.]+) latency$} $text -> least greatest]} {
+        return {- -}
+    }
     return [list $least $greatest]
 }
 
-proc model_insertion {clock model} {
-    set input [open $model]
-    set text [read $input]
-    close $input
-    set start [string first "pin(\"$clock\")" $text]
+proc group_end {text start} {
+    set depth 0
+    for {set index [string first "\{" $text $start]} {$index < [string length $text]} {incr index} {
+        switch -- [string index $text $index] {
+            "\{" { incr depth }
+            "\}" { if {[incr depth -1] == 0} { return $index } }
+        }
+    }
+    return -1
+}
+
+proc numbers {text} { regexp -all -inline {[-\d.eE+]+} $text }
+
+# the rising table of a clock tree path, interpolated at the slew along its own template's index
+proc model_insertion {clock slew text} {
+    set pin [string first "pin(\"$clock\")" $text]
+    if {$pin < 0} { return {- -} }
+    set pin_end [group_end $text $pin]
     set found {}
     foreach kind {min max} {
-        set at [string first "timing_type : ${kind}_clock_tree_path" $text $start]
-        if {$start < 0 || $at < 0 || ![regexp -start $at {values\("([-\d.]+)} $text -> value]} { return {- -} }
-        lappend found $value
+        set at [string first "timing_type : ${kind}_clock_tree_path" $text $pin]
+        if {$at < 0 || $at > $pin_end || ![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"} $text -> template values]} {
+            return {- -}
+        }
+        set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"} $template]
+        if {![regexp $pattern $text -> index]} { return {- -} }
+        set index [numbers $index]
+        set values [numbers $values]
+        if {[llength $index] != [llength $values] || $slew < [lindex $index 0] || $slew > [lindex $index end]} { return {- -} }
+        for {set upper 1} {$upper < [llength $index] - 1 && [lindex $index $upper] < $slew} {incr upper} {}
+        lassign [lrange $index $upper-1 $upper] low high
+        lassign [lrange $values $upper-1 $upper] low_value high_value
+        lappend found [format %.3f [expr {$low_value + ($high_value - $low_value) * ($slew - $low) / ($high - $low)}]]
     }
     return $found
 }
 
-foreach clock {clk ring_clk} {
-    if {$side eq "block"} {
-        lassign [block_insertion $clock $check_dir/latency_${corner}_$clock.txt] least greatest
-    } else {
-        lassign [model_insertion $clock $model] least greatest
+if {$side eq "block"} {
+    unset_timing_derate
+} else {
+    set input [open $model]
+    set model_text [read $input]
+    close $input
+}
+foreach clock $clocks {
+    foreach slew $slews {
+        if {$side eq "block"} {
+            lassign [block_insertion $clock $slew $check_dir/latency_${corner}_${clock}_$slew.txt] least greatest
+        } else {
+            lassign [model_insertion $clock $slew $model_text] least greatest
+        }
+        puts $table "$clock:$slew insertion $least $greatest"
     }
-    puts $table "$clock insertion $least $greatest"
 }
 close $table
 puts "port timing $corner $side: [llength [concat [all_inputs] [all_outputs]]] ports in $check_dir/ports_${corner}_$side.txt"

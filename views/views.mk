@@ -27,7 +27,8 @@ $(VIEW_STAMP): views_force
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 SDC_MODES := func shift
-HANDOFF_SDC := $(foreach mode,$(SDC_MODES),$(VIEWS_DIR)/sulafat_comp_$(mode).sdc)
+SDC_CORNERS := $(VIEW_CORNERS)
+HANDOFF_SDC := $(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),$(VIEWS_DIR)/sulafat_comp_$(mode)_$(corner).sdc))
 views: $(VIEWS_DIR)/sulafat_comp.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/sulafat_comp_$(corner).lib) \
 	$(SCAN_DESCRIPTION) $(HANDOFF_SDC)
 
@@ -46,16 +47,21 @@ $(VIEWS_DIR)/sulafat_comp_%.lib: $(VIEW_STAMP) views/timing_model.tcl $(VIEW_SCR
 
 $(VIEWS_DIR)/sulafat_comp.lef $(VIEWS_DIR)/sulafat_comp_%.lib: THREADS = 4
 
-# model port timing against the block at each corner
-# A table that can't be made is left missing, and the comparison fails on it.
+# model port timing and clock insertion against the block at each corner
+# A table that can't be made is left missing, and the comparison fails on it. Insertion is compared
+# at an ideal edge and at 40 ps, within the 25 to 50 ps that a BUFx4 gives into the ring_clk pin from
+# FF to SS.
+INSERTION_CLOCKS := clk ring_clk
+INSERTION_SLEWS_PS := 0 40
 $(VIEWS_DIR)/check/ports_%.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/sulafat_comp_$(corner).lib) views/port_timing.tcl views/netlists.tcl
 	@mkdir -p $(VIEWS_DIR)/logs
 	-VIEW_CORNER=$(firstword $(subst _, ,$*)) CHECK_SIDE=$(lastword $(subst _, ,$*)) \
+		CHECK_CLOCKS="$(INSERTION_CLOCKS)" CHECK_SLEWS="$(INSERTION_SLEWS_PS)" \
 		CHECK_SPEF=$(VIEWS_DIR)/sulafat_comp_$(firstword $(subst _, ,$*)).spef $(STA) views/port_timing.tcl \
 		> $(VIEWS_DIR)/logs/ports_$*.log 2>&1 || { rm -f $@; tail -5 $(VIEWS_DIR)/logs/ports_$*.log; }
 
 check_views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/check/ports_$(corner)_block.txt $(VIEWS_DIR)/check/ports_$(corner)_model.txt)
-	tclsh views/compare_ports.tcl $(VIEWS_DIR)/check $(VIEW_LIMIT_PS) $(VIEW_CORNERS)
+	tclsh views/compare_ports.tcl $(VIEWS_DIR)/check $(VIEW_LIMIT_PS) "$(INSERTION_CLOCKS)" "$(INSERTION_SLEWS_PS)" $(VIEW_CORNERS)
 
 # the abutted pair through the models and flat, setup at SS and hold at FF, the block's own paths
 # alone and inside the flat pair, and each abutted output's load against the neighbour's pin
@@ -85,9 +91,9 @@ $(SCAN_DESCRIPTION): $(SCAN_NETLIST) $(SCAN_CHAINS) constraints/shift.sdc views/
 		--models $(KIT_MODELS) $(MACRO_MODELS) --source $(SCAN_NETLIST:.v=.odb) --out $@
 
 # hand-off constraints
-# Each mode's constraints are timed on the routed block at SS and FF, which gives the arrival at
-# each clock's reference register, and are then written out with those arrivals at the ports.
-SDC_CORNERS := SS FF
+# Each mode's constraints are timed on the routed block at every corner of the models, which gives
+# the early and late arrival at each clock's reference register there, and are then written out for
+# that corner with those arrivals at the ports.
 SDC_LIMIT_PS := 0.1
 time_sdc = rm -f $(5); SDC_MODE=$(1) VIEW_CORNER=$(2) SDC_SIDE=$(3) SDC_FILE=$(4) CHECK_SPEF=$(VIEWS_DIR)/sulafat_comp_$(2).spef \
 	$(STA) views/sdc_timing.tcl > $(VIEWS_DIR)/logs/sdc_$(1)_$(2)_$(3).log 2>&1 || { tail -5 $(VIEWS_DIR)/logs/sdc_$(1)_$(2)_$(3).log; exit 1; }
@@ -97,42 +103,43 @@ $(VIEWS_DIR)/sdc/timing_$(1)_$(2)_project.txt $(VIEWS_DIR)/sdc/arrival_$(1)_$(2)
 		constraints/common.sdc views/sdc_timing.tcl $(VIEWS_DIR)/sulafat_comp_$(2).lib $(VIEWS_DIR)/sulafat_comp_SS.lib
 	@mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/sdc
 	$$(call time_sdc,$(1),$(2),project,constraints/$(1).sdc,$(VIEWS_DIR)/sdc/arrival_$(1)_$(2).txt $(VIEWS_DIR)/sdc/timing_$(1)_$(2)_project.txt)
-$(VIEWS_DIR)/sdc/timing_$(1)_$(2)_handoff.txt: $(VIEWS_DIR)/sulafat_comp_$(1).sdc views/sdc_timing.tcl
-	$$(call time_sdc,$(1),$(2),handoff,$(VIEWS_DIR)/sulafat_comp_$(1).sdc,$$@)
+$(VIEWS_DIR)/sulafat_comp_$(1)_$(2).sdc: $(VIEWS_DIR)/sdc/arrival_$(1)_$(2).txt views/handoff_sdc.tcl constraints/$(1).sdc \
+		constraints/common.sdc
+	tclsh views/handoff_sdc.tcl constraints/$(1).sdc $(2) $(VIEWS_DIR)/sdc/arrival_$(1)_$(2).txt $$(VIEW_DB) $$@
+$(VIEWS_DIR)/sdc/timing_$(1)_$(2)_handoff.txt: $(VIEWS_DIR)/sulafat_comp_$(1)_$(2).sdc views/sdc_timing.tcl
+	$$(call time_sdc,$(1),$(2),handoff,$(VIEWS_DIR)/sulafat_comp_$(1)_$(2).sdc,$$@)
 endef
 $(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),$(eval $(call sdc_timing,$(mode),$(corner)))))
 
-$(VIEWS_DIR)/sulafat_comp_%.sdc: $(VIEWS_DIR)/sdc/arrival_%_SS.txt $(VIEWS_DIR)/sdc/arrival_%_FF.txt views/handoff_sdc.tcl \
-		constraints/%.sdc constraints/common.sdc
-	tclsh views/handoff_sdc.tcl constraints/$*.sdc $(word 1,$^) $(word 2,$^) $(VIEW_DB) $@
-
-# the routed block's worst slacks per path group and per port, under the project's and the hand-off's
-# constraints, setup at SS and hold at FF
-sdc_tables = $(foreach corner,SS FF,$(VIEWS_DIR)/sdc/timing_$(1)_$(corner)_project.txt $(VIEWS_DIR)/sdc/timing_$(1)_$(corner)_handoff.txt)
+# the routed block's worst slacks per path group and per port, setup and hold at every corner, under
+# the project's constraints and under the hand-off's of that corner
+sdc_tables = $(foreach corner,$(SDC_CORNERS),$(VIEWS_DIR)/sdc/timing_$(1)_$(corner)_project.txt $(VIEWS_DIR)/sdc/timing_$(1)_$(corner)_handoff.txt)
 check_handoff_sdc: $(foreach mode,$(SDC_MODES),$(call sdc_tables,$(mode)))
-	@status=0; for mode in $(SDC_MODES); do \
-		tclsh views/compare_sdc.tcl $$mode $(SDC_LIMIT_PS) $(foreach corner,SS FF,$(VIEWS_DIR)/sdc/timing_$${mode}_$(corner)_project.txt \
-			$(VIEWS_DIR)/sdc/timing_$${mode}_$(corner)_handoff.txt) || status=1; \
-	done; exit $$status
+	@status=0; for mode in $(SDC_MODES); do for corner in $(SDC_CORNERS); do \
+		tclsh views/compare_sdc.tcl "$$mode $$corner" $(SDC_LIMIT_PS) $(VIEWS_DIR)/sdc/timing_$${mode}_$${corner}_project.txt \
+			$(VIEWS_DIR)/sdc/timing_$${mode}_$${corner}_handoff.txt || status=1; \
+	done; done; exit $$status
 
 # the same comparison must fail on a hand-off copy whose first maximum output delay is 10 ps larger
-ALTERED_SDC := $(VIEWS_DIR)/sdc/altered_func.sdc
-check_handoff_sdc_broken: $(call sdc_tables,func)
+ALTERED_SDC := $(VIEWS_DIR)/sdc/altered_func_SS.sdc
+check_handoff_sdc_broken: $(VIEWS_DIR)/sdc/timing_func_SS_project.txt $(VIEWS_DIR)/sulafat_comp_func_SS.sdc
 	awk '!done && /^set_output_delay/ { for (i = 1; i < NF; i++) if ($$i == "-max") { $$(i + 1) = sprintf("%.3f", $$(i + 1) + 10); done = 1 } } { print }' \
-		$(VIEWS_DIR)/sulafat_comp_func.sdc > $(ALTERED_SDC)
-	@! diff $(VIEWS_DIR)/sulafat_comp_func.sdc $(ALTERED_SDC) || { echo "no output delay to alter"; exit 1; }
+		$(VIEWS_DIR)/sulafat_comp_func_SS.sdc > $(ALTERED_SDC)
+	@! diff $(VIEWS_DIR)/sulafat_comp_func_SS.sdc $(ALTERED_SDC) || { echo "no output delay to alter"; exit 1; }
 	@$(call time_sdc,func,SS,altered,$(ALTERED_SDC),$(VIEWS_DIR)/sdc/timing_func_SS_altered.txt)
-	@if tclsh views/compare_sdc.tcl altered $(SDC_LIMIT_PS) $(VIEWS_DIR)/sdc/timing_func_SS_project.txt \
-		$(VIEWS_DIR)/sdc/timing_func_SS_altered.txt $(VIEWS_DIR)/sdc/timing_func_FF_project.txt \
-		$(VIEWS_DIR)/sdc/timing_func_FF_handoff.txt; \
+	@if tclsh views/compare_sdc.tcl "altered func SS" $(SDC_LIMIT_PS) $(VIEWS_DIR)/sdc/timing_func_SS_project.txt \
+		$(VIEWS_DIR)/sdc/timing_func_SS_altered.txt; \
 	then echo "the comparison passed an altered output delay"; exit 1; else echo "the comparison caught the altered output delay"; fi
 
 # commit-ready copies of the released views
 RELEASE_DIR := handoff
 RELEASED_VIEWS := sulafat_comp.lef $(foreach corner,$(VIEW_CORNERS),sulafat_comp_$(corner).lib) \
 	$(notdir $(SCAN_DESCRIPTION) $(HANDOFF_SDC))
+# Hand-off SDCs that are no longer built are removed, so that the committed set follows the corners.
+STALE_SDC = $(filter-out $(addprefix $(RELEASE_DIR)/,$(RELEASED_VIEWS)),$(wildcard $(RELEASE_DIR)/sulafat_comp_*.sdc))
 release_views: views
 	@! grep -l -E "(^|[^A-Za-z0-9_.])/(var|work|tmp|home|opt|root)/" $(addprefix $(VIEWS_DIR)/,$(RELEASED_VIEWS)) || \
 		{ echo "release_views: an absolute path in the files above"; exit 1; }
 	@mkdir -p $(RELEASE_DIR)
+	$(if $(STALE_SDC),rm -f $(STALE_SDC))
 	cp $(addprefix $(VIEWS_DIR)/,$(RELEASED_VIEWS)) $(RELEASE_DIR)/
