@@ -22,10 +22,12 @@ bench-build: $(BENCH_DIR)/main/sulafat_comp_tb
 pair-build: $(BENCH_DIR)/pair/pair_tb
 
 $(BENCH_DIR)/main/sulafat_comp_tb: $(BENCH_RTL) $(BENCH_MAIN)
+	@mkdir -p $(BENCH_DIR)
 	$(VERILATOR) $(BENCH_FLAGS) --top-module sulafat_comp_tb -Mdir $(BENCH_DIR)/main -o sulafat_comp_tb \
 	  $(BENCH_RTL) $(BENCH_MAIN) > $(BENCH_DIR)/main.build.log 2>&1 || (tail -40 $(BENCH_DIR)/main.build.log; false)
 
 $(BENCH_DIR)/pair/pair_tb: $(BENCH_RTL) $(BENCH_PAIR)
+	@mkdir -p $(BENCH_DIR)
 	$(VERILATOR) $(BENCH_FLAGS) --top-module pair_tb -Mdir $(BENCH_DIR)/pair -o pair_tb \
 	  $(BENCH_RTL) $(BENCH_PAIR) > $(BENCH_DIR)/pair.build.log 2>&1 || (tail -40 $(BENCH_DIR)/pair.build.log; false)
 
