@@ -108,10 +108,7 @@ CI_DIR = $(BUILD)/ci
 CI_THREADS ?= 4
 CI_MINUTES ?= 100
 
-# The sign-off builds the bench three times at once, and each build asks for 4 cores and spends
-# most of its time on one large file. Below 9 cores the third build waits for the first to end,
-# which adds about 20 minutes.
-SIGNOFF_CORES ?= 9
+SIGNOFF_CORES ?= 8
 signoff_design:
 	signoff run -j $(SIGNOFF_CORES) signoff/sulafat_comp.toml --only lock,design,bench,mutants,coverage \
 		--out $(BUILD)/signoff/ci
