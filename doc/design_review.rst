@@ -511,3 +511,90 @@ the ports, since the clear takes effect at a time that is only bounded.
 The pass-through criterion assumes that the own path has no stall once
 its rows are in, which the ports alone cannot show.
 
+
+Hand-off review of release 1.0
+------------------------------
+
+Release 1.0 was read again as a chip team reads a block before it takes
+it: its documents, constraints, views and run records, and one
+``make signoff`` from a fresh clone. Each finding was reproduced on the
+release 1.0 build before it was fixed, and each new check was seen to fail
+on the bad input it targets. The RTL did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - serious
+     - ``make signoff`` from a fresh clone failed: the sign-off's
+       coverage, mutant and gate-level builds of the testbench each ran
+       past the 60-minute limit. The simulator inlined every test task
+       into the one coroutine that dispatches the runs, a 10.9 MB C++
+       file that took one compiler process 41 to 45 minutes.
+     - The test sequences are methods of a class in the testbench, which
+       compile as separate functions. Every run prints the same lines as
+       before.
+     - Run 09: each bench build in under two minutes, coverage and
+       mutants unchanged.
+   * - H2
+     - serious
+     - The flat pair dropped the wires of every link and of both clock
+       pins: the block's SPEF, read under an instance path, gives a port
+       net's parasitics to the net inside the instance, and the timer
+       reads them on the top net. Flat chain hold read 10.9 ps under the
+       models, and the pair check's bar had been raised to 20 ps.
+     - Each link and each shared clock is written as one top-level net
+       from the two instances' port nets. The bar is 10 ps again.
+     - ``make check_pair``: the models within 0.4 ps of flat on the
+       release 1.0 block.
+   * - H3
+     - major
+     - The abutted input pins read 3.4 to 6.2 fF, over the 3 fF load
+       that the outputs are timed with, because placement had left the
+       port buffers up to 50 um inside the block. Hold repair also split
+       port nets ahead of the buffer, and the ``ring_clk`` pin read
+       13 fF with its root 100 um away.
+     - Port buffers and both clock roots stand beside their pins, and the
+       port nets are kept from repair. Each abutted output's load is held
+       at or above the neighbour's pin in every model.
+     - ``make check_pair`` (neighbour load), fault
+       ``neighbour_pin_heavy``.
+   * - H4
+     - major
+     - The models' clock insertion was quoted beside block figures of
+       another kind (derated, or with the port's driver), so they
+       seemed to disagree by up to 21 ps, and nothing compared them.
+     - ``make check_views`` measures the block as the model states
+       insertion and compares both clocks at every corner. The
+       integration notes define the figures.
+     - ``make check_views``, fault ``model_insertion_late``.
+   * - H5
+     - major
+     - The hand-off SDCs held one set of port delays per mode, resolved
+       at the SS late and FF early arrivals, so a chip timing setup at
+       FF or hold at SS got budgets up to 118 ps off. Only SS setup and
+       FF hold were compared.
+     - One file per mode and corner, each with its corner's arrivals.
+       Setup and hold are compared in both modes at SS, TT and FF.
+     - ``make check_handoff_sdc``, fault ``handoff_output_delay_late``.
+   * - H6
+     - minor
+     - The insertion delay check had no fault entry.
+     - Fault ``clock_insertion_late``.
+     - Release run of 1.0.1.
+   * - H7
+     - minor
+     - The README named a tag that the repository lacks, counted about
+       7,000 hold buffers where the routed block holds 13,773, and gave
+       three synthesized cell counts without their steps. Run 08 did not
+       run the pair bench, and CI was not timed at the release.
+     - The release is named by its commit, hold buffers are counted by
+       stage (``scripts/hold_buffers.py``), each cell count names its
+       step, and ``make signoff`` runs the pair bench.
+     - Run 09 and its record.

@@ -9,8 +9,8 @@ blended pixels and the configuration ring pass between them without chip
 routing. The behaviour at the ports is specified in the interface
 specification, and the sizes and budgets are derived in the plan.
 
-Figures of the routed block are those of run 08, the sign-off of release
-1.0, unless a figure names another run.
+Figures of the routed block are those of run 09, the sign-off of release
+1.0.1, unless a figure names another run.
 
 Placement and abutment
 ----------------------
@@ -45,7 +45,7 @@ is 215.040 x 301.056 um, 70 groups of 48 M7 tracks (3.072 um) wide. Each instanc
 M7 track pattern, so that the free tracks of both instances line up with
 the chip's routes.
 
-The pins of run 08 are placed as follows. Offsets are to the pin centre
+The pins of run 09 are placed as follows. Offsets are to the pin centre
 from the die's south-west corner.
 
 .. list-table::
@@ -69,6 +69,12 @@ from the die's south-west corner.
      - x from 13.932 um to 201.132 um at 1.2 um pitch, with ``clk`` at
        107.532 um, ``ring_clk`` at 25.932 um and ``row_restart`` at
        191.532 um.
+
+Every chain and ring pin, and every other data pin, meets the block's own
+port buffer (``BUFx2`` or ``BUFx3``) in the row beside it, through about
+0.15 fF of wire. An input pin therefore reads under 1 fF in the models,
+and an abutted output drives only its neighbour's buffer across the
+shared edge. The roots of both clock trees also stand at their pins.
 
 Port budgets
 ------------
@@ -109,7 +115,15 @@ Port budgets
      - reaches every scan flop
 
 Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_L``. The
-delays count from the mean arrival of the clock inside the block.
+delays count from the mean arrival of the clock inside the block. In the
+hand-off SDCs they count from the clock pin, with each corner's own
+arrival.
+
+The 3 fF load on the abutted outputs is the specification's floor. The
+neighbour's pin that each of them drives reads at most 0.87 fF in the
+models at any corner (``ring_in_data[0]`` at FF), and ``make check_pair``
+fails if an abutted output's load is less than the largest capacitance
+of the pin it drives.
 
 The external delay is the neighbour's share of a cycle. A chain port of
 the block is constrained with 330 ps outside, which leaves
@@ -118,7 +132,7 @@ constraint at the matching port leaves it the same 583 ps. A path across
 the abutment has 913 ps for both sides together, so each side must
 actually stay within the 330 ps that the other assumes. The block keeps
 its chain pin-to-register and register-to-pin paths under 250 ps for
-this reason (227.3 ps in and 184.7 ps out in run 08, by
+this reason (220.9 ps in and 177.9 ps out in run 09, by
 ``make check_routed``), and the pair is timed flat and through the
 models. For the
 row stream the source, which is far away, has 520 ps, and the block
@@ -130,7 +144,9 @@ within 10 ps of the mean arrival to keep the pair's hold margin.
 
 Two abutted instances meet these budgets. ``make check_pair`` times the
 pair through the Liberty models and flat on the routed netlist, setup at
-SS and hold at FF. The worst slacks of run 08 are:
+SS and hold at FF. The flat pair reads the block's parasitics for each
+instance, and each link between them, like each clock pin, as one net made
+of the two instances' port wires. The worst slacks of run 09 are:
 
 .. list-table::
    :header-rows: 1
@@ -141,68 +157,118 @@ SS and hold at FF. The worst slacks of run 08 are:
      - Ready (ps)
      - Ring (ps)
    * - setup at SS, models
-     - 556.4
-     - 530.7
-     - 4,147.1
+     - 558.4
+     - 549.8
+     - 4,160.5
    * - setup at SS, flat
-     - 577.5
-     - 544.2
-     - 4,152.3
+     - 558.8
+     - 550.0
+     - 4,166.9
    * - hold at FF, models
-     - 68.1
-     - 88.6
-     - 111.4
+     - 65.1
+     - 83.9
+     - 104.6
    * - hold at FF, flat
-     - 57.2
-     - 84.7
-     - 101.8
+     - 65.1
+     - 83.9
+     - 104.6
 
-These slacks give the clock skew between the two instances of a chain
-that the pair tolerates. The chain paths run west to east and the ready
-path east to west, and hold at FF binds in both directions. Through the
-models, the east instance's ``clk`` may arrive up to 68.1 ps after the
-west one's (chain hold) or up to 88.6 ps before it (ready hold), and flat
-up to 57.2 ps after and 84.7 ps before. The ring runs west to east only,
-so the east ``ring_clk`` may arrive up to 101.8 ps after the west one
-(flat) and far earlier. The chip's tree must keep the skew between the
-two clock pins of a chain inside these bounds, less its own margin.
+The check fails where the models read more than 10 ps more optimistic
+than flat. These slacks give the clock skew between the two instances of
+a chain that the pair tolerates, taken where models and flat differ from
+the tighter of the two. The chain paths run west to east and the ready
+path east to west, and hold at FF binds in both directions. The east
+instance's ``clk`` may arrive up to 65.1 ps after the west one's (chain
+hold) or up to 83.9 ps before it (ready hold). The ring runs west to east
+only, so the east ``ring_clk`` may arrive up to 104.6 ps after the west
+one and far earlier. The chip's tree must keep the skew between the two
+clock pins of a chain inside these bounds, less its own margin.
 
 Timed flat, the paths inside each instance keep the block's own worst
-slack: 33.1 ps of setup at SS and 13.6 ps of hold at FF both alone and in
+slack: 31.6 ps of setup at SS and 12.9 ps of hold at FF both alone and in
 the pair (``make check_pair``, with the flow's extraction). A chip timed
 flat therefore reads the block's internal hold as the block does.
 
 Clocks
 ------
 
+Both clocks are rising-edge only. ``clk`` runs at 0.941 ns in the
+functional mode and ``ring_clk`` at 5.0 ns, and both shift at 10 ns. Each
+clock pin reads 2.4 fF at SS, 2.6 fF at TT and 2.9 fF at FF, the input of
+its root buffer beside the pin.
+
+The Liberty models give each clock's insertion delay in the
+``min_clock_tree_path`` and ``max_clock_tree_path`` tables of its pin.
+A table is indexed by the transition at the clock pin and gives the delay
+from a rising edge at the pin to the earliest (min) or the latest (max)
+register clock pin of the block. The delays are nominal. They carry no
+on-chip variation derate, which the chip applies with its own, and they
+do not contain the chip's driver, whose delay into the pin capacitance the
+chip's timing adds. The earliest register is timed with the cells'
+smaller pin capacitances and the latest with the larger ones, so the two
+differ even without derates. Only the ``cell_rise`` tables apply.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 24 28 32
+   :widths: 16 12 24 24 24
 
    * - Clock
-     - Period (func, shift)
-     - Insertion delay at SS
-     - Insertion delay at TT and FF
+     - Corner
+     - Model at 0 ps (ps)
+     - Model at 40 ps (ps)
+     - Block at 0 ps (ps)
    * - ``clk``
-     - 0.941 ns, 10 ns
-     - 277.6 to 335.4 ps, limit 350 ps
-     - 219.9 to 261.7 ps and 187.0 to 220.6 ps
+     - SS
+     - 278.0 to 335.8
+     - 288.8 to 346.5
+     - 277.9 to 335.6
+   * - ``clk``
+     - TT
+     - 220.2 to 260.7
+     - 229.0 to 269.3
+     - 220.1 to 260.7
+   * - ``clk``
+     - FF
+     - 187.3 to 219.7
+     - 194.2 to 226.6
+     - 187.3 to 219.7
    * - ``ring_clk``
-     - 5.0 ns, 10 ns
-     - 153.7 to 169.4 ps, limit 350 ps
-     - 121.6 to 134.1 ps and 103.0 to 114.0 ps
+     - SS
+     - 173.4 to 188.8
+     - 184.1 to 199.5
+     - 173.4 to 188.8
+   * - ``ring_clk``
+     - TT
+     - 139.1 to 150.8
+     - 147.7 to 159.4
+     - 139.1 to 150.7
+   * - ``ring_clk``
+     - FF
+     - 118.8 to 129.2
+     - 125.7 to 136.1
+     - 118.8 to 129.2
 
-The insertion delays are the earliest and latest clock tree paths of the
-Liberty models at each corner (``make check_views``). The latest ``clk``
-register of the routed block is clocked 335.5 ps after the pin at SS
-(``make check_routed``), 14.5 ps inside the limit.
+``make check_views`` measures the routed block in the same way, with the
+transition set at the clock port, no driving cell and no derates, and
+requires every table value at 0 ps and at 40 ps to lie within 10 ps of
+the block's. The largest difference in run 09 is 0.17 ps. A
+``BUFx4_ASAP7_75t_L`` driving the pin gives about 9 ps of transition at FF
+and 16 ps at SS.
+
+The specification's insertion limit of 350 ps at SS is checked in another
+way (``make check_routed``). The constraints' ``BUFx4_ASAP7_75t_L`` drives
+the clock port, their derates apply, and each register's arrival is taken
+midway between its early and late arrival. The latest register then reads
+335.8 ps on ``clk`` and 192.1 ps on ``ring_clk`` in run 09, so ``clk``
+is 14.2 ps inside the limit. The timer's latency report under the
+constraints reads 0.95 times the model's minimum and 1.05 times its
+maximum.
 
 The two clocks are asynchronous, and the block synchronizes every
-crossing. The Liberty models carry each clock's insertion delay, so the
-chip's tree balances to the block's clock pins with it. Skew that the
-chip's tree leaves between the clock pins of the two instances of a
-chain adds to the paths across the abutment, and the chip times it with
-the models.
+crossing. The chip's tree balances to the block's clock pins with the
+models' insertion delays. Skew that the chip's tree leaves between the
+clock pins of the two instances of a chain adds to the paths across the
+abutment, and the chip times it with the models.
 
 Resets
 ------
@@ -319,9 +385,9 @@ tracks. The chip's grid on M8 and M9 connects to them.
 The static drop limit of 2% per rail is shared between the levels. The
 block is signed off at 0.5% measured from its M7 pins, and the chip's grid
 must hold its own drop to the block's pins within 1.5%. The block's static
-drop is 0.258% on VDD and 0.209% on VSS at its M7 pins.
+drop is 0.259% on VDD and 0.211% on VSS at its M7 pins.
 
-On the workload at TT the block draws 103.2 mW, 1.6 W/mm2 on
+On the workload at TT the block draws 103.3 mW, 1.6 W/mm2 on
 average over the die. The ten SRAM macros draw most of it in their
 25,153 um2, so they are the hot spots:
 
@@ -417,12 +483,19 @@ Hand-off views
 description and the hand-off SDCs from the routed block, with the flow's
 own extraction, and ``make release_views`` copies them into ``handoff/``
 of the repository, where the sign-off compares them with the build.
-``make check_views`` compares each model's port timing with the routed
-block's at its corner, ``make check_pair`` times two abutted instances
-through the models and flat, and ``make check_handoff_sdc`` times the
-block under the project's and the hand-off's constraints. ``make
+``make check_views`` compares each model's port timing and clock
+insertion with the routed block's at its corner, and ``make check_pair``
+times two abutted instances through the models and flat. ``make
 handoff`` gathers the set in ``build/handoff/`` with the sign-off's
 parasitics and a manifest of sizes and checksums.
+
+``make check_handoff_sdc`` times the routed block in both modes at SS, TT
+and FF, under the project's constraints and under the hand-off file of
+that mode and corner. It compares the worst setup and the worst hold
+slack of every path group and every port, 497 slacks a corner in
+``func`` and 343 in ``shift``, 2,520 in all, within 0.1 ps. In run 09 the
+largest difference is 0.001 ps. A file used at another corner puts the
+port budgets up to 118 ps off (release 1.0 block).
 
 .. list-table::
    :header-rows: 1
@@ -436,17 +509,22 @@ parasitics and a manifest of sizes and checksums.
      - Outline, pins, obstructions on M1 to M7 with the free M7 tracks
        left open, and the M7 supply pins.
    * - Liberty at SS, TT and FF
-     - Port timing and clock insertion delay. The port timing of each
-       model is within 10 ps of the routed block's at its corner (6.4 ps
-       at SS, 4.8 ps at TT and 3.7 ps at FF).
+     - Port timing and clock insertion delay (*Clocks*). The port timing
+       of each model is within 10 ps of the routed block's at its corner
+       (6.4 ps at SS, 4.3 ps at TT and 3.5 ps at FF), and its insertion
+       within 0.2 ps.
    * - scan chain description
      - Ports, clock, edge, length, cell order and the inversion at every
        stage of each of the eight chains (*Scan chain description*).
    * - SDC
-     - The constraints of the modes ``func`` and ``shift``, each in one
-       file with the port delays counted from the clock pins and nothing
-       sourced. Timed on the routed block they give its own slacks within
-       0.001 ps.
+     - The constraints of the modes ``func`` and ``shift`` at SS, TT and
+       FF, one file per mode and corner (``sulafat_comp_func_SS.sdc`` to
+       ``sulafat_comp_shift_FF.sdc``), with the port delays counted from
+       the clock pins and nothing sourced. A file serves timing at its own
+       corner only: its ``-max`` delays hold the late and its ``-min``
+       delays the early arrival, at that corner, of the register nearest
+       the clock's mean arrival. Timed on the routed block they give its
+       own slacks within 0.001 ps at every corner.
    * - netlist
      - The routed Verilog netlist.
    * - SPEF
@@ -467,22 +545,29 @@ Results
      - 215.040 x 301.056 um
    * - ``clk`` insertion delay at SS
      - at most 350 ps
-     - 277.6 to 335.4 ps in the model
+     - 335.8 ps at the latest register (``make check_routed``); 278.0
+       to 335.8 ps in the model at 0 ps
    * - ``ring_clk`` insertion delay at SS
      - at most 350 ps
-     - 153.7 to 169.4 ps in the model
+     - 192.1 ps at the latest register; 173.4 to 188.8 ps in the model
    * - pair setup through the models at SS
-     - no violation
-     - chain slack 556.4 ps, flat 577.5 ps
+     - no violation, models within 10 ps of flat
+     - chain slack 558.4 ps, flat 558.8 ps
    * - pair hold through the models at FF
-     - no violation
-     - chain slack 68.1 ps, flat 57.2 ps
+     - no violation, models within 10 ps of flat
+     - chain slack 65.1 ps, flat 65.1 ps
    * - model port timing against the routed block
      - within 10 ps
-     - 6.4 ps at SS, 4.8 ps at TT, 3.7 ps at FF
+     - 6.4 ps at SS, 4.3 ps at TT, 3.5 ps at FF
+   * - model clock insertion against the routed block
+     - within 10 ps
+     - 0.17 ps at worst
+   * - hand-off SDCs against the project's constraints
+     - every mode and corner
+     - within 0.001 ps
    * - static IR drop in the block
      - at most 0.5%
-     - 0.258% VDD, 0.209% VSS (estimate)
+     - 0.259% VDD, 0.211% VSS (estimate)
    * - power at TT on the workload
      - about 80 mW (estimate)
-     - 103.2 mW (estimate)
+     - 103.3 mW (estimate)

@@ -164,8 +164,9 @@ against the chain:
 
 The depth is 48, whose 47,193 cells after the clock tree lie nearest the
 estimate. Routing and its repairs add 6,300 to 7,100 cells at every depth,
-most of them hold buffers on scan paths and SRAM inputs, which the
-estimate did not count. No function
+most of them hold buffers, which the estimate did not count. The routed
+block of run 09 holds 13,971 hold buffers in all, about 8,300 of them
+ahead of scan inputs. No function
 is added to close the gap. The locked ceiling is 100,000 cells.
 
 The own-layer path runs from span setup through the perspective stage,

@@ -92,3 +92,12 @@ the sign-off's record check compares with.
      - 0
      - 0
      - 54.2% of 215.040 x 301.056 um
+   * - `09 <09-release-1.0.1.rst>`_
+     - ``d04edde``
+     - SIGNOFF PASS (record and release); own checks and pair bench pass; release 1.0.1 at ``e046952``
+     - +40.7
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 54.3% of 215.040 x 301.056 um

@@ -11,69 +11,112 @@ eight instances as four abutted chains of two.
 
 ![Routed block](doc/images/layout.png)
 
-The picture is the routed block of run 08 (`build/flow/finish.def`), drawn
+The picture is the routed block of run 09 (`build/flow/finish.def`), drawn
 by `flow/picture.tcl` at `PICTURE_RESOLUTION=0.5`: the eight line-buffer
 SRAMs in two rows with their two channels, the two mesh SRAMs in the
 north-west, and the logic of the north band.
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit `d0dfdee` (tag `release-1.0`), signed off by run 08.
-A clean `make signoff` at commit `c9b1131` rebuilt the block to GDS and
-passed every one of the project's own checks. On that build the sign-off
-command gave **SIGNOFF PASS** with `--record` (30 checks passed, nothing
-open), and commit `d0dfdee` adds only the recorded figures
-(`runs/signoff.csv`). `signoff run --release` on the same build then
-gave **SIGNOFF PASS** under the release bars (31 checks passed, nothing
-open, the record compared, all nine faults caught). The command refuses `--record` and `--release` in one run,
-which is why the two were run apart. `make handoff` from that build gives
-the hand-off set, whose files, sizes and checksums are listed in the run
-record (`runs/08-release-1.0.rst`). The abstract, the three Liberty
-models, the scan chain description and the hand-off SDCs are also
-committed in `handoff/`, and the sign-off checks that they equal what the
-layout builds. Later commits must keep `make signoff` passing at this one.
+Release 1.0.1 is commit `e046952`, signed off by run 09. A clean
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone at commit
+`d04edde` rebuilt the block to GDS, passed every one of the project's own
+checks and the pair bench, and the sign-off command gave **SIGNOFF PASS**
+(30 checks passed, nothing open). Commit `e046952` adds only the
+recorded figures (`runs/signoff.csv`).
+`make release` on the same build then gave **SIGNOFF PASS** under the
+release bars (31 checks passed, nothing open, the record compared,
+all twelve faults caught). The command refuses `--record` and `--release`
+in one run, which is why the two are run apart. `make handoff` from that
+build gives the hand-off set, whose files, sizes and checksums are listed
+in the run record (`runs/09-release-1.0.1.rst`). The abstract, the three
+Liberty models, the scan chain description and the six hand-off SDCs are
+also committed in `handoff/`, and the sign-off checks that they equal what
+the layout builds.
 
-The RTL was frozen at commit `6a642aa` and changed after it twice: for
-three cases of a second reading of the plan (`6886af1`), and for a closure
-review of the signed-off block (`eff17cb`, `716b317`), which added the
-ROW_FRAMING status bit, made a frame strobe held across a core reset
-release start no frame, shared one carry-save tree between the two
-multipliers and renumbered the blend's kept carry bits.
+Release 1.0.1 changes no RTL. Against release 1.0 (commit `d0dfdee`,
+run 08) it changes:
+
+- The testbench's test sequences are methods of a class, so the sign-off's
+  bench builds compile in seconds instead of 41 to 45 minutes, which had
+  run past the 60-minute limit from a fresh clone. Every run, check and
+  figure of the bench is unchanged.
+- The flat pair now carries the wires of each link and clock pin, which it
+  had dropped. The models then agree with flat within 0.4 ps, and the pair
+  check's bar is back at 10 ps.
+- The port buffers and both clock roots stand beside their pins. Each
+  abutted input pin reads under 1 fF (was up to 6.2 fF), and the pair
+  check holds each abutted output's load at or above its neighbour's pin.
+- `make check_views` compares the models' clock insertion with the block,
+  measured the same way, and the integration notes define it.
+- The hand-off SDCs are one per mode and corner, and are compared with the
+  project's constraints in both modes at SS, TT and FF.
+- New faults for the insertion delay check, the neighbour load check and
+  the model's insertion; `make signoff` runs the pair bench.
+
+The review table's section *Hand-off review of release 1.0* lists each
+finding with its fix. The RTL was frozen at commit `6a642aa` and changed
+after it twice: for three cases of a second reading of the plan
+(`6886af1`), and for a closure review of the signed-off block (`eff17cb`,
+`716b317`).
 
 ## Targets and results
 
-All figures are from run 08. Setup is at SS and hold at FF.
+All figures are from run 09. Setup is at SS and hold at FF.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 941 ps, setup met | +41.0 ps (func), +672.9 ps (shift) |
-| Hold at FF | met | +9.0 ps (both modes; the flow repairs to 10 ps) |
+| Core clock at SS, 0.63 V, 100 C | 941 ps, setup met | +40.7 ps (func), +678.9 ps (shift) |
+| Hold at FF | met | +10.1 ps (both modes; the flow repairs to 10 ps) |
 | Ring clock | 5 ns, asynchronous | met (in the slack above) |
 | Uncertainty | 28 ps setup, 8 ps hold | in the constraints; the sign-off's sdc check passes |
 | Modes | functional and scan shift (100 MHz) | both signed in every corner; `scan_en` timed in shift |
 | Port delays | 330 ps chain, 520 ps stream, 1.75 ns ring, 3 ns in shift | in the constraints; sdc check passes |
-| Insertion delay at SS | at most 350 ps on both clocks | clk 335.5 ps (latest register), ring_clk 190.1 ps |
-| Chain port registers | within 10 ps of the mean arrival | +7.8 ps at worst |
-| Chain paths inside the block | under 250 ps (plan) | 227.3 ps in, 184.7 ps out |
-| Vt mix | SLVT at most 28% of cells | 1.9% of 54,264 cells |
+| Abutted output load | at least 3 fF | 3 fF; the neighbour's pin reads at most 0.87 fF |
+| Insertion delay at SS | at most 350 ps on both clocks | clk 335.8 ps, ring_clk 192.1 ps (latest register, with the port's driver and derates) |
+| Chain port registers | within 10 ps of the mean arrival | +7.2 ps at worst |
+| Chain paths inside the block | under 250 ps (plan) | 220.9 ps in, 177.9 ps out |
+| Vt mix | SLVT at most 28% of cells | 4.3% of 54,542 cells |
 | Outline | h = 1.4 w, 52% starting utilization | 215.040 x 301.056 um, 51.4% at the floorplan |
 | Pins | chain and ring in west, out east at equal offsets; the rest south | as planned (floorplan check) |
 | Layers | M1 to M7, one third of M7 tracks free | 70 of 70 groups of 16 free tracks clean, nothing on M8/M9 |
-| Static IR drop | 0.5% of the supply per rail (block share of 2%) | VDD 0.258%, VSS 0.209% (estimate: the SRAMs have typical-only views) |
+| Static IR drop | 0.5% of the supply per rail (block share of 2%) | VDD 0.259%, VSS 0.211% (estimate: the SRAMs have typical-only views) |
 | Throughput | at least 0.95 pixels per cycle over 32 lines | 0.999 |
 | Chain pass-through | at most 6 cycles | 5 cycles on every unstalled blended pixel (bench assertion) |
-| Cells | about 50,000 placed (estimate) | 47,193 after the clock tree and its repair, 54,264 routed (taps and fill aside); 36,884 synthesized; FIFO at 48 entries |
-| Models against the block | within 10 ps at SS, TT, FF | 6.4 ps at SS, 4.8 ps at TT, 3.7 ps at FF |
-| Abutted pair | setup at SS, hold at FF | models: setup 556.4 ps, hold 68.1 ps on the chain; flat: setup 577.5 ps, hold 57.2 ps |
+| Cells | about 50,000 placed (estimate) | 47,286 after the clock tree and its repair, 54,542 routed (taps and fill aside), of them 13,971 hold buffers; FIFO at 48 entries |
+| Synthesized cells | | 36,874 cells in the netlist, 36,865 without buffers and ties (sign-off's size check); synthesis's own log counts 36,884 with the 10 buffers it leaves to layout |
+| Models against the block | within 10 ps at SS, TT, FF | ports 6.4, 4.3 and 3.5 ps; clock insertion 0.17 ps at worst |
+| Hand-off SDCs | every mode and corner | within 0.001 ps of the project's constraints over 2,520 slacks |
+| Abutted pair | setup at SS, hold at FF, models within 10 ps of flat | models: setup 558.4 ps, hold 65.1 ps on the chain; flat: 558.8 ps and 65.1 ps |
 | DRC and LVS | no error beyond a stock block's | DRC 0 violations, LVS 0 opens and shorts |
+
+## Bench builds and CI
+
+The sign-off builds the testbench with Verilator for its checks. In run 09,
+beside the sign-off's other checks, the builds took (verilate and
+compile):
+
+| Build | Run 08 | Run 09 |
+|---|---|---|
+| bench | 41 minutes | 2.5 minutes |
+| coverage | 42 minutes | 1.6 minutes |
+| mutants | 41 minutes | 1.7 minutes |
+| activity for power | 42 minutes | 3.6 minutes |
+| gate-level, synthesized netlist | 48 minutes | 3.1 minutes |
+| gate-level, routed netlist | 43 minutes | 6.8 minutes |
+
+Alone at 4 threads the bench builds in 17 s. In run 08 one C++ file of
+10.9 MB, which held every test once more at each call, took most of each
+build. CI (`.ci/run`) took 169 s in a
+fresh clone at commit `d04edde`, against an aim of 20 minutes.
 
 ## Closed items
 
 - Specification, arithmetic, interface and review table (`doc/`), with
   the architecture review, a second review of the specification, five
-  cases of a second reading of the plan and the thirteen findings of a
-  closure review of the signed-off block, each with its fix and covering
-  test or run.
+  cases of a second reading of the plan, the thirteen findings of a
+  closure review of the signed-off block and the seven of a hand-off
+  review of release 1.0, each with its fix and covering test or run.
 - Bit-exact reference model with its self-test (`make model`) and the
   vectors of nine cases (`tests/cases/`).
 - Full-size RTL of every unit.
@@ -81,16 +124,17 @@ All figures are from run 08. Setup is at SS and hold at FF.
   twelve runs, the pair bench, mutants (29 of 30 and 20 of 20) and coverage
   (99.4% of lines, 98.6% of branches).
 - Synthesis, floorplan, power grid, scan (seven `clk` chains of 1,558 or
-  1,559 flops and one `ring_clk` chain of 597), placement, clock tree,
-  routing, the clock ECO, hold repair of the routed block in both modes,
-  fill and GDS, all from `make signoff`.
+  1,559 flops and one `ring_clk` chain of 597), placement with the port
+  buffers at their pins, clock tree, routing, the clock ECO, hold repair
+  of the routed block in both modes, fill and GDS, all from
+  `make signoff`.
 - The project's own checks, each with a `[[fault]]` entry that the
   sign-off plants to see it fail: scan shift against the scan chain
   description, four-state reset, floorplan and routed-layout checks,
   insertion delay, chain port registers and chain paths inside the block,
-  views against the block at every corner, the hand-off SDCs against the
-  project's, and the abutted pair through the models and flat with the
-  block's own paths alone and inside the pair.
+  model ports and clock insertion against the block at every corner, the
+  hand-off SDCs against the project's, the abutted pair through the models
+  and flat, and each abutted output's load against its neighbour's pin.
 - Hand-off views from `make handoff`, and the released ones in `handoff/`.
 
 ## Open items
@@ -98,27 +142,27 @@ All figures are from run 08. Setup is at SS and hold at FF.
 - The figures that pass through the SRAMs (their paths, power and IR drop)
   rest on the macros' typical-only views and are estimates. The fakeram
   macros have no layout, so DRC and LVS take them at their LEF pins.
-- One drawn mutant survives (29 of 30 caught in run 07's sample): the
-  reset term in a line-buffer capture gate's enable. It cannot be seen at
-  the ports, since what the term loads in reset is always overwritten
-  before the capture register is read (review table, closure review).
-- The `clk` tree reaches its latest register at 335.5 ps against the
-  350 ps limit. On this netlist the tree builder balanced to a deeper
-  gated branch than in run 07 (297.7 ps).
-- CI took 1,583 s (26 minutes) in a fresh clone at `5c5a8f8` with its checks
-  side by side, against 32 minutes before and an aim of 20. The
-  sign-off's three bench builds each compile one large file of the
-  testbench, which sets the time, and the tests added since make that file
-  larger: the sign-off's bench build took 40 minutes in run 08. CI was not
-  timed again at the release commit.
+- One drawn mutant survives (29 of 30 caught): the reset term in a
+  line-buffer capture gate's enable. It cannot be seen at the ports, since
+  what the term loads in reset is always overwritten before the capture
+  register is read (review table, closure review).
+- The `clk` tree reaches its latest register at 335.8 ps against the
+  350 ps limit.
+- 13,971 of the 54,542 routed cells are hold buffers: 6,719 added at the
+  clock tree stage, 231 in the shift-mode stage, 3,167 at global route,
+  1,810 at detailed route and 2,044 in the ECO (`scripts/hold_buffers.py`,
+  run 09). About 8,300 of them stand ahead of scan inputs. A scan hop
+  between two flops of one clock leaf needs none (5,236 of 5,238), while
+  5,292 of the 6,148 hops between leaves carry one to three, because the
+  chains are stitched by location before the tree is built. Reordering
+  each chain by clock leaf after the tree would remove most of them. This
+  was not done for 1.0.1.
 - An event in the cycle of a STATUS clear cannot be told at the ports from
   one a cycle later, and the pass-through criterion assumes that the own
   path has no stall once its rows are in (review table).
 - The plan's M7 clock trunk was not built as such; the tree builder routes
   the trunk on the clock layers M4 to M7, and the root buffer stands at the
   clock pin (plan, Clock tree).
-- About 7,000 of the routed cells are hold buffers, most of them on scan
-  paths and SRAM inputs.
 
 ## Documents
 
@@ -143,14 +187,13 @@ It runs the model's self-test and the sign-off's lock, design, bench, mutant
 and coverage checks beside the flow through global placement, then the
 equivalence of that netlist with the RTL, the early sign-off on the placed
 DEF and the floorplan and scan check side by side, and ends with a line
-`N passed, N failed`. It took 1,583 s in a fresh clone at commit `5c5a8f8`
-(6 passed, 0 failed), against 1,950 s with the checks one after another.
+`N passed, N failed`. It took 169 s in a fresh clone at commit `d04edde`.
 
 `make signoff` rebuilds the block from a clean build to GDS (synthesis,
 floorplan, power grid, scan, placement, clock tree, routing, the clock ECO
 and hold repair of the routed block, fill), runs the project's own checks
-of the routed block and the scan shift and four-state reset simulations,
-builds the views and checks the hand-off SDCs against the project's, runs
+of the routed block, the scan shift and four-state reset simulations and
+the pair bench, builds the views and checks the hand-off SDCs against the project's, runs
 the sign-off command, which compares the views with `handoff/`, and then
 checks the views against the block and the abutted pair. `make handoff`
 gathers the GDS, the abstract LEF, the SS, TT and FF Liberty models, the
