@@ -130,7 +130,7 @@ The project's own checks of the same run::
      - 7 minutes
    * - CI in a fresh clone
      - 1,583 s (at ``5c5a8f8``)
-     - 169 s
+     - 209 s (at ``e046952``)
 
 Bench builds
 ------------
@@ -157,7 +157,8 @@ mutants 1.7, activity 3.6, gate-level 3.1 on the synthesized netlist and
 6.8 on the routed one. Alone at 4 threads, the bench build takes 17 s.
 CI (``.ci/run``) passed in 169 s in a fresh clone at ``d04edde`` with an
 empty ``HOME`` (6 passed, 0 failed), the sign-off's bench, coverage and
-mutant checks in 149 s of it.
+mutant checks in 149 s of it, and in 209 s at the release commit
+``e046952``.
 
 Pair and port wires
 -------------------

@@ -107,8 +107,9 @@ compile):
 
 Alone at 4 threads the bench builds in 17 s. In run 08 one C++ file of
 10.9 MB, which held every test once more at each call, took most of each
-build. CI (`.ci/run`) took 169 s in a
-fresh clone at commit `d04edde`, against an aim of 20 minutes.
+build. CI (`.ci/run`) took 209 s in a
+fresh clone at the release commit `e046952`, and 169 s at `d04edde`,
+against an aim of 20 minutes (1,583 s at `5c5a8f8` before the change).
 
 ## Closed items
 
@@ -187,7 +188,8 @@ It runs the model's self-test and the sign-off's lock, design, bench, mutant
 and coverage checks beside the flow through global placement, then the
 equivalence of that netlist with the RTL, the early sign-off on the placed
 DEF and the floorplan and scan check side by side, and ends with a line
-`N passed, N failed`. It took 169 s in a fresh clone at commit `d04edde`.
+`N passed, N failed`. It took 209 s in a fresh clone at commit `e046952`
+with an empty `HOME` (6 passed, 0 failed).
 
 `make signoff` rebuilds the block from a clean build to GDS (synthesis,
 floorplan, power grid, scan, placement, clock tree, routing, the clock ECO
