@@ -195,20 +195,23 @@ with an empty `HOME` (6 passed, 0 failed).
 floorplan, power grid, scan, placement, clock tree, routing, the clock ECO
 and hold repair of the routed block, fill), runs the project's own checks
 of the routed block, the scan shift and four-state reset simulations and
-the pair bench, builds the views and checks the hand-off SDCs against the project's, runs
-the sign-off command, which compares the views with `handoff/`, and then
-checks the views against the block and the abutted pair. `make handoff`
+the pair bench, builds the views and checks the hand-off SDCs against the
+project's, runs the sign-off command, which compares the views with
+`handoff/`, and then checks the views against the block and the abutted
+pair. It took 53 minutes in run 09 at 8 threads. `make handoff`
 gathers the GDS, the abstract LEF, the SS, TT and FF Liberty models, the
 netlist, the sign-off's parasitics, the hand-off SDCs and the scan chain
 description in `build/handoff/` with a manifest, and `make release_views`
 refreshes `handoff/`. Other targets: `make model`, `make vectors`,
 `make bench`, `make pair`, `make synth`, `make place`, `make check_routed`,
 `make scan_shift`, `make reset_x`, `make views`, `make check_views`,
-`make check_pair`, `make check_handoff_sdc`, and `make release`, which runs
-the sign-off with its release bars on the last build after `make signoff
-SIGNOFF_FLAGS=--record`. `scripts/fifo_depth_sizes.sh`
-lays the block out at chosen FIFO depths, and `scripts/exception_reach.tcl`
-lists the endpoints that each timing exception reaches.
+`make check_pair`, `make check_neighbour_load`, `make check_handoff_sdc`,
+and `make release`, which runs the sign-off with its release bars on the
+last build after `make signoff SIGNOFF_FLAGS=--record`.
+`scripts/fifo_depth_sizes.sh` lays the block out at chosen FIFO depths,
+`scripts/exception_reach.tcl` lists the endpoints that each timing
+exception reaches, and `scripts/hold_buffers.py` counts the hold buffers
+of each layout stage.
 
 `build/` is meant to be a link to a folder outside the checkout (under
 `/var/cache`), made by hand, so that clean runs and CI start empty.
