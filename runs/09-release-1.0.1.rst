@@ -142,11 +142,11 @@ own options, the testbench's top module was one C++ file of 10.9 MB,
 136,948 of whose 137,216 lines were a single function: the coroutine of
 the ``initial`` block that dispatches the runs. The simulator inlines a
 module task at every call, nested calls included, so every test and
-helper was copied again at each call (400 copies of one ring read's error
+support task was copied again at each call (400 copies of one ring read's error
 branch, 256 of ``read_status``). Run 08's own bench builds had taken 41 to
 45 minutes each on this machine.
 
-The run tasks and their helpers are now methods of a class inside the
+The run tasks and the tasks they call are now methods of a class inside the
 testbench module, which the simulator compiles as separate functions.
 Apart from the class wrapper and the dispatch task renamed ``run``, the
 lines are unchanged, and every run prints the same lines as before. The
