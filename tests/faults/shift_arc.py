@@ -1,4 +1,4 @@
-"""Deliberate test bug: move one timing arc of a Liberty model by a few ps, in place."""
+"""Deliberate test bug: move the timing arcs of one or more pins of a Liberty model by a few ps, in place."""
 
 import argparse
 import re
@@ -24,7 +24,7 @@ def block_end(text, start):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lib", required=True)
-    parser.add_argument("--pin", required=True)
+    parser.add_argument("--pin", required=True, nargs="+")
     parser.add_argument("--timing-type", required=True)
     parser.add_argument("--related-pin", default="clk")
     parser.add_argument("--ps", type=float, required=True)
@@ -37,34 +37,35 @@ def main():
         sys.exit(f"shift arc: time unit {unit.group(1)} not known")
     shift = args.ps / scale
 
-    pin = re.search(r'\bpin\s*\(\s*"?' + re.escape(args.pin) + r'"?\s*\)\s*\{', text)
-    if not pin:
-        sys.exit(f"shift arc: no pin {args.pin} in {args.lib}")
-    pin_end = block_end(text, pin.end() - 1)
+    for name in args.pin:
+        pin = re.search(r'\bpin\s*\(\s*"?' + re.escape(name) + r'"?\s*\)\s*\{', text)
+        if not pin:
+            sys.exit(f"shift arc: no pin {name} in {args.lib}")
+        pin_end = block_end(text, pin.end() - 1)
 
-    # every table of the matching timing groups of that pin
-    pieces, position, changed = [], 0, 0
-    for timing in re.finditer(r"\btiming\s*\(\s*\)\s*\{", text[:pin_end][pin.end():]):
-        start = pin.end() + timing.end() - 1
-        end = block_end(text, start)
-        group = text[start:end]
-        if not re.search(r"timing_type\s*:\s*" + re.escape(args.timing_type) + r"\s*;", group) or \
-                not re.search(r'related_pin\s*:\s*"?' + re.escape(args.related_pin) + r'"?\s*;', group):
-            continue
+        # every table of the matching timing groups of that pin
+        pieces, position, changed = [], 0, 0
+        for timing in re.finditer(r"\btiming\s*\(\s*\)\s*\{", text[:pin_end][pin.end():]):
+            start = pin.end() + timing.end() - 1
+            end = block_end(text, start)
+            group = text[start:end]
+            if not re.search(r"timing_type\s*:\s*" + re.escape(args.timing_type) + r"\s*;", group) or \
+                    not re.search(r'related_pin\s*:\s*"?' + re.escape(args.related_pin) + r'"?\s*;', group):
+                continue
 
-        def move(table):
-            numbers = re.sub(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?",
-                             lambda number: f"{float(number.group(0)) + shift:.6g}", table.group(2))
-            return table.group(1) + numbers + ")"
+            def move(table):
+                numbers = re.sub(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?",
+                                 lambda number: f"{float(number.group(0)) + shift:.6g}", table.group(2))
+                return table.group(1) + numbers + ")"
 
-        moved, count = re.subn(r"((?:%s)\s*\([^)]*\)\s*\{\s*values\s*\()([^)]*)\)" % "|".join(TABLES), move, group)
-        pieces += [text[position:start], moved]
-        position, changed = end, changed + count
-    if not changed:
-        sys.exit(f"shift arc: {args.pin} has no {args.timing_type} table related to {args.related_pin}")
-
-    open(args.lib, "w").write("".join(pieces) + text[position:])
-    print(f"{args.pin} {args.timing_type}: {changed} tables moved by {args.ps:+g} ps in {args.lib}")
+            moved, count = re.subn(r"((?:%s)\s*\([^)]*\)\s*\{\s*values\s*\()([^)]*)\)" % "|".join(TABLES), move, group)
+            pieces += [text[position:start], moved]
+            position, changed = end, changed + count
+        if not changed:
+            sys.exit(f"shift arc: {name} has no {args.timing_type} table related to {args.related_pin}")
+        text = "".join(pieces) + text[position:]
+        print(f"{name} {args.timing_type}: {changed} tables moved by {args.ps:+g} ps in {args.lib}")
+    open(args.lib, "w").write(text)
 
 
 if __name__ == "__main__":
