@@ -552,7 +552,7 @@ on the bad input it targets. The RTL did not change.
      - Each link and each shared clock is written as one top-level net
        from the two instances' port nets. The bar is 10 ps again.
      - ``make check_pair``: the models within 0.4 ps of flat on the
-       release 1.0 block.
+       release 1.0 block. Fault ``model_hold_optimistic``.
    * - H3
      - major
      - The abutted input pins read 3.4 to 6.2 fF, over the 3 fF load

@@ -5,9 +5,12 @@ A clean ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone at commit
 ``d04edde``, with ``build/`` linked to an empty folder, at 8 threads. It
 rebuilt the block from synthesis to GDS, ran the project's own checks and
 the pair bench, built the views and ran the sign-off command, whose
-figures commit ``e046952`` records. ``make release`` then ran the sign-off
-with its release bars on the same build, at ``e046952``, and ``make
-handoff`` gathered the hand-off set. ``make signoff`` took 53 minutes.
+figures commit ``e046952`` records. ``make handoff`` gathered the hand-off
+set, and ``make release`` ran the sign-off with its release bars on the
+same build, first at ``e046952`` and again at ``229c8b7``, which adds the
+documents and the release fault ``model_hold_optimistic``. Commit
+``229c8b7`` is release 1.0.1. ``make signoff`` took 53 minutes and each
+release run 40.
 
 Since run 08 the RTL is unchanged. The testbench's sequences became class
 methods, the port buffers and both clock roots moved to their pins, the
@@ -37,21 +40,23 @@ The sign-off command::
     N/A   record       18 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS sulafat_comp: 30 passed; not applicable: frozen, antenna, levels, record
 
-The release run on the same build::
+The release run at ``229c8b7`` on the same build::
 
     PASS  rebuilt      11 of 11 items passed
     PASS  slack        36 of 36 items passed
     PASS  gatesim      24 of 24 items passed
-    PASS  faults       12 of 12 items passed
+    PASS  faults       13 of 13 items passed
             clock_insertion_late: 'FAIL  clk insertion delay'
             neighbour_pin_heavy: 'FAIL neighbour load'
             handoff_output_delay_late: 'FAIL hand-off sdc func FF'
             model_insertion_late: 'FAIL model insertion FF'
+            model_hold_optimistic: 'FAIL pair models at most 10.0 ps more optimistic than flat'
             chain_output_off_clock_tree: 'FAIL pair flat hold FF'
     PASS  record       20 of 20 items passed
     SIGNOFF PASS sulafat_comp: 31 passed; not applicable: frozen, antenna, levels
 
-It took 40 minutes, and its figures equal the record run's.
+Its figures equal the record run's. The release run at ``e046952``, before
+``model_hold_optimistic`` was added, gave the same with 12 of 12 faults.
 
 The project's own checks of the same run::
 
@@ -130,7 +135,7 @@ The project's own checks of the same run::
      - 7 minutes
    * - CI in a fresh clone
      - 1,583 s (at ``5c5a8f8``)
-     - 209 s (at ``e046952``)
+     - 184 s (at ``229c8b7``)
 
 Bench builds
 ------------
@@ -157,8 +162,8 @@ mutants 1.7, activity 3.6, gate-level 3.1 on the synthesized netlist and
 6.8 on the routed one. Alone at 4 threads, the bench build takes 17 s.
 CI (``.ci/run``) passed in 169 s in a fresh clone at ``d04edde`` with an
 empty ``HOME`` (6 passed, 0 failed), the sign-off's bench, coverage and
-mutant checks in 149 s of it, and in 209 s at the release commit
-``e046952``.
+mutant checks in 149 s of it, in 209 s at ``e046952`` and in 184 s at
+the release commit ``229c8b7``.
 
 Pair and port wires
 -------------------
@@ -175,7 +180,9 @@ above it. ``views/link_spef.py`` now writes each link as one top-level net
 made of the two port nets, and each clock from both instances' clock port
 nets. With those wires the release 1.0 block read within 0.4 ps between
 models and flat on chain and ring hold, and within 1 ps on setup, where
-flat had read 21 ps optimistic. The bar is 10 ps again.
+flat had read 21 ps optimistic. The bar is 10 ps again, and the fault
+``model_hold_optimistic``, which lowers every chain input's hold
+constraint in the FF model by 20 ps, fails it.
 
 The same reports showed 40 to 50 um of wire between each abutted input
 pin and its port buffer, since placement had pulled the buffers toward

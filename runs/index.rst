@@ -94,7 +94,7 @@ the sign-off's record check compares with.
      - 54.2% of 215.040 x 301.056 um
    * - `09 <09-release-1.0.1.rst>`_
      - ``d04edde``
-     - SIGNOFF PASS (record and release); own checks and pair bench pass; release 1.0.1 at ``e046952``
+     - SIGNOFF PASS (record and release); own checks and pair bench pass; release 1.0.1 at ``229c8b7``
      - +40.7
      - 0
      - +10.1

@@ -18,21 +18,23 @@ north-west, and the logic of the north band.
 
 ## Release 1.0.1
 
-Release 1.0.1 is commit `e046952`, signed off by run 09. A clean
+Release 1.0.1 is commit `229c8b7`, signed off by run 09. A clean
 `make signoff SIGNOFF_FLAGS=--record` in a fresh clone at commit
 `d04edde` rebuilt the block to GDS, passed every one of the project's own
 checks and the pair bench, and the sign-off command gave **SIGNOFF PASS**
-(30 checks passed, nothing open). Commit `e046952` adds only the
-recorded figures (`runs/signoff.csv`).
-`make release` on the same build then gave **SIGNOFF PASS** under the
-release bars (31 checks passed, nothing open, the record compared,
-all twelve faults caught). The command refuses `--record` and `--release`
-in one run, which is why the two are run apart. `make handoff` from that
-build gives the hand-off set, whose files, sizes and checksums are listed
-in the run record (`runs/09-release-1.0.1.rst`). The abstract, the three
-Liberty models, the scan chain description and the six hand-off SDCs are
-also committed in `handoff/`, and the sign-off checks that they equal what
-the layout builds.
+(30 checks passed, nothing open). Commit `e046952` records its figures
+(`runs/signoff.csv`), and the commits up to `229c8b7` add the documents of
+the run and one more release fault (`model_hold_optimistic`), nothing
+that the layout or the views read. `make release` at `229c8b7` on the same build then
+gave **SIGNOFF PASS** under the release bars (31 checks passed, nothing
+open, the record compared, all thirteen faults caught). The command
+refuses `--record` and `--release` in one run, which is why the two are
+run apart. `make handoff` from that build gives the hand-off set, whose
+files, sizes and checksums are listed in the run record
+(`runs/09-release-1.0.1.rst`). The abstract, the three Liberty models, the
+scan chain description and the six hand-off SDCs are also committed in
+`handoff/`, and the sign-off checks that they equal what the layout
+builds.
 
 Release 1.0.1 changes no RTL. Against release 1.0 (commit `d0dfdee`,
 run 08) it changes:
@@ -51,8 +53,9 @@ run 08) it changes:
   measured the same way, and the integration notes define it.
 - The hand-off SDCs are one per mode and corner, and are compared with the
   project's constraints in both modes at SS, TT and FF.
-- New faults for the insertion delay check, the neighbour load check and
-  the model's insertion; `make signoff` runs the pair bench.
+- New faults for the insertion delay check, the neighbour load check, the
+  model's insertion and a model optimistic on hold; `make signoff` runs
+  the pair bench.
 
 The review table's section *Hand-off review of release 1.0* lists each
 finding with its fix. The RTL was frozen at commit `6a642aa` and changed
@@ -107,9 +110,10 @@ compile):
 
 Alone at 4 threads the bench builds in 17 s. In run 08 one C++ file of
 10.9 MB, which held every test once more at each call, took most of each
-build. CI (`.ci/run`) took 209 s in a
-fresh clone at the release commit `e046952`, and 169 s at `d04edde`,
-against an aim of 20 minutes (1,583 s at `5c5a8f8` before the change).
+build. CI (`.ci/run`) took 184 s in a
+fresh clone at the release commit `229c8b7`, 209 s at `e046952` and 169 s
+at `d04edde`, against an aim of 20 minutes (1,583 s at `5c5a8f8` before
+the change).
 
 ## Closed items
 
@@ -135,7 +139,8 @@ against an aim of 20 minutes (1,583 s at `5c5a8f8` before the change).
   insertion delay, chain port registers and chain paths inside the block,
   model ports and clock insertion against the block at every corner, the
   hand-off SDCs against the project's, the abutted pair through the models
-  and flat, and each abutted output's load against its neighbour's pin.
+  and flat with the models held within 10 ps of flat, and each abutted
+  output's load against its neighbour's pin.
 - Hand-off views from `make handoff`, and the released ones in `handoff/`.
 
 ## Open items
@@ -188,7 +193,7 @@ It runs the model's self-test and the sign-off's lock, design, bench, mutant
 and coverage checks beside the flow through global placement, then the
 equivalence of that netlist with the RTL, the early sign-off on the placed
 DEF and the floorplan and scan check side by side, and ends with a line
-`N passed, N failed`. It took 209 s in a fresh clone at commit `e046952`
+`N passed, N failed`. It took 184 s in a fresh clone at commit `229c8b7`
 with an empty `HOME` (6 passed, 0 failed).
 
 `make signoff` rebuilds the block from a clean build to GDS (synthesis,
