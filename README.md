@@ -25,8 +25,8 @@ checks and the pair bench, and the sign-off command gave **SIGNOFF PASS**
 (30 checks passed, nothing open). Commit `e046952` records its figures
 (`runs/signoff.csv`), and the commits up to `229c8b7` add the documents of
 the run and one more release fault (`model_hold_optimistic`), nothing
-that the layout or the views read. `make release` at `229c8b7` on the same build then
-gave **SIGNOFF PASS** under the release bars (31 checks passed, nothing
+that the layout or the views read. `make release` at `229c8b7` on the
+same build then gave **SIGNOFF PASS** under the release bars (31 checks passed, nothing
 open, the record compared, all thirteen faults caught). The command
 refuses `--record` and `--release` in one run, which is why the two are
 run apart. `make handoff` from that build gives the hand-off set, whose
@@ -40,12 +40,14 @@ Release 1.0.1 changes no RTL. Against release 1.0 (commit `d0dfdee`,
 run 08) it changes:
 
 - The testbench's test sequences are methods of a class, so the sign-off's
-  bench builds compile in seconds instead of 41 to 45 minutes, which had
-  run past the 60-minute limit from a fresh clone. Every run, check and
+  bench builds take under 7 minutes beside its other checks (17 s alone)
+  instead of 41 to 48 minutes, which had run past the 60-minute limit
+  from a fresh clone. Every run, check and
   figure of the bench is unchanged.
 - The flat pair now carries the wires of each link and clock pin, which it
-  had dropped. The models then agree with flat within 0.4 ps, and the pair
-  check's bar is back at 10 ps.
+  had dropped. The models then agree with flat on hold within 0.4 ps on
+  the release 1.0 block and exactly on run 09's, and the pair check's bar
+  is back at 10 ps.
 - The port buffers and both clock roots stand beside their pins. Each
   abutted input pin reads under 1 fF (was up to 6.2 fF), and the pair
   check holds each abutted output's load at or above its neighbour's pin.
