@@ -540,8 +540,8 @@ on the bad input it targets. The RTL did not change.
      - The test sequences are methods of a class in the testbench, which
        compile as separate functions. Every run prints the same lines as
        before.
-     - Run 09: each bench build in under two minutes, coverage and
-       mutants unchanged.
+     - Run 09: the sign-off's bench builds took 1.6 to 6.8 minutes
+       beside its other checks, coverage and mutants unchanged.
    * - H2
      - serious
      - The flat pair dropped the wires of every link and of both clock

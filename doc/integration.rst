@@ -71,10 +71,29 @@ from the die's south-west corner.
        191.532 um.
 
 Every chain and ring pin, and every other data pin, meets the block's own
-port buffer (``BUFx2`` or ``BUFx3``) in the row beside it, through about
-0.15 fF of wire. An input pin therefore reads under 1 fF in the models,
-and an abutted output drives only its neighbour's buffer across the
-shared edge. The roots of both clock trees also stand at their pins.
+port buffer in the row beside it, through about 0.15 fF of wire. An
+abutted output therefore drives only its neighbour's buffer across the
+shared edge. The roots of both clock trees also stand at their pins. The
+port buffers are ``BUFx2`` or ``BUFx3`` cells, except on ``row_tuser`` and
+``scan_in[4]``, which meet a ``BUFx6f``. These two pins read the most of
+the inputs in the committed models, the clock pins aside (*Clocks*):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Corner
+     - ``row_tuser`` and ``scan_in[4]``
+     - Every other input, at most
+   * - SS
+     - 1.341 fF
+     - 0.808 fF (``scan_in[5]``)
+   * - TT
+     - 1.431 and 1.430 fF
+     - 0.856 fF (``scan_in[5]``)
+   * - FF
+     - 1.570 fF
+     - 0.931 fF (``scan_in[5]``)
 
 Port budgets
 ------------
@@ -256,13 +275,16 @@ the block's. The largest difference in run 09 is 0.17 ps. A
 and 16 ps at SS.
 
 The specification's insertion limit of 350 ps at SS is checked in another
-way (``make check_routed``). The constraints' ``BUFx4_ASAP7_75t_L`` drives
-the clock port, their derates apply, and each register's arrival is taken
-midway between its early and late arrival. The latest register then reads
-335.8 ps on ``clk`` and 192.1 ps on ``ring_clk`` in run 09, so ``clk``
-is 14.2 ps inside the limit. The timer's latency report under the
-constraints reads 0.95 times the model's minimum and 1.05 times its
-maximum.
+way (``make check_routed``). The block is timed under the functional
+constraints, whose ``BUFx4_ASAP7_75t_L`` drives the clock port. Each
+register's arrival is taken midway between its early and its late
+arrival, which takes the derates out again, and the latest of the
+clock's rising-edge registers and SRAM clock pins is reported, clock
+gates aside. It reads 335.8 ps on ``clk`` and 192.1 ps on ``ring_clk`` in
+run 09, so ``clk`` is 14.2 ps inside the limit. With the late derate the
+same registers read 361.4 ps and 207.2 ps, and ``clk`` is 11.4 ps over
+it. The timer's latency report under the constraints reads 0.95 times the
+model's minimum and 1.05 times its maximum.
 
 The two clocks are asynchronous, and the block synchronizes every
 crossing. The chip's tree balances to the block's clock pins with the
@@ -545,11 +567,12 @@ Results
      - 215.040 x 301.056 um
    * - ``clk`` insertion delay at SS
      - at most 350 ps
-     - 335.8 ps at the latest register (``make check_routed``); 278.0
-       to 335.8 ps in the model at 0 ps
+     - 335.8 ps at the latest register, 361.4 ps with the late derate
+       (``make check_routed``); 278.0 to 335.8 ps in the model at 0 ps
    * - ``ring_clk`` insertion delay at SS
      - at most 350 ps
-     - 192.1 ps at the latest register; 173.4 to 188.8 ps in the model
+     - 192.1 ps at the latest register, 207.2 ps with the late derate;
+       173.4 to 188.8 ps in the model
    * - pair setup through the models at SS
      - no violation, models within 10 ps of flat
      - chain slack 558.4 ps, flat 558.8 ps

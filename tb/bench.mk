@@ -1,9 +1,12 @@
-# testbenches in the simulator, run from the project root:
+# testbenches in Verilator, run from the project root:
 #   make -f tb/bench.mk bench    every run of tb/runs.txt, as the sign-off runs them
 #   make -f tb/bench.mk pair     two abutted instances
 
 BENCH_DIR     ?= build/bench
 BENCH_PERIOD  ?= 0.941
+
+# The bench is built with Verilator, as the sign-off builds it. The simulator's own build passes every
+# run but draws other random streams, and +seed leaves those of the sources and the sink unchanged.
 VERILATOR     ?= verilator
 BENCH_JOBS    ?= 4
 BENCH_EXTRA   ?=

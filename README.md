@@ -40,9 +40,9 @@ Release 1.0.1 changes no RTL. Against release 1.0 (commit `d0dfdee`,
 run 08) it changes:
 
 - The testbench's test sequences are methods of a class, so the sign-off's
-  bench builds take under 7 minutes beside its other checks (17 s alone)
-  instead of 41 to 48 minutes, which had run past the 60-minute limit
-  from a fresh clone. Every run, check and
+  bench builds take 1.6 to 6.8 minutes beside its other checks (17 s alone)
+  instead of 41 to 45 minutes (run 09's record), which had run past the
+  60-minute limit from a fresh clone. Every run, check and
   figure of the bench is unchanged.
 - The flat pair now carries the wires of each link and clock pin, which it
   had dropped. The models then agree with flat on hold within 0.4 ps on
@@ -78,10 +78,10 @@ All figures are from run 09. Setup is at SS and hold at FF.
 | Modes | functional and scan shift (100 MHz) | both signed in every corner; `scan_en` timed in shift |
 | Port delays | 330 ps chain, 520 ps stream, 1.75 ns ring, 3 ns in shift | in the constraints; sdc check passes |
 | Abutted output load | at least 3 fF | 3 fF; the neighbour's pin reads at most 0.87 fF |
-| Insertion delay at SS | at most 350 ps on both clocks | clk 335.8 ps, ring_clk 192.1 ps (latest register, with the port's driver and derates) |
+| Insertion delay at SS | at most 350 ps on both clocks | clk 335.8 ps, ring_clk 192.1 ps (nominal arrival at the latest register with the constraints' driver, the derates taken out by the midpoint of early and late arrival), and 361.4 ps and 207.2 ps with the late derate |
 | Chain port registers | within 10 ps of the mean arrival | +7.2 ps at worst |
 | Chain paths inside the block | under 250 ps (plan) | 220.9 ps in, 177.9 ps out |
-| Vt mix | SLVT at most 28% of cells | 4.3% of 54,542 cells |
+| Vt mix | SLVT at most 28% of cells | 4.3% of 54,542 cells (`make check_routed` in run 09's sign-off, `build/signoff/sulafat_comp/faults/clean-6d6d8992.log`, not in the run record) |
 | Outline | h = 1.4 w, 52% starting utilization | 215.040 x 301.056 um, 51.4% at the floorplan |
 | Pins | chain and ring in west, out east at equal offsets; the rest south | as planned (floorplan check) |
 | Layers | M1 to M7, one third of M7 tracks free | 70 of 70 groups of 16 free tracks clean, nothing on M8/M9 |
@@ -101,18 +101,19 @@ The sign-off builds the testbench with Verilator for its checks. In run 09,
 beside the sign-off's other checks, the builds took (verilate and
 compile):
 
-| Build | Run 08 | Run 09 |
-|---|---|---|
-| bench | 41 minutes | 2.5 minutes |
-| coverage | 42 minutes | 1.6 minutes |
-| mutants | 41 minutes | 1.7 minutes |
-| activity for power | 42 minutes | 3.6 minutes |
-| gate-level, synthesized netlist | 48 minutes | 3.1 minutes |
-| gate-level, routed netlist | 43 minutes | 6.8 minutes |
+| Build | Run 09 |
+|---|---|
+| bench | 2.5 minutes |
+| coverage | 1.6 minutes |
+| mutants | 1.7 minutes |
+| activity for power | 3.6 minutes |
+| gate-level, synthesized netlist | 3.1 minutes |
+| gate-level, routed netlist | 6.8 minutes |
 
-Alone at 4 threads the bench builds in 17 s. In run 08 one C++ file of
-10.9 MB, which held every test once more at each call, took most of each
-build. CI (`.ci/run`) took 184 s in a
+Alone at 4 threads the bench builds in 17 s. Run 09's record gives 41 to
+45 minutes for each of run 08's builds, and run 08's record 40 minutes for
+its bench build. In run 08 one C++ file of 10.9 MB, which held every test
+once more at each call, took most of each build. CI (`.ci/run`) took 184 s in a
 fresh clone at the release commit `229c8b7`, 209 s at `e046952` and 169 s
 at `d04edde`, against an aim of 20 minutes (1,583 s at `5c5a8f8` before
 the change).
@@ -155,7 +156,8 @@ the change).
   what the term loads in reset is always overwritten before the capture
   register is read (review table, closure review).
 - The `clk` tree reaches its latest register at 335.8 ps against the
-  350 ps limit.
+  350 ps limit, taken midway between early and late arrival. With the
+  late derate it reads 361.4 ps, 11.4 ps over the limit.
 - 13,971 of the 54,542 routed cells are hold buffers: 6,719 added at the
   clock tree stage, 231 in the shift-mode stage, 3,167 at global route,
   1,810 at detailed route and 2,044 in the ECO (`scripts/hold_buffers.py`,
