@@ -16,6 +16,7 @@ help:
 	@echo "make ci         what CI runs"
 	@echo "make signoff    rebuild everything and run the sign-off"
 	@echo "make release    the release bars on that build"
+	@echo "make power_parts standard-cell power of the last sign-off in parts"
 
 include tools/tools.mk
 include model/model.mk
@@ -49,6 +50,13 @@ signoff:
 .PHONY: release
 release:
 	signoff run -j 8 --release --out $(BUILD)/signoff/release signoff/sulafat_comp.toml
+
+# standard-cell power of the last sign-off's workload in parts
+POWER_PARTS_FLAGS ?=
+.PHONY: power_parts
+power_parts:
+	$(PYTHON) scripts/power_parts.py --table $(BUILD)/signoff/sulafat_comp/power/instances.tsv \
+		--def $(FLOW_DIR)/finish.def --csv $(BUILD)/signoff/power_parts.csv $(POWER_PARTS_FLAGS)
 
 # hand-off set for chip integration, from the routed block and its sign-off parasitics
 HANDOFF_DIR ?= $(BUILD)/handoff

@@ -71,9 +71,15 @@ workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 
+# 17.5 mW of standard cells, 10% below run 09's 19.4 mW, with run 09's 29.94 mW of SRAM Liberty
+# power and the specification's 54 mW for the SRAMs
+[[goal]]
+figure = "power_mw"
+max = 101.44
+
 [[fault]]
 name = "scan_enable_tied_low"
-build = "python3 tests/faults/cut_scan_enable.py --netlist build/flow/finish.v --chains build/flow/scan_chains.json --chain 5"
+build = "python3 tests/faults/cut_scan_enable.py --netlist build/flow/finish.v --chains build/flow/scan_chains_cts.json --chain 5"
 command = "make scan_shift SIM_THREADS=4"
 says = "finish: scan shift FAIL"
 needs = ["build/flow/scan_stitch.v", "build/flow/place.v", "build/flow/finish.v", "build/flow/finish.odb"]
