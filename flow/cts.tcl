@@ -110,6 +110,10 @@ read_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# scan chains by clock leaf
+source flow/scan_order.tcl
+estimate_parasitics -placement
+
 # repair, setup at SS and hold at FF
 # The SRAM inputs need 50 ps of hold at every corner. The hold margin keeps a few ps for the
 # difference between placement estimates and extracted wires.

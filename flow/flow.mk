@@ -27,9 +27,9 @@ $(eval $(call stamp,floorplan,flow/floorplan.tcl $(FLOW_COMMON) $(SYNTH_DIR)/sul
 $(eval $(call stamp,pdn,flow/pdn.tcl flow/libraries.tcl $(FLOW_DIR)/floorplan.odb))
 $(eval $(call stamp,scan_swap,flow/scan_swap.tcl flow/libraries.tcl $(FLOW_DIR)/pdn.odb))
 $(eval $(call stamp,global_place,flow/global_place.tcl $(FLOW_COMMON) $(FLOW_DIR)/scan_swap.odb))
-$(eval $(call stamp,scan_stitch,flow/scan_stitch.tcl flow/libraries.tcl $(FLOW_DIR)/global_place.odb))
+$(eval $(call stamp,scan_stitch,flow/scan_stitch.tcl flow/scan_chains.tcl flow/libraries.tcl $(FLOW_DIR)/global_place.odb))
 $(eval $(call stamp,place,flow/place.tcl $(FLOW_COMMON) $(FLOW_DIR)/scan_stitch.odb))
-$(eval $(call stamp,cts,flow/cts.tcl $(FLOW_COMMON) $(FLOW_DIR)/place.odb))
+$(eval $(call stamp,cts,flow/cts.tcl flow/scan_order.tcl flow/scan_chains.tcl $(FLOW_COMMON) $(FLOW_DIR)/place.odb))
 $(eval $(call stamp,shift_hold,flow/shift_hold.tcl $(FLOW_COMMON) constraints/shift.sdc $(FLOW_DIR)/cts.odb))
 $(eval $(call stamp,global_route,flow/global_route.tcl $(FLOW_COMMON) $(FLOW_DIR)/shift_hold.odb))
 $(eval $(call stamp,route,flow/route.tcl $(FLOW_COMMON) $(FLOW_DIR)/global_route.odb))
@@ -72,7 +72,7 @@ $(FLOW_DIR)/sulafat_comp.gds: $(FLOW_DIR)/finish.odb flow/stream_gds.py
 check_routed: $(FLOW_DIR)/finish.odb
 	@status=0; \
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/finish.def --floorplan-def $(FLOW_DIR)/scan_swap.def \
-		--chains $(FLOW_DIR)/scan_chains.json || status=1; \
+		--chains $(FLOW_DIR)/scan_chains_cts.json || status=1; \
 	python3 scripts/check_routed.py --def $(FLOW_DIR)/finish.def || status=1; \
 	CHECK_DB=$(FLOW_DIR)/finish.odb CHECK_SPEF=$(FLOW_DIR)/finish.spef $(PNR) scripts/check_clocks.tcl \
 		> $(FLOW_DIR)/logs/check_clocks.log 2>&1; clocks=$$?; \

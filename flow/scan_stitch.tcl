@@ -4,43 +4,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# the clock port behind a pin, through clock gates, buffers and inverters
-proc clock_source {iterm} {
-    set net [$iterm getNet]
-    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
-        foreach bterm [$net getBTerms] { return [$bterm getName] }
-        set driver ""
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} { set driver $other }
-        }
-        if {$driver eq ""} break
-        set inst [$driver getInst]
-        set input [$inst findITerm CLK]
-        if {$input eq "NULL"} { set input [$inst findITerm A] }
-        if {$input eq "NULL"} break
-        set net [$input getNet]
-    }
-    return ""
-}
-
-# the register or port behind a data pin, through buffers and inverters
-proc data_source {iterm} {
-    set net [$iterm getNet]
-    for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
-        foreach bterm [$net getBTerms] { return [expr {[$bterm getName] in {rst_n ring_rst_n} ? "reset" : "port"}] }
-        set driver ""
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} { set driver $other }
-        }
-        if {$driver eq ""} { return none }
-        set inst [$driver getInst]
-        if {[[$inst getMaster] isSequential]} { return $inst }
-        set input [$inst findITerm A]
-        if {$input eq "NULL" || [llength [$inst getITerms]] > 4} { return logic }
-        set net [$input getNet]
-    }
-    return logic
-}
+source flow/scan_chains.tcl
 
 # scan flops by domain
 set core_flops {}
@@ -57,22 +21,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# A synchronizer's first stage takes its data from the other clock or from a reset pin. It must not
-# end a chain, since the scan output would load it beside its second stage.
-proc first_stage {inst} {
-    set source [data_source [$inst findITerm D]]
-    if {$source eq "reset"} { return 1 }
-    if {$source in {port none logic}} { return 0 }
-    if {[dict exists $::domain $source]} {
-        set clock [dict get $::domain $source]
-    } elseif {[$source findITerm CLK] ne "NULL"} {
-        set clock [clock_source [$source findITerm CLK]]
-    } else {
-        return 0
-    }
-    return [expr {[dict get $::domain $inst] ne $clock}]
-}
-
 # order by location
 # The flops are taken in bands 5.4 um high, west to east and back, so that each chain of a domain
 # covers one stretch of the die.
@@ -87,43 +35,12 @@ proc serpentine {flops} {
     return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
-proc cut_chains {flops count} {
-    set chains {}
-    set total [llength $flops]
-    set start 0
-    for {set chain 0} {$chain < $count} {incr chain} {
-        set end [expr {($chain + 1) * $total / $count}]
-        set members [lrange $flops $start [expr {$end - 1}]]
-        if {[first_stage [lindex $members end]]} {
-            for {set back [expr {[llength $members] - 2}]} {$back >= 0} {incr back -1} {
-                if {![first_stage [lindex $members $back]]} break
-            }
-            if {$back < 0} { error "scan stitch: chain $chain holds only first stages" }
-            set last [lindex $members $back]
-            set members [concat [lreplace $members $back $back] [list $last]]
-        }
-        lappend chains $members
-        set start $end
-    }
-    return $chains
-}
-
 set chains [cut_chains [serpentine $core_flops] 7]
 lappend chains [serpentine $ring_flops]
 
 # stitch
 # Each chain runs from scan_in[i] through the flops, each SI taking the previous QN, to a buffer on
 # scan_out[i] in place of the constant that the RTL ties there.
-proc port_net {name} {
-    set bterm [[ord::get_db_block] findBTerm $name]
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create [ord::get_db_block] $name]
-        $bterm connect $net
-    }
-    return $net
-}
-
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set description {}
 set number 0
@@ -163,20 +80,7 @@ foreach members $chains {
     incr number
 }
 
-# hand-off description
-set out [open $build_dir/scan_chains.json w]
-puts $out "\{\"chains\": \["
-set first 1
-foreach chain $description {
-    if {!$first} { puts $out "," }
-    set first 0
-    set flops [join [lmap name [dict get $chain flops] {format "\"%s\"" [string map {\\ \\\\ \" \\\"} $name]}] ",\n    "]
-    puts -nonewline $out [format "  \{\"chain\": %d, \"clock\": \"%s\", \"scan_in\": \"%s\", \"scan_out\": \"%s\", \"length\": %d, \"inverting_stages\": %d, \"enable\": \"scan_en\", \"enable_level\": 1,\n   \"flops\": \[\n    %s\]\}" \
-        [dict get $chain chain] [dict get $chain clock] [dict get $chain scan_in] [dict get $chain scan_out] \
-        [dict get $chain length] [dict get $chain inversions] $flops]
-}
-puts $out "\n\]\}"
-close $out
+write_chain_description $build_dir/scan_chains.json $description
 
 # checks of the flow through global placement
 check_supplies

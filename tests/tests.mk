@@ -25,21 +25,34 @@ $(TESTS_DIR)/cells/SL_%.v: $(FLOW_HOME)/platforms/asap7/verilog/stdcell/%.v
 	@mkdir -p $(@D)
 	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
 
-# scan shift on the stitched netlist and on every later one that exists, against the scan chain
-# description that the views release
-SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.json
+# scan shift on the stitched netlist and on every later one that exists
+# The chains are stitched by location after global placement and stitched again by clock leaf once the
+# tree stands, so the netlists before the tree are shifted against a description of their own, and the
+# routed one against the description that the views release.
+SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains_cts.json
+PLACED_CHAINS ?= $(FLOW_DIR)/scan_chains.json
 VIEWS_DIR ?= build/views
 SCAN_DESCRIPTION ?= $(VIEWS_DIR)/sulafat_comp_scan.txt
+PLACED_NETLISTS := $(filter-out $(lastword $(NETLISTS)),$(NETLISTS))
+placed_description = $(TESTS_DIR)/scan/description_$(basename $(notdir $(1))).txt
 scan_run = python3 tests/scan/scan_shift.py --netlist $(1) --description $(2) --cells $(CELL_MODELS) \
 	--macros $(MACRO_MODELS) --work $(TESTS_DIR)/scan$(3) --simulator "$(SIMULATE) $(SIM_NETLIST)"
 
-scan_shift: $(CELL_MODELS) $(SCAN_DESCRIPTION)
-	@failed=0; for netlist in $(NETLISTS); do $(call scan_run,$$netlist,$(SCAN_DESCRIPTION)) || failed=1; done; exit $$failed
+$(TESTS_DIR)/scan/description_%.txt: $(FLOW_DIR)/%.v $(PLACED_CHAINS) constraints/shift.sdc views/scan_description.py
+	@mkdir -p $(@D)
+	python3 views/scan_description.py --netlist $< --chains $(PLACED_CHAINS) --shift-sdc constraints/shift.sdc \
+		--models $(KIT_MODELS) $(MACRO_MODELS) --source $(<:.v=.odb) --out $@
+
+scan_shift: $(CELL_MODELS) $(SCAN_DESCRIPTION) $(foreach netlist,$(PLACED_NETLISTS),$(call placed_description,$(netlist)))
+	@failed=0; \
+	$(foreach netlist,$(PLACED_NETLISTS),$(call scan_run,$(netlist),$(call placed_description,$(netlist))) || failed=1;) \
+	$(call scan_run,$(lastword $(NETLISTS)),$(SCAN_DESCRIPTION)) || failed=1; \
+	exit $$failed
 
 # the same check must fail on a copy with two scan inputs of chain 3 swapped
 scan_shift_broken: $(CELL_MODELS) $(SCAN_DESCRIPTION)
 	@mkdir -p $(TESTS_DIR)/scan
-	python3 tests/scan/break_chain.py --netlist $(FLOW_DIR)/scan_stitch.v --chains $(SCAN_CHAINS) --chain 3 \
+	python3 tests/scan/break_chain.py --netlist $(lastword $(NETLISTS)) --chains $(SCAN_CHAINS) --chain 3 \
 		--out $(TESTS_DIR)/scan/broken_chain.v
 	@if $(call scan_run,$(TESTS_DIR)/scan/broken_chain.v,$(SCAN_DESCRIPTION)); then echo "scan shift passed a broken chain"; exit 1; \
 	else echo "scan shift caught the broken chain"; fi
