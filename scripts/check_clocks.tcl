@@ -1,4 +1,4 @@
-# Insertion delay at SS on both clocks, and the chain port registers against the mean arrival.
+# Insertion delay and skew at SS on both clocks, and the chain port registers against the mean arrival.
 # Run in the layout tool: CHECK_DB names the database, CHECK_SPEF its extracted parasitics (else
 # they are extracted here, or estimated for a database that is not routed).
 source flow/libraries.tcl
@@ -18,6 +18,8 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 }
 
 set insertion_limit 350.0
+set insertion_target 315.0
+set skew_target 25.0
 set port_skew_target 10.0
 set failures 0
 proc check {condition message} {
@@ -37,10 +39,14 @@ proc arrival {pin clock} {
 }
 
 # sinks
-# Registers of the tree's mean are the rising-edge flops; macros count for the insertion delay alone.
+# Registers of the tree's mean are the rising-edge flops; macros count for the insertion delay and
+# the skew. The specification's limit holds the nominal arrival, and the release targets hold it to
+# 315 ps and the late-derated arrival to 350 ps.
 foreach clock {clk ring_clk} {
     set registers {}
+    set sinks {}
     set worst {0 0 ""}
+    set latest_late 0
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set cell [$pin instance]
         set outputs [get_pins -of_objects $cell -filter "direction == output"]
@@ -49,7 +55,9 @@ foreach clock {clk ring_clk} {
         if {$times eq ""} continue
         lassign $times middle late
         if {![get_property $cell is_macro]} { dict set registers [get_full_name $pin] $middle }
+        dict set sinks [get_full_name $pin] $middle
         if {$middle > [lindex $worst 0]} { set worst [list $middle $late [get_full_name $pin]] }
+        set latest_late [expr {max($latest_late, $late)}]
     }
     set values [dict values $registers]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -58,7 +66,19 @@ foreach clock {clk ring_clk} {
     check [expr {$latest <= $insertion_limit}] [format \
         "%s insertion delay %.1f ps at %s (%.1f ps with the late derate; mean %.1f, earliest %.1f; limit %.0f)" \
         $clock $latest $name $late $mean [tcl::mathfunc::min {*}$values] $insertion_limit]
+    check [expr {$latest <= $insertion_target}] [format "%s insertion delay %.1f ps within the release target of %.0f ps" \
+        $clock $latest $insertion_target]
+    check [expr {$latest_late <= $insertion_limit}] [format "%s late-derated insertion delay %.1f ps within %.0f ps" \
+        $clock $latest_late $insertion_limit]
+    set earliest_sink [lindex [lsort -real -stride 2 -index 1 $sinks] 0]
+    set earliest [dict get $sinks $earliest_sink]
+    set skew [expr {$latest - $earliest}]
+    check [expr {$skew <= $skew_target}] [format \
+        "%s skew %.1f ps within %.0f ps, from %s at %.1f ps to %s, SRAM clock pins included (%d sinks)" \
+        $clock $skew $skew_target $earliest_sink $earliest $name [dict size $sinks]]
     puts [format "FIGURE insertion_delay_%s_ps %.1f" $clock $latest]
+    puts [format "FIGURE insertion_delay_late_%s_ps %.1f" $clock $latest_late]
+    puts [format "FIGURE skew_%s_ps %.1f" $clock $skew]
 }
 
 # chain port registers

@@ -106,6 +106,13 @@ says = "FAIL  clk insertion delay"
 needs = ["build/flow/finish.odb", "build/flow/finish.def", "build/flow/finish.spef", "build/flow/scan_swap.def"]
 
 [[fault]]
+name = "clock_skew_wide"
+build = "make -f tests/faults/faults.mk clock_skew"
+command = "make check_routed -o build/flow/finish.odb THREADS=4"
+says = "FAIL  clk skew"
+needs = ["build/flow/finish.odb", "build/flow/finish.def", "build/flow/finish.spef", "build/flow/scan_swap.def"]
+
+[[fault]]
 name = "chain_input_path_long"
 build = "make -f tests/faults/faults.mk chain_input_delay"
 command = "make check_routed -o build/flow/finish.odb THREADS=4"
