@@ -39,7 +39,7 @@ signoff:
 		echo "== $$check"; $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
 	done; \
 	signoff run -j 8 $(SIGNOFF_FLAGS) signoff/sulafat_comp.toml || status=1; \
-	for check in check_views check_pair; do \
+	for check in check_views check_pair check_views_signoff check_pair_signoff; do \
 		echo "== $$check"; $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
 	done; \
 	exit $$status

@@ -138,7 +138,7 @@ name = "model_setup_arc_late"
 build = "make build/views/sulafat_comp_SS.lib build/views/sulafat_comp_TT.lib build/views/sulafat_comp_FF.lib && python3 tests/faults/shift_arc.py --lib build/views/sulafat_comp_TT.lib --pin 'chain_in_data[12]' --timing-type setup_rising --ps 20 && rm -f build/views/check/ports_*.txt"
 command = "make check_views"
 says = "FAIL model ports TT"
-needs = ["build/flow/finish.odb", "build/flow/finish.spef", "build/views/sulafat_comp.v", "build/views/sulafat_comp_*.lib", "build/views/sulafat_comp_*.spef"]
+needs = ["build/flow/finish.odb", "build/flow/finish.def", "build/flow/finish.spef", "build/views/parasitics/*.spef", "build/views/sulafat_comp.v", "build/views/sulafat_comp_*.lib", "build/views/sulafat_comp_*.spef"]
 release = true
 
 [[fault]]
@@ -146,7 +146,7 @@ name = "model_insertion_late"
 build = "make build/views/sulafat_comp_SS.lib build/views/sulafat_comp_TT.lib build/views/sulafat_comp_FF.lib && python3 tests/faults/shift_insertion.py --lib build/views/sulafat_comp_FF.lib --clock clk --timing-type max_clock_tree_path --ps 20 && rm -f build/views/check/ports_*.txt"
 command = "make check_views"
 says = "FAIL model insertion FF"
-needs = ["build/flow/finish.odb", "build/flow/finish.spef", "build/views/sulafat_comp.v", "build/views/sulafat_comp_*.lib", "build/views/sulafat_comp_*.spef"]
+needs = ["build/flow/finish.odb", "build/flow/finish.def", "build/flow/finish.spef", "build/views/parasitics/*.spef", "build/views/sulafat_comp.v", "build/views/sulafat_comp_*.lib", "build/views/sulafat_comp_*.spef"]
 release = true
 
 [[fault]]
@@ -154,7 +154,7 @@ name = "model_hold_optimistic"
 build = "make build/views/sulafat_comp_SS.lib build/views/sulafat_comp_TT.lib build/views/sulafat_comp_FF.lib && python3 tests/faults/shift_arc.py --lib build/views/sulafat_comp_FF.lib --timing-type hold_rising --ps -20 --pin 'chain_in_data[0]' 'chain_in_data[1]' 'chain_in_data[2]' 'chain_in_data[3]' 'chain_in_data[4]' 'chain_in_data[5]' 'chain_in_data[6]' 'chain_in_data[7]' 'chain_in_data[8]' 'chain_in_data[9]' 'chain_in_data[10]' 'chain_in_data[11]' 'chain_in_data[12]' 'chain_in_data[13]' 'chain_in_data[14]' 'chain_in_data[15]' 'chain_in_data[16]' 'chain_in_data[17]' 'chain_in_data[18]' 'chain_in_data[19]' 'chain_in_data[20]' 'chain_in_data[21]' 'chain_in_data[22]' 'chain_in_data[23]' 'chain_in_data[24]' 'chain_in_data[25]' 'chain_in_data[26]' 'chain_in_data[27]' 'chain_in_data[28]' 'chain_in_data[29]' 'chain_in_data[30]' 'chain_in_data[31]' chain_in_valid chain_in_sof chain_in_eol"
 command = "make check_pair"
 says = "FAIL pair models at most 10.0 ps more optimistic than flat"
-needs = ["build/flow/finish.odb", "build/flow/finish.spef", "build/views/sulafat_comp.v", "build/views/sulafat_comp_*.lib", "build/views/sulafat_comp_*.spef"]
+needs = ["build/flow/finish.odb", "build/flow/finish.def", "build/flow/finish.spef", "build/views/parasitics/*.spef", "build/views/sulafat_comp.v", "build/views/sulafat_comp_*.lib", "build/views/sulafat_comp_*.spef"]
 release = true
 
 [[fault]]
@@ -162,7 +162,7 @@ name = "chain_output_off_clock_tree"
 build = "make build/views/sulafat_comp_SS.lib build/views/sulafat_comp_FF.lib && python3 tests/faults/clock_from_pin.py --netlist build/views/sulafat_comp.v --register 'u_blend.chain_out_eol$_DFF_P_'"
 command = "make check_pair"
 says = "FAIL pair flat hold FF"
-needs = ["build/flow/finish.odb", "build/flow/finish.spef", "build/views/sulafat_comp.v", "build/views/sulafat_comp_*.lib", "build/views/sulafat_comp_*.spef"]
+needs = ["build/flow/finish.odb", "build/flow/finish.def", "build/flow/finish.spef", "build/views/parasitics/*.spef", "build/views/sulafat_comp.v", "build/views/sulafat_comp_*.lib", "build/views/sulafat_comp_*.spef"]
 release = true
 
 [[fault]]
@@ -170,7 +170,7 @@ name = "neighbour_pin_heavy"
 build = "make build/views/sulafat_comp_SS.lib build/views/sulafat_comp_TT.lib build/views/sulafat_comp_FF.lib && python3 tests/faults/raise_pin_capacitance.py --lib build/views/sulafat_comp_TT.lib --pin 'chain_in_data[9]' --ff 4.5"
 command = "make check_neighbour_load"
 says = "FAIL neighbour load"
-needs = ["build/flow/finish.odb", "build/flow/finish.spef", "build/views/sulafat_comp.v", "build/views/sulafat_comp_*.lib", "build/views/sulafat_comp_*.spef"]
+needs = ["build/flow/finish.odb", "build/flow/finish.def", "build/flow/finish.spef", "build/views/parasitics/*.spef", "build/views/sulafat_comp.v", "build/views/sulafat_comp_*.lib", "build/views/sulafat_comp_*.spef"]
 release = true
 
 [[fault]]

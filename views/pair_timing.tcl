@@ -4,7 +4,7 @@ source views/netlists.tcl
 set source $::env(PAIR_SOURCE)
 set check [expr {$corner eq "FF" ? "hold" : "setup"}]
 set label "pair $source $check $corner"
-set pair_dir $views_dir/pair
+set pair_dir [expr {[info exists ::env(PAIR_DIR)] ? $::env(PAIR_DIR) : "$views_dir/pair"}]
 file mkdir $pair_dir
 set netlist $views_dir/sulafat_comp.v
 set inputs [list $netlist]

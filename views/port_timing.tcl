@@ -5,7 +5,7 @@ set side $::env(CHECK_SIDE)
 set netlist $views_dir/sulafat_comp.v
 set model $views_dir/sulafat_comp_$corner.lib
 set spef $::env(CHECK_SPEF)
-set check_dir $views_dir/check
+set check_dir [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "$views_dir/check"}]
 file mkdir $check_dir
 foreach input [list $netlist $model $spef] {
     if {![file exists $input]} { error "port timing: $input is missing" }

@@ -33,9 +33,8 @@ proc globally_routed {block} {
 # the placement
 # Sign-off's extraction serves only when it was made after the database.
 set signoff_spef [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : ""}]
-if {$signoff_spef ne "" && [file mtime $signoff_spef] < [file mtime $::env(VIEW_DB)]} {
-    puts "timing model $corner: $signoff_spef is older than $::env(VIEW_DB) and is not read"
-    set signoff_spef ""
+if {$signoff_spef ne "" && (![file exists $signoff_spef] || [file mtime $signoff_spef] < [file mtime $::env(VIEW_DB)])} {
+    error "timing model $corner: $signoff_spef is missing or older than $::env(VIEW_DB)"
 }
 set stage_spef [expr {[info exists ::env(VIEW_STAGE_SPEF)] ? $::env(VIEW_STAGE_SPEF) : ""}]
 set spef_file $views_dir/sulafat_comp_$corner.spef

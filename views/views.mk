@@ -2,20 +2,23 @@ VIEWS_DIR ?= build/views
 VIEW_CORNERS := SS TT FF
 VIEW_LIMIT_PS := 10
 export VIEWS_BUILD := $(VIEWS_DIR)
-STA ?= sta -no_splash -exit
 
-# the furthest layout stage built, with the flow's own extraction
-# The views are made before the sign-off, which compares them with the committed copies, so they
-# read the flow's parasitics. VIEW_PARASITICS names a folder of SS, TT and FF SPEF to use instead,
-# read when they are newer than the database. The hand-off SPEF are sign-off's.
+# the furthest layout stage built
+# The views are made before the sign-off, which compares them with the committed copies. A routed
+# block's views are built on the sign-off's extraction, made again here from the routed DEF
+# (EXTRACTION_DIR below), since the flow's own reads about 7% more wire capacitance and moved the
+# models' ports by up to 24 ps against the parasitics that ship. An unrouted stage's views read the
+# flow's estimates.
 VIEW_STAGES := place cts shift_hold global_route route eco scan_hold finish
 VIEW_DB ?= $(lastword $(wildcard $(foreach stage,$(VIEW_STAGES),$(FLOW_DIR)/$(stage).odb)))
 SIGNOFF_PARASITICS ?= build/signoff/sulafat_comp/parasitics
-VIEW_PARASITICS ?=
-signoff_spef = $(if $(VIEW_PARASITICS),$(wildcard $(VIEW_PARASITICS)/$(1).spef))
+EXTRACTION_DIR := $(VIEWS_DIR)/parasitics
+VIEW_PARASITICS ?= $(if $(filter %/finish.odb,$(VIEW_DB)),$(EXTRACTION_DIR))
+signoff_spef = $(if $(VIEW_PARASITICS),$(VIEW_PARASITICS)/$(1).spef)
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(call signoff_spef,$(corner)))
 VIEW_SCRIPTS := views/libraries.tcl views/constraints.tcl constraints/func.sdc constraints/common.sdc
 
-.PHONY: views check_views check_pair check_neighbour_load views_force release_views check_handoff_sdc check_handoff_sdc_broken
+.PHONY: views view_parasitics check_views check_pair check_views_signoff check_pair_signoff check_neighbour_load views_force release_views check_handoff_sdc check_handoff_sdc_broken
 
 # The views follow the database through a stamp of its name, size and date, never through the flow's
 # own rules, so that making a view never starts a layout stage.
@@ -23,8 +26,25 @@ VIEW_STAMP := $(VIEWS_DIR)/stamps/database.txt
 $(VIEW_STAMP): views_force
 	@mkdir -p $(dir $@)
 	@test -f "$(VIEW_DB)" || { echo "views: no layout database in $(FLOW_DIR)"; exit 1; }
-	@ls -l --time-style=full-iso $(VIEW_DB) $(wildcard $(VIEW_DB:.odb=.spef) $(if $(VIEW_PARASITICS),$(VIEW_PARASITICS)/*.spef)) > $@.new
+	@ls -l --time-style=full-iso $(VIEW_DB) $(wildcard $(VIEW_DB:.odb=.spef)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# the sign-off's extraction, made again from the routed DEF
+EXTRACTOR ?= openroad -exit -no_splash -no_init -threads 4
+# A stamp of the database and its DEF alone, since the view stamp also follows these files.
+LAYOUT_STAMP := $(VIEWS_DIR)/stamps/layout.txt
+$(LAYOUT_STAMP): views_force
+	@mkdir -p $(dir $@)
+	@test -f "$(VIEW_DB:.odb=.def)" || { echo "views: no DEF of $(VIEW_DB)"; exit 1; }
+	@ls -l --time-style=full-iso $(VIEW_DB) $(VIEW_DB:.odb=.def) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(foreach corner,$(VIEW_CORNERS),$(EXTRACTION_DIR)/$(corner).spef) &: $(LAYOUT_STAMP) views/extract.tcl views/libraries.tcl
+	@mkdir -p $(EXTRACTION_DIR) $(VIEWS_DIR)/logs
+	VIEW_DEF=$(VIEW_DB:.odb=.def) SPEF_FILE=$(EXTRACTION_DIR)/extracted.spef $(EXTRACTOR) views/extract.tcl \
+		> $(VIEWS_DIR)/logs/extract.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/extract.log; exit 1; }
+	for corner in $(VIEW_CORNERS); do cp $(EXTRACTION_DIR)/extracted.spef $(EXTRACTION_DIR)/$$corner.spef; done
+	rm $(EXTRACTION_DIR)/extracted.spef
+view_parasitics: $(foreach corner,$(VIEW_CORNERS),$(EXTRACTION_DIR)/$(corner).spef)
 
 SDC_MODES := func shift
 SDC_CORNERS := $(VIEW_CORNERS)
@@ -38,7 +58,7 @@ $(VIEWS_DIR)/sulafat_comp.lef: $(VIEW_STAMP) views/abstract.tcl views/libraries.
 	@grep "^abstract:" $(VIEWS_DIR)/logs/abstract.log
 
 # one corner a session, or the fast model takes the slow clock-to-output
-$(VIEWS_DIR)/sulafat_comp_%.lib: $(VIEW_STAMP) views/timing_model.tcl $(VIEW_SCRIPTS)
+$(VIEWS_DIR)/sulafat_comp_%.lib: $(VIEW_STAMP) views/timing_model.tcl $(VIEW_SCRIPTS) $(VIEW_SPEFS)
 	@mkdir -p $(VIEWS_DIR)/logs
 	VIEW_CORNER=$* VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(call signoff_spef,$*) VIEW_STAGE_SPEF=$(VIEW_DB:.odb=.spef) \
 		$(PNR) views/timing_model.tcl \
@@ -47,37 +67,73 @@ $(VIEWS_DIR)/sulafat_comp_%.lib: $(VIEW_STAMP) views/timing_model.tcl $(VIEW_SCR
 
 $(VIEWS_DIR)/sulafat_comp.lef $(VIEWS_DIR)/sulafat_comp_%.lib: THREADS = 4
 
+# the block's parasitics in the comparisons below
+# The views are compared with the block on the parasitics they were built from, the copies beside
+# the models. The hand-off ships the sign-off's extraction, so CHECK_ON=signoff compares them again
+# with the block on that, in a folder of its own, once the sign-off has written it
+# (check_views_signoff, check_pair_signoff).
+CHECK_ON ?= views
+ifeq ($(CHECK_ON),signoff)
+CHECK_ROOT := $(VIEWS_DIR)/signoff
+check_spef = $(SIGNOFF_PARASITICS)/$(1).spef
+CHECK_SPEFS := $(wildcard $(foreach corner,$(VIEW_CORNERS),$(call check_spef,$(corner))))
+else
+CHECK_ROOT := $(VIEWS_DIR)
+check_spef = $(VIEWS_DIR)/sulafat_comp_$(1).spef
+CHECK_SPEFS :=
+endif
+
+# Sign-off parasitics that are missing or older than the database fail the comparison, never skip it.
+.PHONY: check_parasitics
+check_parasitics:
+ifeq ($(CHECK_ON),signoff)
+	@status=0; for corner in $(VIEW_CORNERS); do \
+		spef=$(SIGNOFF_PARASITICS)/$$corner.spef; \
+		if [ ! -f $$spef ]; then echo "FAIL sign-off parasitics $$corner: no $$spef, run the sign-off first"; status=1; \
+		elif [ $$spef -ot "$(VIEW_DB)" ]; then echo "FAIL sign-off parasitics $$corner: $$spef is older than $(VIEW_DB)"; status=1; fi; \
+	done; exit $$status
+	@echo "the block on the sign-off parasitics in $(SIGNOFF_PARASITICS)"
+else
+	@true
+endif
+
 # model port timing and clock insertion against the block at each corner
 # A table that can't be made is left missing, and the comparison fails on it. Insertion is compared
 # at an ideal edge and at 40 ps, within the 25 to 50 ps that a BUFx4 gives into the ring_clk pin from
 # FF to SS.
 INSERTION_CLOCKS := clk ring_clk
 INSERTION_SLEWS_PS := 0 40
-$(VIEWS_DIR)/check/ports_%.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/sulafat_comp_$(corner).lib) views/port_timing.tcl views/netlists.tcl
-	@mkdir -p $(VIEWS_DIR)/logs
-	-VIEW_CORNER=$(firstword $(subst _, ,$*)) CHECK_SIDE=$(lastword $(subst _, ,$*)) \
+$(CHECK_ROOT)/check/ports_%.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/sulafat_comp_$(corner).lib) views/port_timing.tcl views/netlists.tcl \
+		$(CHECK_SPEFS) | check_parasitics
+	@mkdir -p $(CHECK_ROOT)/logs
+	-VIEW_CORNER=$(firstword $(subst _, ,$*)) CHECK_SIDE=$(lastword $(subst _, ,$*)) CHECK_DIR=$(@D) \
 		CHECK_CLOCKS="$(INSERTION_CLOCKS)" CHECK_SLEWS="$(INSERTION_SLEWS_PS)" \
-		CHECK_SPEF=$(VIEWS_DIR)/sulafat_comp_$(firstword $(subst _, ,$*)).spef $(STA) views/port_timing.tcl \
-		> $(VIEWS_DIR)/logs/ports_$*.log 2>&1 || { rm -f $@; tail -5 $(VIEWS_DIR)/logs/ports_$*.log; }
+		CHECK_SPEF=$(call check_spef,$(firstword $(subst _, ,$*))) $(TIMER) views/port_timing.tcl \
+		> $(CHECK_ROOT)/logs/ports_$*.log 2>&1 || { rm -f $@; tail -5 $(CHECK_ROOT)/logs/ports_$*.log; }
 
-check_views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/check/ports_$(corner)_block.txt $(VIEWS_DIR)/check/ports_$(corner)_model.txt)
-	tclsh views/compare_ports.tcl $(VIEWS_DIR)/check $(VIEW_LIMIT_PS) "$(INSERTION_CLOCKS)" "$(INSERTION_SLEWS_PS)" $(VIEW_CORNERS)
+check_views: $(foreach corner,$(VIEW_CORNERS),$(CHECK_ROOT)/check/ports_$(corner)_block.txt $(CHECK_ROOT)/check/ports_$(corner)_model.txt) \
+		| check_parasitics
+	tclsh views/compare_ports.tcl $(CHECK_ROOT)/check $(VIEW_LIMIT_PS) "$(INSERTION_CLOCKS)" "$(INSERTION_SLEWS_PS)" $(VIEW_CORNERS)
 
 # the abutted pair through the models and flat, setup at SS and hold at FF, the block's own paths
 # alone and inside the flat pair, and each abutted output's load against the neighbour's pin
+# The neighbour load reads the models alone, so it is not repeated on the sign-off parasitics.
 check_pair: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/sulafat_comp_$(corner).lib) views/pair_timing.tcl views/netlists.tcl \
-		views/link_spef.py views/neighbour_load.tcl
-	@mkdir -p $(VIEWS_DIR)/logs
+		views/link_spef.py views/neighbour_load.tcl | check_parasitics
+	@mkdir -p $(CHECK_ROOT)/logs
 	@status=0; \
 	for run in model:SS model:FF flat:SS flat:FF alone:SS alone:FF; do \
 		source=$${run%%:*}; corner=$${run##*:}; \
-		PAIR_SOURCE=$$source VIEW_CORNER=$$corner PAIR_SPEF=$(VIEWS_DIR)/sulafat_comp_$$corner.spef $(STA) views/pair_timing.tcl \
-			> $(VIEWS_DIR)/logs/pair_$${source}_$$corner.log 2>&1 || status=1; \
-		grep -E "^(PASS|FAIL) pair" $(VIEWS_DIR)/logs/pair_$${source}_$$corner.log || { echo "FAIL pair $$source $$corner: no verdict"; status=1; }; \
+		PAIR_SOURCE=$$source VIEW_CORNER=$$corner PAIR_DIR=$(CHECK_ROOT)/pair PAIR_SPEF=$(call check_spef,$$corner) \
+			$(TIMER) views/pair_timing.tcl > $(CHECK_ROOT)/logs/pair_$${source}_$$corner.log 2>&1 || status=1; \
+		grep -E "^(PASS|FAIL) pair" $(CHECK_ROOT)/logs/pair_$${source}_$$corner.log || { echo "FAIL pair $$source $$corner: no verdict"; status=1; }; \
 	done; \
-	tclsh views/pair_summary.tcl $(foreach run,model_SS model_FF flat_SS flat_FF alone_SS alone_FF,$(VIEWS_DIR)/logs/pair_$(run).log) || status=1; \
-	$(NEIGHBOUR_LOAD) || status=1; \
+	tclsh views/pair_summary.tcl $(foreach run,model_SS model_FF flat_SS flat_FF alone_SS alone_FF,$(CHECK_ROOT)/logs/pair_$(run).log) || status=1; \
+	$(if $(filter signoff,$(CHECK_ON)),,$(NEIGHBOUR_LOAD) || status=1;) \
 	exit $$status
+
+check_views_signoff check_pair_signoff:
+	@$(MAKE) --no-print-directory $(@:_signoff=) CHECK_ON=signoff
 
 NEIGHBOUR_LOAD = tclsh views/neighbour_load.tcl constraints/func.sdc $(VIEWS_DIR)/sulafat_comp.v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/sulafat_comp_$(corner).lib)
@@ -96,7 +152,7 @@ $(SCAN_DESCRIPTION): $(SCAN_NETLIST) $(SCAN_CHAINS) constraints/shift.sdc views/
 # that corner with those arrivals at the ports.
 SDC_LIMIT_PS := 0.1
 time_sdc = rm -f $(5); SDC_MODE=$(1) VIEW_CORNER=$(2) SDC_SIDE=$(3) SDC_FILE=$(4) CHECK_SPEF=$(VIEWS_DIR)/sulafat_comp_$(2).spef \
-	$(STA) views/sdc_timing.tcl > $(VIEWS_DIR)/logs/sdc_$(1)_$(2)_$(3).log 2>&1 || { tail -5 $(VIEWS_DIR)/logs/sdc_$(1)_$(2)_$(3).log; exit 1; }
+	$(TIMER) views/sdc_timing.tcl > $(VIEWS_DIR)/logs/sdc_$(1)_$(2)_$(3).log 2>&1 || { tail -5 $(VIEWS_DIR)/logs/sdc_$(1)_$(2)_$(3).log; exit 1; }
 
 define sdc_timing
 $(VIEWS_DIR)/sdc/timing_$(1)_$(2)_project.txt $(VIEWS_DIR)/sdc/arrival_$(1)_$(2).txt &: constraints/$(1).sdc \
