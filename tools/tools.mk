@@ -15,6 +15,12 @@ SYNTHESIZE = THREADS=$(THREADS) gatesyn $(SYNTH_SCRIPT)
 # layout stages: one Tcl file each
 PNR = laypnr -exit -no_splash -threads $(THREADS)
 
+# timing of the views against the block, of the hand-off SDCs and of the pair
+# The layout tool times inputs that carry one signal as switching together, up to 6 ps slower than
+# the sign-off's timer on the block, and reads -reference_pin port delays its own way, so the timer
+# is OpenSTA (log excerpts).
+TIMER = sta -no_splash -exit
+
 # equivalence of the stitched netlist with the RTL
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # build folder with its inputs one level below.
