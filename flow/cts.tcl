@@ -70,6 +70,10 @@ detailed_placement
 foreach inst $port_buffers { $inst setPlacementStatus FIRM }
 puts "cts: [llength $port_buffers] port buffers beside their pins"
 
+# clock gates copied by region
+source flow/clock_gates.tcl
+detailed_placement
+
 # The tree runs on M5 to M7, so its wires are estimated with M5's RC in place of the platform's
 # 51 ohm/um, which would ask for a deeper tree than the routed one needs.
 set_wire_rc -clock -layer M5
@@ -80,11 +84,13 @@ set_wire_rc -clock -layer M5
 # skew rose from 35 to 59 ps.
 # Only the two largest buffers build the tree. With BUFx4 and BUFx8 allowed, a BUFx8 drove the
 # 280 um trunk from the root to the three branches with a slew of 100 ps, and each stage below it
-# took 75 ps, which put the latest register at 350 ps when routed.
+# took 75 ps, which put the latest register at 350 ps when routed. With the slew aim at 60 ps
+# rather than 75, the levels are alike enough to hold the routed skew within 25 ps. SLVT buffers
+# took 40 ps off the latency but 0.3 mW more power in the tree, which the latency did not need.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
     -sink_clustering_buffer BUFx12f_ASAP7_75t_L \
-    -no_inverters -max_skew 20 -max_slew 75
+    -no_inverters -max_skew 20 -max_slew 60
 
 # root beside the clock pin
 # The tree builder put the root buffer 110 um from the pin, into the west channel, so the port's
@@ -100,6 +106,7 @@ foreach clock {clk ring_clk} {
 detailed_placement
 
 estimate_parasitics -placement
+source flow/clock_leaves.tcl
 balance_clock_tree 20
 detailed_placement
 check_supplies
@@ -115,11 +122,15 @@ source flow/scan_order.tcl
 estimate_parasitics -placement
 
 # repair, setup at SS and hold at FF
-# The SRAM inputs need 50 ps of hold at every corner. The hold margin keeps a few ps for the
-# difference between placement estimates and extracted wires.
+# The SRAM inputs need 50 ps of hold at every corner, which the kit's hold buffers give in fewer
+# cells than plain buffers, so they are free for hold repair alone. Hold is repaired without margin:
+# the placement estimate reads hold a median 11 ps below the sign-off's on the endpoints that it
+# repairs, and the routed stages repair the rest on extracted wires.
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 8
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin 0
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 detailed_placement
 check_placement -verbose
 check_supplies

@@ -29,7 +29,7 @@ $(eval $(call stamp,scan_swap,flow/scan_swap.tcl flow/libraries.tcl $(FLOW_DIR)/
 $(eval $(call stamp,global_place,flow/global_place.tcl $(FLOW_COMMON) $(FLOW_DIR)/scan_swap.odb))
 $(eval $(call stamp,scan_stitch,flow/scan_stitch.tcl flow/scan_chains.tcl flow/libraries.tcl $(FLOW_DIR)/global_place.odb))
 $(eval $(call stamp,place,flow/place.tcl $(FLOW_COMMON) $(FLOW_DIR)/scan_stitch.odb))
-$(eval $(call stamp,cts,flow/cts.tcl flow/scan_order.tcl flow/scan_chains.tcl $(FLOW_COMMON) $(FLOW_DIR)/place.odb))
+$(eval $(call stamp,cts,flow/cts.tcl flow/clock_gates.tcl flow/clock_leaves.tcl flow/scan_order.tcl flow/scan_chains.tcl $(FLOW_COMMON) $(FLOW_DIR)/place.odb))
 $(eval $(call stamp,shift_hold,flow/shift_hold.tcl $(FLOW_COMMON) constraints/shift.sdc $(FLOW_DIR)/cts.odb))
 $(eval $(call stamp,global_route,flow/global_route.tcl $(FLOW_COMMON) $(FLOW_DIR)/shift_hold.odb))
 $(eval $(call stamp,route,flow/route.tcl $(FLOW_COMMON) $(FLOW_DIR)/global_route.odb))
