@@ -13,11 +13,14 @@ file mkdir $report_dir
 global_route -congestion_report_file $report_dir/global_route_congestion.rpt -critical_nets_percentage 10 -verbose
 
 # repair on global routes, setup at SS and hold at FF
+# Hold is repaired without margin here, as at the clock tree stage, and finished on extracted wires.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 8
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin 0
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -10,7 +10,9 @@ set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
 source $platform/setRC.tcl
 set report_dir $build_dir/reports
-repair_on_extracted_wires 0 10 $report_dir/scan_hold_drc.rpt
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+repair_on_extracted_wires 0 4 $report_dir/scan_hold_drc.rpt
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 check_placement -verbose
 check_supplies
 

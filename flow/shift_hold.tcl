@@ -33,7 +33,9 @@ foreach buffer $delays { set_dont_touch $buffer }
 puts [format "shift_hold: %d scan enable delay buffers, earliest SE path %.1f ps of hold" $stage [scan_enable_hold]]
 detailed_placement
 
-repair_timing -hold -hold_margin 8
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin 0
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 detailed_placement
 check_placement -verbose
 check_supplies
