@@ -102,6 +102,101 @@ proc offset_range {pins mean} {
     return [list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 }
 
+# changed cells legalized, their nets routed again
+proc route_changes {inserted} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $inserted $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_supplies
+
+    global_route -start_incremental
+    foreach {buffer upstream} $inserted {
+        if {[$upstream getWire] ne "NULL"} { odb::dbWire_destroy [$upstream getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::build_dir/reports/eco_drc.rpt -verbose 1
+}
+
+# early leaves against the latest sink
+# Routing leaves the sinks of clk some 25 to 30 ps apart, the latest under the row refill's clock
+# gates, against a skew target of 25 ps. Every leaf net whose earliest sink comes more than 21 ps
+# before the latest sink of the clock, SRAM clock pins included, takes a buffer ahead of its sinks:
+# the smallest cell that lifts it past that point without bringing a sink past 1 ps before the
+# latest, else the one that lifts it most. A leaf of chain port registers also stays within 7 ps
+# after the mean, for the port check below. Moving the early leaves never makes the latest sink
+# later, and the trials are timed as the chain port leaves below are.
+set skew_window 21.0
+set delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                 BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+extract_for_timing
+set sink_times {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+    set time [arrival $pin]
+    if {$time eq ""} continue
+    dict lappend sink_times [get_full_name [get_nets -of_objects $pin]] [list [get_full_name $pin] $time]
+}
+set latest [tcl::mathfunc::max {*}[concat {*}[lmap {net entries} $sink_times { lmap entry $entries { lindex $entry 1 } }]]]
+set mean [mean_arrival]
+set port_nets [dict keys [port_leaves]]
+set floor [expr {$latest - $skew_window}]
+set early {}
+dict for {net entries} $sink_times {
+    set times [lmap entry $entries { lindex $entry 1 }]
+    if {[tcl::mathfunc::min {*}$times] < $floor} { dict set early $net [lmap entry $entries { lindex $entry 0 }] }
+}
+puts [format "eco: latest clk sink at %.1f ps, mean %.1f ps, %d leaves with sinks before %.1f ps" $latest $mean \
+    [dict size $early] $floor]
+set early_choices {}
+dict for {net pins} $early {
+    lassign [offset_range $pins 0.0] low high
+    set ceiling [expr {$net in $port_nets ? min($latest - 1.0, $mean + 7.0) : $latest - 1.0}]
+    set loads [lmap pin $pins { $block findITerm $pin }]
+    set best ""
+    set fallback ""
+    set fallback_low $low
+    foreach cell $delay_cells {
+        set trial [insert_delay [$db findMaster $cell] $loads eco_trial eco_trial_net]
+        lassign [offset_range $pins 0.0] new_low new_high
+        remove_delay $trial
+        if {$new_high > $ceiling} continue
+        if {$new_low >= $floor} {
+            set best [list $cell $new_low $new_high]
+            break
+        } elseif {$new_low > $fallback_low} {
+            set fallback [list $cell $new_low $new_high]
+            set fallback_low $new_low
+        }
+    }
+    read_spef $build_dir/eco.spef
+    if {$best eq ""} { set best $fallback }
+    if {$best eq ""} {
+        puts [format "eco: %s left at %.1f..%.1f ps, no delay fits below %.1f ps" $net $low $high $ceiling]
+        continue
+    }
+    lassign $best cell new_low new_high
+    puts [format "eco: %s takes %s ahead of its sinks, from %.1f..%.1f to %.1f..%.1f ps" $net $cell $low $high $new_low $new_high]
+    dict set early_choices $net [list $cell $loads]
+}
+set inserted {}
+set number 0
+dict for {net choice} $early_choices {
+    lassign $choice cell loads
+    set trial [insert_delay [$db findMaster $cell] $loads eco_leaf_delay_$number eco_leaf_delayed_$number]
+    lappend inserted [lindex $trial 0] [lindex $trial 2]
+    incr number
+}
+if {[llength $inserted]} { route_changes $inserted }
+puts "eco: $number early leaf delay buffers inserted"
+
 # chain port registers against the mean arrival
 # The routed tree clocks some chain port registers up to 12 ps before the mean, against a target of
 # 10 ps either way. The delay of one buffer ranges from about 0 to 30 ps with its size, its place and
@@ -111,8 +206,6 @@ proc offset_range {pins mean} {
 extract_for_timing
 set window 8.0
 set mean [mean_arrival]
-set delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-                 BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set choices {}
 port_offsets
 dict for {net pins} [port_leaves] {
@@ -158,34 +251,15 @@ dict for {net choice} $choices {
     lappend inserted [lindex $trial 0] [lindex $trial 2]
 }
 
-if {[llength $inserted]} {
-    # Only the new buffers move: every other cell is locked while they are legalized.
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $inserted $inst] < 0} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-    check_supplies
-
-    global_route -start_incremental
-    foreach {buffer upstream} $inserted {
-        if {[$upstream getWire] ne "NULL"} { odb::dbWire_destroy [$upstream getWire] }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
-}
+if {[llength $inserted]} { route_changes $inserted }
 puts "eco: [expr {[llength $inserted] / 2}] leaf delay buffers inserted"
 
 # hold on the routed block
-# The worst hold paths at FF are scan paths from a neighbour's QN straight into SI, most of all where
-# the delayed leaf above now captures later. Repair to 5 ps left 5.3 ps at sign-off, so the routed
-# block is repaired to 10 ps, which keeps the 8 ps of the earlier stages after fill and sign-off's
-# extraction.
-repair_on_extracted_wires 5 10 $build_dir/reports/eco_drc.rpt
+# The margins are those of the routed stage, from the difference between the flow's extraction and
+# the sign-off's on the same routed block.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+repair_on_extracted_wires 25 4 $build_dir/reports/eco_drc.rpt
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 extract_for_timing
 port_offsets
 check_placement -verbose
