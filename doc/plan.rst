@@ -346,7 +346,15 @@ Test and clock gating
 
 The design has full scan. Every flip-flop is replaced by an SDFH scan
 flip-flop of the LVT library after the floorplan, and the chains are
-stitched by location after the first global placement. The SDFH output
+stitched by location after the first global placement. Once the clock
+tree stands, they are stitched again by clock leaf: the leaves are taken
+from the latest to the earliest arrival at FF in bands of 3 ps, each band
+and each leaf's flip-flops in nearest-first order, and the sequence is
+cut into the seven ``clk`` chains. A scan hop then either stays in its
+leaf or goes to a leaf that the clock reaches no later than 3 ps after
+it, which the flip-flop's own clock-to-output covers. Stitched by
+location alone, 5,292 of the 6,148 hops between leaves needed one to
+three hold buffers (run 09). The SDFH output
 is inverted, and the polarity of shifted data changes at every
 flip-flop of a chain. The scan chain description gives the inversion
 count of each chain.
@@ -540,31 +548,123 @@ block M1 to M4 and dissipate most of the power.
 Clock tree
 ----------
 
-The ``clk`` pin stands at the centre of the south edge, and the root
-buffer of its tree is placed beside the pin, so that the root drives the
-trunk itself and the port's driver sees only a short wire. The tree is
-built from ``BUFx12f`` and ``BUFx16f`` alone, without inverters. Before
-routing, the flow estimates clock wires with the RC of M5.
+The ``clk`` tree serves 11,500 flip-flops, of which about 10,000 stand
+behind 121 clock gates, and the ten SRAM clock pins. Its latency and
+skew are set by the gated branches, because the tree builder balances
+every sink against the slowest branch below a gate. The tree is built by
+``flow/cts.tcl`` with ``flow/clock_gates.tcl``, ``flow/clock_leaves.tcl``
+and ``flow/scan_order.tcl``, and finished on the routed block by
+``flow/eco.tcl``.
 
-The plan's M7 trunk over the centre macros was not built as such. The
-tree builder routes the trunk and the other upper levels of the tree with
-its own non-default rule on the clock layers, M4 to M7.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
 
-The SRAM clock pins are ordinary sinks of the register tree. When they
-were taken off before the tree and joined to its leaves afterwards, they
-were clocked about 40 ps after the latest register, and the skew rose
-from 35 to 59 ps (run 03).
+   * - Level
+     - Cells
+     - Reason
+   * - root
+     - ``BUFx16f`` beside the pin on the south edge
+     - The root drives the trunk itself, so the chip's driver sees
+       about 2 fF at the pin and no wire.
+   * - trunk and branches
+     - ``BUFx16f`` and ``BUFx12f``, on M5 to M7 under the builder's
+       non-default rule
+     - The trunk runs north from the pin between the centre bank columns
+       and branches east and west in the channels. Smaller cells drove
+       the 280 um trunk with slews near 100 ps.
+   * - clock gates
+     - ``ICGx1``, one copy for each 60 um part of a wide gate's
+       registers
+     - A gate stands among its registers, so the tree below it is one or
+       two levels deep.
+   * - leaves
+     - ``BUFx4`` to ``BUFx12f``, clusters of up to about 30 sinks
+     - The builder aims at 60 ps of slew at the register pins with
+       ``BUFx12f`` leaves. Each leaf is then given the smallest buffer
+       that keeps that slew and stays 8 ps clear of the latest sink.
+
+All tree cells are LVT. An SLVT tree took 40 ps off the latency, which
+the targets did not need, and cost 0.3 mW more in the tree (run 10).
+Before routing, the flow estimates clock wires with the RC of M5. The
+plan's M7 trunk over the centre macros was not built as a trunk of its
+own, and was not tried in release 1.1. The builder routes the trunk and
+the other upper levels with its non-default rule on M4 to M7, outside
+the M7 tracks that the block keeps free, and the latency target is met
+without a trunk of its own.
+
+The row refill's clock gates each feed 128 to 268 registers that lie
+between the line-buffer columns they write, over about 120 x 140 um.
+With one gate each, the tree below it took four levels, and these
+registers were the latest of the clock by about 10 ps. A gate whose
+registers span more than 60 um is therefore copied before the tree is
+built, once for each part of a grid of at most 60 um that holds eight or
+more of its registers, and each copy is placed among its own registers.
+Every copy takes the gate's enable, test enable and clock, so the
+function is that of the single gate. The perspective stages and the
+texel fetch queue get one copy each, the row refill's gates one or two.
+A grid of 40 um gave 48 copies and a wider spread (run 10).
+
+The builder's leaves are ``BUFx12f`` throughout, and the leaves held a
+third of the tree's power. Most clusters need far less drive, so after
+the tree is built each leaf takes the smallest of ``BUFx4``, ``BUFx6f``
+and ``BUFx8`` that keeps the slew at its sinks within 60 ps at SS and no
+sink within 8 ps of the clock's latest sink. About 370 leaves become
+smaller, and the tree is balanced again.
+
+The SRAM clock pins are ordinary sinks of the register tree and count in
+the skew. When they were taken off before the tree and joined to its
+leaves afterwards, they were clocked about 40 ps after the latest
+register, and the skew rose from 35 to 59 ps (run 03).
+
+Routing spreads the sinks by a few ps more than the builder's estimate,
+to about 27 ps. On the routed block the clock ECO therefore gives every
+leaf whose earliest sink comes more than 21 ps before the latest sink a
+buffer ahead of its sinks, the smallest that lifts it past that point
+without bringing a sink within 1 ps of the latest. The latest sink is
+never moved. About 80 leaves take such a buffer.
+
+Scan chains are stitched again once the tree stands (*Test and clock
+gating*), so that a scan hop between leaves goes from a later to an
+earlier leaf and needs no hold buffer.
+
+The budget of the tree at SS, taken at the nominal arrival with the
+constraints' driver at the pin, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Part
+     - Budget
+     - Note
+   * - pin and root
+     - 25 ps
+     - root beside the pin, about 21 fF of trunk
+   * - trunk and branches
+     - 140 ps
+     - three or four levels
+   * - clock gate
+     - 35 ps
+     - a gate copy among its registers
+   * - below the gate and the leaf
+     - 95 ps
+     - one or two levels and the leaf
+   * - latest register
+     - 295 ps
+     - release target 315 ps, limit 350 ps with the late derate
+   * - skew
+     - 25 ps
+     - latest less earliest register or SRAM clock pin
 
 The chain port registers on the west and east edges are clocked within
 10 ps of the tree's mean arrival, so that the abutted pair keeps its hold
-margin. A clock ECO on the routed block delays every leaf that clocks a
-chain port register more than 8 ps before the mean, by a ``BUFx4`` ahead
-of the leaf's driver. Note that this moves the whole leaf by about 15 ps,
-so a leaf that also clocks late port registers can be pushed past the
-target (run 04).
+margin. A clock ECO on the routed block can delay a leaf that clocks a
+chain port register more than 8 ps before the mean, by a buffer ahead of
+the leaf's driver or ahead of the port registers alone.
 
-The ``ring_clk`` tree is small and serves the ring interface and the ring
-side of the crossing.
+The ``ring_clk`` tree is small, from the same cells, and serves the ring
+interface and the ring side of the crossing.
 
 Budgets
 =======
