@@ -126,13 +126,15 @@ proc route_changes {inserted} {
 
 # early leaves against the latest sink
 # Routing leaves the sinks of clk some 25 to 30 ps apart, the latest under the row refill's clock
-# gates, against a skew target of 25 ps. Every leaf net whose earliest sink comes more than 21 ps
-# before the latest sink of the clock, SRAM clock pins included, takes a buffer ahead of its sinks:
-# the smallest cell that lifts it past that point without bringing a sink past 1 ps before the
-# latest, else the one that lifts it most. A leaf of chain port registers also stays within 7 ps
+# gates, against a skew target of 25 ps. Every leaf net whose earliest sink comes more than 19 ps
+# before the latest sink of the clock, SRAM clock pins included, is made later without bringing a
+# sink past 1 ps before the latest: its driver takes the largest smaller buffer that lifts it past
+# that point, which also saves power, or else the smallest buffer that does so goes ahead of its
+# sinks, else the one that lifts it most. A leaf of chain port registers also stays within 7 ps
 # after the mean, for the port check below. Moving the early leaves never makes the latest sink
-# later, and the trials are timed as the chain port leaves below are.
-set skew_window 21.0
+# later, and the trials are timed as the chain port leaves below are. The 6 ps left to the target
+# cover the routing of the changes and the hold repair after them, which moved sinks by up to 3 ps.
+set skew_window 19.0
 set delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
                  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 extract_for_timing
@@ -156,6 +158,8 @@ dict for {net entries} $sink_times {
 puts [format "eco: latest clk sink at %.1f ps, mean %.1f ps, %d leaves with sinks before %.1f ps" $latest $mean \
     [dict size $early] $floor]
 set early_choices {}
+set driver_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 dict for {net pins} $early {
     lassign [offset_range $pins 0.0] low high
     set ceiling [expr {$net in $port_nets ? min($latest - 1.0, $mean + 7.0) : $latest - 1.0}]
@@ -163,38 +167,69 @@ dict for {net pins} $early {
     set best ""
     set fallback ""
     set fallback_low $low
-    foreach cell $delay_cells {
-        set trial [insert_delay [$db findMaster $cell] $loads eco_trial eco_trial_net]
-        lassign [offset_range $pins 0.0] new_low new_high
-        remove_delay $trial
-        if {$new_high > $ceiling} continue
-        if {$new_low >= $floor} {
-            set best [list $cell $new_low $new_high]
-            break
-        } elseif {$new_low > $fallback_low} {
-            set fallback [list $cell $new_low $new_high]
-            set fallback_low $new_low
+
+    # a smaller driver
+    set driver [[[$block findNet $net] getFirstOutput] getInst]
+    set original [[$driver getMaster] getName]
+    set size [lsearch -exact $driver_sizes $original]
+    if {$size > 0} {
+        set cell [get_cells [$driver getName]]
+        for {set smaller [expr {$size - 1}]} {$smaller >= 0} {incr smaller -1} {
+            replace_cell $cell [lindex $driver_sizes $smaller]
+            lassign [offset_range $pins 0.0] new_low new_high
+            if {$new_high <= $ceiling && $new_low >= $floor} {
+                set best [list resize [lindex $driver_sizes $smaller] $new_low $new_high]
+                break
+            }
         }
+        replace_cell $cell $original
     }
-    read_spef $build_dir/eco.spef
+
+    # a buffer ahead of the sinks
+    if {$best eq ""} {
+        foreach cell_name $delay_cells {
+            set trial [insert_delay [$db findMaster $cell_name] $loads eco_trial eco_trial_net]
+            lassign [offset_range $pins 0.0] new_low new_high
+            remove_delay $trial
+            if {$new_high > $ceiling} continue
+            if {$new_low >= $floor} {
+                set best [list insert $cell_name $new_low $new_high]
+                break
+            } elseif {$new_low > $fallback_low} {
+                set fallback [list insert $cell_name $new_low $new_high]
+                set fallback_low $new_low
+            }
+        }
+        read_spef $build_dir/eco.spef
+    }
     if {$best eq ""} { set best $fallback }
     if {$best eq ""} {
-        puts [format "eco: %s left at %.1f..%.1f ps, no delay fits below %.1f ps" $net $low $high $ceiling]
+        puts [format "eco: %s left at %.1f..%.1f ps, no change fits below %.1f ps" $net $low $high $ceiling]
         continue
     }
-    lassign $best cell new_low new_high
-    puts [format "eco: %s takes %s ahead of its sinks, from %.1f..%.1f to %.1f..%.1f ps" $net $cell $low $high $new_low $new_high]
-    dict set early_choices $net [list $cell $loads]
+    lassign $best kind cell_name new_low new_high
+    puts [format "eco: %s, %s %s, from %.1f..%.1f to %.1f..%.1f ps" $net $kind $cell_name $low $high $new_low $new_high]
+    dict set early_choices $net [list $kind $cell_name $loads $driver]
 }
 set inserted {}
 set number 0
+set resized 0
 dict for {net choice} $early_choices {
-    lassign $choice cell loads
-    set trial [insert_delay [$db findMaster $cell] $loads eco_leaf_delay_$number eco_leaf_delayed_$number]
-    lappend inserted [lindex $trial 0] [lindex $trial 2]
-    incr number
+    lassign $choice kind cell_name loads driver
+    if {$kind eq "resize"} {
+        $driver swapMaster [$db findMaster $cell_name]
+        foreach iterm [$driver getITerms] {
+            if {[$iterm getSigType] in {SIGNAL CLOCK} && [$iterm getNet] ne "NULL"} { lappend inserted $driver [$iterm getNet] }
+        }
+        incr resized
+    } else {
+        set trial [insert_delay [$db findMaster $cell_name] $loads eco_leaf_delay_$number eco_leaf_delayed_$number]
+        lappend inserted [lindex $trial 0] [lindex $trial 2]
+        incr number
+    }
 }
 if {[llength $inserted]} { route_changes $inserted }
+puts "eco: $resized early leaf drivers made smaller"
 puts "eco: $number early leaf delay buffers inserted"
 
 # chain port registers against the mean arrival
