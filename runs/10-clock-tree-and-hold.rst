@@ -159,11 +159,32 @@ Decisions
      - 296.1
      - 320.9
      - 23.7
-     -
-     -
+     - 3.16
+     - 17.49
      - 2,828
+     - +38.1
+     - +9.6
+   * - E20
+     - E19, every buffer of the tree resized as the leaves are, leaves
+       first
+     - 294.7
+     - 319.1
+     - 25.2
      -
      -
+     -
+     -
+     -
+   * - E21
+     - E20 with the ECO's window at 19 ps in place of 21 ps
+     - 295.3
+     - 319.7
+     - 22.9
+     - 3.08
+     - 17.41
+     - 2,602
+     - +34.5
+     - +6.2
 
 "flow" marks the flow's own figure after fill, where the sign-off did
 not run. In E17 the tree's power includes the 83 ECO buffers (0.83 mW),
@@ -215,7 +236,17 @@ the builder's estimate. The clock ECO now lifts every leaf more than
 fitting buffer the skew was 22.9 ps but the 83 buffers cost 0.83 mW
 (E17); the smallest fitting buffer cost less (E18); making the early
 leaf's own driver smaller does the same and saves power (E19, 83 drivers
-resized, 2 buffers).
+resized, 2 buffers), which brought the standard cells to 17.49 mW, 6 uW
+under the target.
+
+Upper tree buffers (E20, E21). Many buffers above the leaves feed a few
+others over a short wire. Resizing every tree buffer, leaves first, made
+418 of them smaller. The routing of the ECO's changes and the hold repair
+after them moved sinks by up to 3 ps, which took the skew to 25.2 ps with
+the ECO's window at 21 ps (E20). At 19 ps the skew is 22.9 ps and the
+standard cells take 17.41 mW (E21). E21's sources are those of release
+1.1, and a clean build of them at 8 threads gave the same clock figures
+and hold buffer count as E21 (2,602).
 
 Tries that were not kept
 ------------------------
