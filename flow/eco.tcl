@@ -134,7 +134,10 @@ proc route_changes {inserted} {
 # after the mean, for the port check below. Moving the early leaves never makes the latest sink
 # later, and the trials are timed as the chain port leaves below are. The 6 ps left to the target
 # cover the routing of the changes and the hold repair after them, which moved sinks by up to 3 ps.
+# No change may take the slew at a sink past 78 ps at SS: the sign-off holds it to 60 ps at TT, and
+# the same pins read 1.39 times as much at SS as at TT on this block.
 set skew_window 19.0
+set slew_limit 78.0
 set delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
                  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 extract_for_timing
@@ -157,6 +160,10 @@ dict for {net entries} $sink_times {
 }
 puts [format "eco: latest clk sink at %.1f ps, mean %.1f ps, %d leaves with sinks before %.1f ps" $latest $mean \
     [dict size $early] $floor]
+proc sink_slew {pins} {
+    return [tcl::mathfunc::max {*}[lmap pin $pins { get_property [get_pins $pin] slew_max }]]
+}
+
 set early_choices {}
 set driver_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
                   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -177,6 +184,7 @@ dict for {net pins} $early {
         for {set smaller [expr {$size - 1}]} {$smaller >= 0} {incr smaller -1} {
             replace_cell $cell [lindex $driver_sizes $smaller]
             lassign [offset_range $pins 0.0] new_low new_high
+            if {[sink_slew $pins] > $slew_limit} break
             if {$new_high <= $ceiling && $new_low >= $floor} {
                 set best [list resize [lindex $driver_sizes $smaller] $new_low $new_high]
                 break
@@ -190,8 +198,9 @@ dict for {net pins} $early {
         foreach cell_name $delay_cells {
             set trial [insert_delay [$db findMaster $cell_name] $loads eco_trial eco_trial_net]
             lassign [offset_range $pins 0.0] new_low new_high
+            set slew [sink_slew $pins]
             remove_delay $trial
-            if {$new_high > $ceiling} continue
+            if {$new_high > $ceiling || $slew > $slew_limit} continue
             if {$new_low >= $floor} {
                 set best [list insert $cell_name $new_low $new_high]
                 break
