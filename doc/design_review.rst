@@ -598,3 +598,61 @@ on the bad input it targets. The RTL did not change.
        stage (``scripts/hold_buffers.py``), each cell count names its
        step, and ``make signoff`` runs the pair bench.
      - Run 09 and its record.
+
+Review of release 1.0.1
+-----------------------
+
+Release 1.0.1 was read again, documents and views against its clean
+build, before the clock tree and hold work of release 1.1. Each finding
+was reproduced on the release 1.0.1 build. The RTL did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - serious
+     - The models were built on the flow's own extraction, which reads
+       about 7% more wire capacitance than the sign-off's, and the
+       hand-off ships the sign-off's. Against the block on the shipped
+       parasitics the models' ports missed by up to 23.8 ps at SS
+       (``ring_in_*``, ``row_tlast``), over the 10 ps bar.
+     - The models are built on the sign-off's extraction, repeated from
+       the routed DEF before the sign-off, and the models and the pair
+       are compared again with the block on the sign-off's own
+       parasitics after it.
+     - ``make check_views_signoff``, ``make check_pair_signoff``; the
+       integration notes give both comparisons.
+   * - P2
+     - major
+     - The README called the insertion figure "with the port's driver
+       and derates", but the check takes the midpoint of early and late
+       arrival, which removes the derates. With the late derate ``clk``
+       read 361.4 ps, 11.4 ps over the limit.
+     - The figure is defined as the nominal arrival, and the late-derated
+       figure stands beside it. The clock check holds both, the nominal
+       one to the release target of 315 ps.
+     - ``make check_routed``, faults ``clock_insertion_late`` and
+       ``clock_skew_wide``.
+   * - P3
+     - minor
+     - Figures without a run behind them: every bench build under two
+       minutes, build times of 41 to 48 minutes in run 08, an SLVT share
+       of 4.3%, and every input pin under 1 fF where two read 1.34 to
+       1.57 fF.
+     - Each figure is replaced by the recorded one, with its record.
+     - README and integration notes.
+   * - P4
+     - minor
+     - The tools' README said that the simulator runs the testbench,
+       while the bench and the pair bench build with Verilator and the
+       view, pair and hand-off SDC timing runs on OpenSTA.
+     - The README names the tool of every step. The testbench in the
+       simulator and the view timing in the layout tool were tried and
+       kept where they were, for the reasons in the log excerpts.
+     - ``tools/README.rst``, ``tools/log_excerpts.rst``.

@@ -502,14 +502,62 @@ Hand-off views
 --------------
 
 ``make views`` builds the abstract LEF, the Liberty models, the scan chain
-description and the hand-off SDCs from the routed block, with the flow's
-own extraction, and ``make release_views`` copies them into ``handoff/``
-of the repository, where the sign-off compares them with the build.
-``make check_views`` compares each model's port timing and clock
-insertion with the routed block's at its corner, and ``make check_pair``
-times two abutted instances through the models and flat. ``make
-handoff`` gathers the set in ``build/handoff/`` with the sign-off's
-parasitics and a manifest of sizes and checksums.
+description and the hand-off SDCs from the routed block, and ``make
+release_views`` copies them into ``handoff/`` of the repository, where the
+sign-off compares them with the build. The models and the hand-off SDCs
+are built on the sign-off's extraction of the routed block, which ``make
+view_parasitics`` repeats from the routed DEF before the sign-off with the
+same rules and via resistances, and which equals the sign-off's SPEF past
+its header at every corner. ``make check_views`` compares each model's
+port timing and clock insertion with the routed block's at its corner,
+and ``make check_pair`` times two abutted instances through the models
+and flat, both on those parasitics. After the sign-off, ``make
+check_views_signoff`` and ``make check_pair_signoff`` repeat both with
+the block on the sign-off's own parasitics, the ones that ship, and fail
+when these are missing or older than the layout. ``make handoff``
+gathers the set in ``build/handoff/`` with the sign-off's parasitics and
+a manifest of sizes and checksums.
+
+Release 1.0.1 built its models on the flow's own extraction, which reads
+about 7% more wire capacitance than the sign-off's. Its models held the
+10 ps bar against the block on the flow's extraction but not against the
+block on the parasitics that shipped. The largest differences, model less
+block, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 20 18 18
+
+   * - Models built on
+     - Block on
+     - Ports SS / TT / FF
+     - Insertion SS / TT / FF
+     - Pair, ring setup and hold
+   * - flow's extraction (release 1.0.1)
+     - flow's extraction
+     - -6.39 / -4.33 / -3.45
+     - +0.15 / +0.17 / -0.02
+     - -6.4, +0.0
+   * - flow's extraction (release 1.0.1)
+     - sign-off's extraction
+     - -23.78 / -17.54 / -14.12
+     - -7.75 / -6.99 / -7.64
+     - -20.3, +3.0
+   * - sign-off's extraction
+     - flow's extraction
+     - +15.98 / +12.00 / +9.93
+     - +7.74 / +7.03 / +7.63
+     - +7.5, -2.9
+   * - sign-off's extraction
+     - sign-off's extraction
+     - -6.38 / -4.36 / -3.45
+     - +0.55 / +0.18 / -0.03
+     - -6.4, +0.1
+
+The differences above 10 ps are on the ``ring_in_*`` inputs and
+``row_tlast``. Release 1.1 therefore builds its models on the sign-off's
+extraction. The comparisons use OpenSTA, the sign-off's timer, and the
+figures of release 1.1 are under *Results*.
 
 ``make check_handoff_sdc`` times the routed block in both modes at SS, TT
 and FF, under the project's constraints and under the hand-off file of
