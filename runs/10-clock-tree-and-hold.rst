@@ -245,8 +245,18 @@ others over a short wire. Resizing every tree buffer, leaves first, made
 after them moved sinks by up to 3 ps, which took the skew to 25.2 ps with
 the ECO's window at 21 ps (E20). At 19 ps the skew is 22.9 ps and the
 standard cells take 17.41 mW (E21). E21's sources are those of release
-1.1, and a clean build of them at 8 threads gave the same clock figures
-and hold buffer count as E21 (2,602).
+1.1 but one, and a clean build of them at 8 threads gave the same clock
+figures and hold buffer count as E21 (2,602).
+
+Clock slew. The first ``make signoff`` of these sources failed the
+sign-off's clock check: 33 register clock pins read up to 66.7 ps at TT
+against 60 ps, behind leaf drivers that the ECO had made ``BUFx4``. The
+flow's checks had looked at arrival alone, and the same pins read
+93.0 ps at SS, 1.39 times the TT figure. The ECO now takes no change that
+brings a sink past 78 ps at SS. On the clean build of the mended sources
+it made 94 drivers smaller and put in 5 buffers, the skew read 20.8 ps
+and the insertion 293.2 ps, and the sign-off's clock, slack and power
+checks passed (16 of 16, 36 of 36, 101.35 mW).
 
 Tries that were not kept
 ------------------------
