@@ -9,8 +9,8 @@ blended pixels and the configuration ring pass between them without chip
 routing. The behaviour at the ports is specified in the interface
 specification, and the sizes and budgets are derived in the plan.
 
-Figures of the routed block are those of run 09, the sign-off of release
-1.0.1, unless a figure names another run.
+Figures of the routed block are those of run 11, the sign-off of release
+1.1, unless a figure names another run.
 
 Placement and abutment
 ----------------------
@@ -45,8 +45,8 @@ is 215.040 x 301.056 um, 70 groups of 48 M7 tracks (3.072 um) wide. Each instanc
 M7 track pattern, so that the free tracks of both instances line up with
 the chip's routes.
 
-The pins of run 09 are placed as follows. Offsets are to the pin centre
-from the die's south-west corner.
+The pins of run 11 are placed as follows, as in every run since the RTL
+freeze. Offsets are to the pin centre from the die's south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -86,14 +86,14 @@ the inputs in the committed models, the clock pins aside (*Clocks*):
      - ``row_tuser`` and ``scan_in[4]``
      - Every other input, at most
    * - SS
-     - 1.341 fF
-     - 0.808 fF (``scan_in[5]``)
+     - 1.337 and 1.336 fF
+     - 0.798 fF (``scan_in[5]``)
    * - TT
-     - 1.431 and 1.430 fF
-     - 0.856 fF (``scan_in[5]``)
+     - 1.427 and 1.426 fF
+     - 0.846 fF (``scan_in[5]``)
    * - FF
-     - 1.570 fF
-     - 0.931 fF (``scan_in[5]``)
+     - 1.567 and 1.566 fF
+     - 0.921 fF (``scan_in[5]``)
 
 Port budgets
 ------------
@@ -151,7 +151,7 @@ constraint at the matching port leaves it the same 583 ps. A path across
 the abutment has 913 ps for both sides together, so each side must
 actually stay within the 330 ps that the other assumes. The block keeps
 its chain pin-to-register and register-to-pin paths under 250 ps for
-this reason (220.9 ps in and 177.9 ps out in run 09, by
+this reason (219.9 ps in and 188.4 ps out in run 11, by
 ``make check_routed``), and the pair is timed flat and through the
 models. For the
 row stream the source, which is far away, has 520 ps, and the block
@@ -165,7 +165,7 @@ Two abutted instances meet these budgets. ``make check_pair`` times the
 pair through the Liberty models and flat on the routed netlist, setup at
 SS and hold at FF. The flat pair reads the block's parasitics for each
 instance, and each link between them, like each clock pin, as one net made
-of the two instances' port wires. The worst slacks of run 09 are:
+of the two instances' port wires. The worst slacks of run 11 are:
 
 .. list-table::
    :header-rows: 1
@@ -176,37 +176,38 @@ of the two instances' port wires. The worst slacks of run 09 are:
      - Ready (ps)
      - Ring (ps)
    * - setup at SS, models
-     - 558.4
-     - 549.8
-     - 4,160.5
+     - 558.5
+     - 559.2
+     - 4,160.4
    * - setup at SS, flat
-     - 558.8
-     - 550.0
+     - 558.9
+     - 559.5
      - 4,166.9
    * - hold at FF, models
-     - 65.1
-     - 83.9
-     - 104.6
+     - 67.1
+     - 85.5
+     - 103.9
    * - hold at FF, flat
-     - 65.1
-     - 83.9
-     - 104.6
+     - 67.1
+     - 88.1
+     - 103.9
 
 The check fails where the models read more than 10 ps more optimistic
 than flat. These slacks give the clock skew between the two instances of
 a chain that the pair tolerates, taken where models and flat differ from
 the tighter of the two. The chain paths run west to east and the ready
 path east to west, and hold at FF binds in both directions. The east
-instance's ``clk`` may arrive up to 65.1 ps after the west one's (chain
-hold) or up to 83.9 ps before it (ready hold). The ring runs west to east
-only, so the east ``ring_clk`` may arrive up to 104.6 ps after the west
+instance's ``clk`` may arrive up to 67.1 ps after the west one's (chain
+hold) or up to 85.5 ps before it (ready hold). The ring runs west to east
+only, so the east ``ring_clk`` may arrive up to 103.9 ps after the west
 one and far earlier. The chip's tree must keep the skew between the two
 clock pins of a chain inside these bounds, less its own margin.
 
 Timed flat, the paths inside each instance keep the block's own worst
-slack: 31.6 ps of setup at SS and 12.9 ps of hold at FF both alone and in
-the pair (``make check_pair``, with the flow's extraction). A chip timed
-flat therefore reads the block's internal hold as the block does.
+slack: 34.5 ps of setup at SS and 6.2 ps of hold at FF both alone and in
+the pair (``make check_pair``, on the sign-off's extraction), the same
+as the sign-off's. A chip timed flat therefore reads the block's
+internal hold as the block does.
 
 Clocks
 ------
@@ -238,39 +239,39 @@ differ even without derates. Only the ``cell_rise`` tables apply.
      - Block at 0 ps (ps)
    * - ``clk``
      - SS
-     - 278.0 to 335.8
-     - 288.8 to 346.5
-     - 277.9 to 335.6
+     - 258.2 to 298.6
+     - 268.9 to 309.4
+     - 258.1 to 298.5
    * - ``clk``
      - TT
-     - 220.2 to 260.7
-     - 229.0 to 269.3
-     - 220.1 to 260.7
+     - 196.0 to 226.2
+     - 204.7 to 234.9
+     - 195.9 to 226.0
    * - ``clk``
      - FF
-     - 187.3 to 219.7
-     - 194.2 to 226.6
-     - 187.3 to 219.7
+     - 160.4 to 186.2
+     - 167.3 to 193.0
+     - 160.4 to 186.0
    * - ``ring_clk``
      - SS
-     - 173.4 to 188.8
-     - 184.1 to 199.5
-     - 173.4 to 188.8
+     - 192.0 to 206.1
+     - 202.6 to 216.8
+     - 192.0 to 206.1
    * - ``ring_clk``
      - TT
-     - 139.1 to 150.8
-     - 147.7 to 159.4
-     - 139.1 to 150.7
+     - 154.4 to 165.0
+     - 163.1 to 173.6
+     - 154.4 to 165.0
    * - ``ring_clk``
      - FF
-     - 118.8 to 129.2
-     - 125.7 to 136.1
-     - 118.8 to 129.2
+     - 132.1 to 141.6
+     - 138.9 to 148.4
+     - 132.1 to 141.6
 
 ``make check_views`` measures the routed block in the same way, with the
 transition set at the clock port, no driving cell and no derates, and
 requires every table value at 0 ps and at 40 ps to lie within 10 ps of
-the block's. The largest difference in run 09 is 0.17 ps. A
+the block's. The largest difference in run 11 is 0.19 ps. A
 ``BUFx4_ASAP7_75t_L`` driving the pin gives about 9 ps of transition at FF
 and 16 ps at SS.
 
@@ -280,11 +281,16 @@ constraints, whose ``BUFx4_ASAP7_75t_L`` drives the clock port. Each
 register's arrival is taken midway between its early and its late
 arrival, which takes the derates out again, and the latest of the
 clock's rising-edge registers and SRAM clock pins is reported, clock
-gates aside. It reads 335.8 ps on ``clk`` and 192.1 ps on ``ring_clk`` in
-run 09, so ``clk`` is 14.2 ps inside the limit. With the late derate the
-same registers read 361.4 ps and 207.2 ps, and ``clk`` is 11.4 ps over
-it. The timer's latency report under the constraints reads 0.95 times the
-model's minimum and 1.05 times its maximum.
+gates aside. It reads 293.2 ps on ``clk`` and 203.4 ps on ``ring_clk`` in
+run 11, against the limit of 350 ps and the release target of 315 ps.
+With the late derate the latest sinks read 318.6 ps and 218.7 ps,
+inside 350 ps. In release 1.0.1 (run 09) ``clk`` read 335.8 ps, 14.2 ps
+inside the limit, and 361.4 ps with the late derate, 11.4 ps over it.
+The same check holds the skew, the latest less the earliest register or
+SRAM clock pin, to 25 ps: 20.8 ps on ``clk`` and 7.6 ps on ``ring_clk``
+in run 11 (42.1 ps on ``clk`` in run 09). The timer's latency report
+under the constraints reads 0.95 times the model's minimum and 1.05
+times its maximum.
 
 The two clocks are asynchronous, and the block synchronizes every
 crossing. The chip's tree balances to the block's clock pins with the
@@ -563,7 +569,7 @@ figures of release 1.1 are under *Results*.
 and FF, under the project's constraints and under the hand-off file of
 that mode and corner. It compares the worst setup and the worst hold
 slack of every path group and every port, 497 slacks a corner in
-``func`` and 343 in ``shift``, 2,520 in all, within 0.1 ps. In run 09 the
+``func`` and 341 in ``shift``, 2,514 in all, within 0.1 ps. In run 11 the
 largest difference is 0.001 ps. A file used at another corner puts the
 port budgets up to 118 ps off (release 1.0 block).
 
@@ -581,8 +587,8 @@ port budgets up to 118 ps off (release 1.0 block).
    * - Liberty at SS, TT and FF
      - Port timing and clock insertion delay (*Clocks*). The port timing
        of each model is within 10 ps of the routed block's at its corner
-       (6.4 ps at SS, 4.3 ps at TT and 3.5 ps at FF), and its insertion
-       within 0.2 ps.
+       (6.3 ps at SS, 4.4 ps at TT and 3.6 ps at FF in run 11), and its
+       insertion within 0.2 ps.
    * - scan chain description
      - Ports, clock, edge, length, cell order and the inversion at every
        stage of each of the eight chains (*Scan chain description*).
@@ -598,7 +604,8 @@ port budgets up to 118 ps off (release 1.0 block).
    * - netlist
      - The routed Verilog netlist.
    * - SPEF
-     - The parasitics extracted from the routed block.
+     - The sign-off's parasitics of the routed block, the ones the models
+       are built on.
 
 Results
 -------
@@ -614,31 +621,34 @@ Results
      - fixed at RTL freeze
      - 215.040 x 301.056 um
    * - ``clk`` insertion delay at SS
-     - at most 350 ps
-     - 335.8 ps at the latest register, 361.4 ps with the late derate
-       (``make check_routed``); 278.0 to 335.8 ps in the model at 0 ps
+     - at most 350 ps, release target 315 ps
+     - 293.2 ps at the latest register, 318.6 ps with the late derate
+       (``make check_routed``); 258.2 to 298.6 ps in the model at 0 ps
+   * - ``clk`` skew at SS
+     - at most 25 ps
+     - 20.8 ps, SRAM clock pins included
    * - ``ring_clk`` insertion delay at SS
      - at most 350 ps
-     - 192.1 ps at the latest register, 207.2 ps with the late derate;
-       173.4 to 188.8 ps in the model
+     - 203.4 ps at the latest register, 218.7 ps with the late derate;
+       192.0 to 206.1 ps in the model
    * - pair setup through the models at SS
      - no violation, models within 10 ps of flat
-     - chain slack 558.4 ps, flat 558.8 ps
+     - chain slack 558.5 ps, flat 558.9 ps
    * - pair hold through the models at FF
      - no violation, models within 10 ps of flat
-     - chain slack 65.1 ps, flat 65.1 ps
+     - chain slack 67.1 ps, flat 67.1 ps
    * - model port timing against the routed block
      - within 10 ps
-     - 6.4 ps at SS, 4.3 ps at TT, 3.5 ps at FF
+     - 6.3 ps at SS, 4.4 ps at TT, 3.6 ps at FF
    * - model clock insertion against the routed block
      - within 10 ps
-     - 0.17 ps at worst
+     - 0.19 ps at worst
    * - hand-off SDCs against the project's constraints
      - every mode and corner
      - within 0.001 ps
    * - static IR drop in the block
      - at most 0.5%
-     - 0.259% VDD, 0.211% VSS (estimate)
+     - 0.267% VDD, 0.224% VSS (estimate)
    * - power at TT on the workload
-     - about 80 mW (estimate)
-     - 103.3 mW (estimate)
+     - goal at most 101.44 mW
+     - 101.35 mW, 17.41 mW of it in standard cells (estimate)

@@ -101,3 +101,21 @@ the sign-off's record check compares with.
      - 0
      - 0
      - 54.3% of 215.040 x 301.056 um
+   * - `10 <10-clock-tree-and-hold.rst>`_
+     - ``964f535`` to ``8408ed4``
+     - trial layouts of the clock tree and hold repair to fill, the sign-off's power and slack on some
+     - +34.5 to +49.1
+     - 0
+     - +4.0 to +9.6
+     - 0
+     - 0
+     - 52.6% to 53.1% of 215.040 x 301.056 um
+   * - `11 <11-release-1.1.rst>`_
+     - ``7e9b031``
+     - SIGNOFF PASS (record and release); own checks and pair bench pass
+     - +34.5
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 52.6% of 215.040 x 301.056 um

@@ -11,10 +11,89 @@ eight instances as four abutted chains of two.
 
 ![Routed block](doc/images/layout.png)
 
-The picture is the routed block of run 09 (`build/flow/finish.def`), drawn
+The picture is the routed block of run 11 (`build/flow/finish.def`), drawn
 by `flow/picture.tcl` at `PICTURE_RESOLUTION=0.5`: the eight line-buffer
 SRAMs in two rows with their two channels, the two mesh SRAMs in the
 north-west, and the logic of the north band.
+
+## Release 1.1
+
+Release 1.1 is signed off by run 11. It recovers power and area in the
+clock tree and the hold repair of release 1.0.1, with the same RTL,
+outline, pins and layers. A clean `make signoff SIGNOFF_FLAGS=--record`
+in a fresh clone at commit `7e9b031` rebuilt the block to GDS, passed
+every one of the project's own checks and the pair bench, and the
+sign-off command gave **SIGNOFF PASS** (30 checks passed, nothing open).
+Commit `e91b3e3` records its figures (`runs/signoff.csv`). The commits
+after `7e9b031` change documents and run records only. `make handoff`
+from that build gives the hand-off set, whose files, sizes and checksums
+are listed in the run record (`runs/11-release-1.1.rst`), and the views
+in `handoff/` equal what the layout builds. The trials behind each
+decision are in `runs/10-clock-tree-and-hold.rst`.
+
+| Target of release 1.1 | Release 1.0.1 (run 09) | Release 1.1 (run 11) |
+|---|---|---|
+| `clk` insertion at SS, nominal, at most 315 ps | 335.8 ps | 293.2 ps |
+| `clk` insertion at SS, late-derated, at most 350 ps | 361.4 ps | 318.6 ps |
+| `ring_clk` insertion, nominal and late-derated | 192.1 and 207.2 ps | 203.4 and 218.7 ps |
+| `clk` skew at SS, SRAM clock pins included, at most 25 ps | 42.1 ps | 20.8 ps |
+| Hold buffers, at most 6,985 | 13,971 | 2,602 |
+| Routed standard cells (taps, fill and decaps aside), at most 50,000 | 54,542 | 43,120 |
+| Standard-cell power of the workload at TT, at most 17.5 mW | 19.40 mW | 17.41 mW |
+| Sign-off power, goal at most 101.44 mW | 103.35 mW | 101.35 mW |
+| Setup at SS (func), at least +30 ps | +40.7 ps | +34.5 ps |
+| Hold at FF, both modes | +10.1 ps | +6.2 ps |
+| SLVT share, at most 28% | 4.3% | 3.2% |
+| Pair, models, views, hand-off SDCs, IR, DRC, LVS, own checks | pass | pass |
+
+The power is the sign-off's figure less the SRAMs' own Liberty power
+(29.94 mW) and the specification's 54 mW for the SRAMs, split by
+`make power_parts` from the sign-off's per-instance table:
+
+| Part | Cells 1.0.1 | Cells 1.1 | 1.0.1 (mW) | 1.1 (mW) |
+|---|---|---|---|---|
+| clock tree buffers | 683 | 588 | 4.03 | 3.08 |
+| clock gates | 121 | 144 | 0.12 | 0.13 |
+| registers | 11,504 | 11,504 | 7.58 | 7.61 |
+| hold buffers | 13,971 | 2,602 | 1.22 | 0.22 |
+| other buffers | 1,969 | 1,983 | 1.17 | 1.18 |
+| other logic | 26,294 | 26,299 | 5.20 | 5.11 |
+| leakage | | | 0.10 | 0.07 |
+| standard cells | 54,542 | 43,120 | 19.40 | 17.41 |
+
+A register's row holds its own clock pin's internal power, since the
+table has one figure for each instance. Timed once with every register
+input but the clock held still, on release 1.0.1's build, the registers'
+internal power was 4.54 mW of 6.76 mW, which puts the register clock pins
+at about 4.5 mW. The charge of the clock pins' capacitance is in the
+clock tree's row.
+
+Against release 1.0.1 release 1.1 changes:
+
+- Scan chains are stitched again once the clock tree stands, from the
+  latest clock leaf to the earliest, so a scan hop needs no hold buffer
+  (8,743 hold buffers ahead of scan inputs in run 09, 254 in run 11).
+- The clock tree is LVT at a 60 ps slew aim. Clock gates whose registers
+  span more than 60 um are copied among their registers (23 copies), and
+  every tree buffer takes the smallest size that keeps 60 ps of slew and
+  stays 8 ps clear of the latest sink. On the routed block the clock ECO
+  makes the drivers of early leaves smaller, or puts a buffer ahead of
+  them, to hold the skew within 25 ps without moving the latest sink.
+- Hold is repaired with the kit's hold cells, without margin on the
+  estimates and with 4 ps on extracted wires, the largest amount by
+  which the flow's extraction read hold above the sign-off's. The setup
+  margin on extracted wires is 25 ps, since the flow reads setup 7 to
+  9 ps below the sign-off.
+- The models and hand-off SDCs are built on the sign-off's extraction,
+  and `make signoff` compares the models and the pair with the block on
+  the sign-off's own parasitics too. Release 1.0.1's models missed the
+  block on the parasitics that shipped by up to 23.8 ps (integration
+  notes, *Hand-off views*).
+- The clock check also holds the nominal insertion to 315 ps, the
+  late-derated one to 350 ps and the skew, SRAM clock pins included, to
+  25 ps; fault `clock_skew_wide` plants a late register. A goal holds the
+  sign-off's power at 101.44 mW.
+- Review findings P1 to P4 on release 1.0.1 (review table) are fixed.
 
 ## Release 1.0.1
 
@@ -67,33 +146,36 @@ after it twice: for three cases of a second reading of the plan
 
 ## Targets and results
 
-All figures are from run 09. Setup is at SS and hold at FF.
+All figures are from run 11, the release run of 1.1. Setup is at SS and
+hold at FF.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 941 ps, setup met | +40.7 ps (func), +678.9 ps (shift) |
-| Hold at FF | met | +10.1 ps (both modes; the flow repairs to 10 ps) |
+| Core clock at SS, 0.63 V, 100 C | 941 ps, setup met | +34.5 ps (func), +573.7 ps (shift) |
+| Hold at FF | met | +6.2 ps (both modes) |
 | Ring clock | 5 ns, asynchronous | met (in the slack above) |
 | Uncertainty | 28 ps setup, 8 ps hold | in the constraints; the sign-off's sdc check passes |
 | Modes | functional and scan shift (100 MHz) | both signed in every corner; `scan_en` timed in shift |
 | Port delays | 330 ps chain, 520 ps stream, 1.75 ns ring, 3 ns in shift | in the constraints; sdc check passes |
 | Abutted output load | at least 3 fF | 3 fF; the neighbour's pin reads at most 0.87 fF |
-| Insertion delay at SS | at most 350 ps on both clocks | clk 335.8 ps, ring_clk 192.1 ps (nominal arrival at the latest register with the constraints' driver, the derates taken out by the midpoint of early and late arrival), and 361.4 ps and 207.2 ps with the late derate |
-| Chain port registers | within 10 ps of the mean arrival | +7.2 ps at worst |
-| Chain paths inside the block | under 250 ps (plan) | 220.9 ps in, 177.9 ps out |
-| Vt mix | SLVT at most 28% of cells | 4.3% of 54,542 cells (`make check_routed` in run 09's sign-off, `build/signoff/sulafat_comp/faults/clean-6d6d8992.log`, not in the run record) |
+| Insertion delay at SS | at most 350 ps on both clocks | clk 293.2 ps, ring_clk 203.4 ps (nominal arrival at the latest register or SRAM clock pin with the constraints' driver, the derates taken out by the midpoint of early and late arrival); 318.6 ps and 218.7 ps with the late derate |
+| Skew at SS | 25 ps (release 1.1) | clk 20.8 ps, ring_clk 7.6 ps, SRAM clock pins included |
+| Chain port registers | within 10 ps of the mean arrival | -5.7 ps at worst |
+| Chain paths inside the block | under 250 ps (plan) | 219.9 ps in, 188.4 ps out |
+| Vt mix | SLVT at most 28% of cells | 3.2% of 43,120 cells (`make check_routed`) |
 | Outline | h = 1.4 w, 52% starting utilization | 215.040 x 301.056 um, 51.4% at the floorplan |
 | Pins | chain and ring in west, out east at equal offsets; the rest south | as planned (floorplan check) |
 | Layers | M1 to M7, one third of M7 tracks free | 70 of 70 groups of 16 free tracks clean, nothing on M8/M9 |
-| Static IR drop | 0.5% of the supply per rail (block share of 2%) | VDD 0.259%, VSS 0.211% (estimate: the SRAMs have typical-only views) |
+| Static IR drop | 0.5% of the supply per rail (block share of 2%) | VDD 0.267%, VSS 0.224% (estimate: the SRAMs have typical-only views) |
+| Power of the workload at TT | goal 101.44 mW (release 1.1) | 101.35 mW, 17.41 mW of it in standard cells (estimate: SRAM power from the specification and typical-only views) |
 | Throughput | at least 0.95 pixels per cycle over 32 lines | 0.999 |
 | Chain pass-through | at most 6 cycles | 5 cycles on every unstalled blended pixel (bench assertion) |
-| Cells | about 50,000 placed (estimate) | 47,286 after the clock tree and its repair, 54,542 routed (taps and fill aside), of them 13,971 hold buffers; FIFO at 48 entries |
-| Synthesized cells | | 36,874 cells in the netlist, 36,865 without buffers and ties (sign-off's size check); synthesis's own log counts 36,884 with the 10 buffers it leaves to layout |
-| Models against the block | within 10 ps at SS, TT, FF | ports 6.4, 4.3 and 3.5 ps; clock insertion 0.17 ps at worst |
-| Hand-off SDCs | every mode and corner | within 0.001 ps of the project's constraints over 2,520 slacks |
-| Abutted pair | setup at SS, hold at FF, models within 10 ps of flat | models: setup 558.4 ps, hold 65.1 ps on the chain; flat: 558.8 ps and 65.1 ps |
-| DRC and LVS | no error beyond a stock block's | DRC 0 violations, LVS 0 opens and shorts |
+| Cells | about 50,000 placed (estimate) | 43,120 routed (taps and fill aside), of them 2,602 hold buffers and 588 clock tree buffers; FIFO at 48 entries |
+| Synthesized cells | | 36,874 cells in the netlist, 36,865 without buffers and ties (sign-off's size check) |
+| Models against the block | within 10 ps at SS, TT, FF | ports 6.3, 4.4 and 3.6 ps; clock insertion 0.19 ps at worst; the same against the sign-off's own parasitics |
+| Hand-off SDCs | every mode and corner | within 0.001 ps of the project's constraints over 2,514 slacks |
+| Abutted pair | setup at SS, hold at FF, models within 10 ps of flat | models: setup 558.5 ps, hold 67.1 ps on the chain; flat: 558.9 ps and 67.1 ps |
+| DRC and LVS | no error beyond a stock block's | DRC 0 violations (258 rules), LVS 0 opens and shorts |
 
 ## Bench builds and CI
 
@@ -139,12 +221,17 @@ the change).
 - The project's own checks, each with a `[[fault]]` entry that the
   sign-off plants to see it fail: scan shift against the scan chain
   description, four-state reset, floorplan and routed-layout checks,
-  insertion delay, chain port registers and chain paths inside the block,
+  insertion delay and skew, chain port registers and chain paths inside the block,
   model ports and clock insertion against the block at every corner, the
   hand-off SDCs against the project's, the abutted pair through the models
   and flat with the models held within 10 ps of flat, and each abutted
   output's load against its neighbour's pin.
-- Hand-off views from `make handoff`, and the released ones in `handoff/`.
+- Hand-off views from `make handoff`, and the released ones in `handoff/`,
+  with the models built on the sign-off's extraction and compared with the
+  block on both the models' and the sign-off's own parasitics.
+- Release 1.1's clock tree and hold recovery: the targets above, the
+  clock check's skew and release targets, the power goal and
+  `make power_parts`.
 
 ## Open items
 
@@ -155,24 +242,23 @@ the change).
   line-buffer capture gate's enable. It cannot be seen at the ports, since
   what the term loads in reset is always overwritten before the capture
   register is read (review table, closure review).
-- The `clk` tree reaches its latest register at 335.8 ps against the
-  350 ps limit, taken midway between early and late arrival. With the
-  late derate it reads 361.4 ps, 11.4 ps over the limit.
-- 13,971 of the 54,542 routed cells are hold buffers: 6,719 added at the
-  clock tree stage, 231 in the shift-mode stage, 3,167 at global route,
-  1,810 at detailed route and 2,044 in the ECO (`scripts/hold_buffers.py`,
-  run 09). About 8,300 of them stand ahead of scan inputs. A scan hop
-  between two flops of one clock leaf needs none (5,236 of 5,238), while
-  5,292 of the 6,148 hops between leaves carry one to three, because the
-  chains are stitched by location before the tree is built. Reordering
-  each chain by clock leaf after the tree would remove most of them. This
-  was not done for 1.0.1.
+- Standard-cell power is 17.41 mW against 17.5 mW, 0.09 mW in hand. The
+  sign-off's table gives one figure for each instance, so the registers'
+  clock pin power is not split off in `make power_parts`; it was measured
+  once on release 1.0.1's build (about 4.5 mW).
+- The skew of 20.8 ps rests on the clock ECO of the routed block, which
+  made 94 early leaf drivers smaller and put 5 buffers ahead of early
+  leaves. The tree builder's own tree, routed, spread the sinks by 23 to
+  27 ps in the trials (run 10).
+- Hold at FF is +6.2 ps inside the block, into an SRAM write data pin,
+  where the flow repairs to 4 ps on its own extraction. The pair check
+  times the block inside the flat pair as well.
 - An event in the cycle of a STATUS clear cannot be told at the ports from
   one a cycle later, and the pass-through criterion assumes that the own
   path has no stall once its rows are in (review table).
-- The plan's M7 clock trunk was not built as such; the tree builder routes
-  the trunk on the clock layers M4 to M7, and the root buffer stands at the
-  clock pin (plan, Clock tree).
+- The plan's M7 clock trunk was not built and not tried in release 1.1; the
+  tree builder routes the trunk on the clock layers M4 to M7, and the root
+  buffer stands at the clock pin (plan, *Clock tree*).
 
 ## Documents
 
@@ -207,7 +293,7 @@ of the routed block, the scan shift and four-state reset simulations and
 the pair bench, builds the views and checks the hand-off SDCs against the
 project's, runs the sign-off command, which compares the views with
 `handoff/`, and then checks the views against the block and the abutted
-pair. It took 53 minutes in run 09 at 8 threads. `make handoff`
+pair. It took 60 minutes in run 11 at 8 threads. `make handoff`
 gathers the GDS, the abstract LEF, the SS, TT and FF Liberty models, the
 netlist, the sign-off's parasitics, the hand-off SDCs and the scan chain
 description in `build/handoff/` with a manifest, and `make release_views`
@@ -215,12 +301,15 @@ refreshes `handoff/`. Other targets: `make model`, `make vectors`,
 `make bench`, `make pair`, `make synth`, `make place`, `make check_routed`,
 `make scan_shift`, `make reset_x`, `make views`, `make check_views`,
 `make check_pair`, `make check_neighbour_load`, `make check_handoff_sdc`,
+`make view_parasitics`, `make check_views_signoff`, `make check_pair_signoff`,
 and `make release`, which runs the sign-off with its release bars on the
 last build after `make signoff SIGNOFF_FLAGS=--record`.
 `scripts/fifo_depth_sizes.sh` lays the block out at chosen FIFO depths,
 `scripts/exception_reach.tcl` lists the endpoints that each timing
-exception reaches, and `scripts/hold_buffers.py` counts the hold buffers
-of each layout stage.
+exception reaches, `scripts/hold_buffers.py` counts the hold buffers
+of each layout stage and sorts those of the routed netlist by what they
+feed (`--netlist`), and `make power_parts` splits the last sign-off's
+power into parts.
 
 `build/` is meant to be a link to a folder outside the checkout (under
 `/var/cache`), made by hand, so that clean runs and CI start empty.
