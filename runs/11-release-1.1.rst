@@ -67,6 +67,29 @@ the sign-off's own parasitics and gave the same figures (ports within
 6.29, 4.38 and 3.62 ps, insertion within 0.19 ps, the pair's models
 within 10 ps of flat). ``make signoff`` exited 0 after 60 minutes.
 
+Release run
+-----------
+
+``make release`` at ``633aba1``, which adds the documents and this
+record, on the same build, in 35 minutes::
+
+    PASS  rebuilt      11 of 11 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  goals        4 of 4 items passed
+    PASS  faults       14 of 14 items passed
+            clock_skew_wide: 'FAIL  clk skew'
+            clock_insertion_late: 'FAIL  clk insertion delay'
+            model_setup_arc_late: 'FAIL model ports TT'
+            model_insertion_late: 'FAIL model insertion FF'
+            model_hold_optimistic: 'FAIL pair models at most 10.0 ps more optimistic than flat'
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS sulafat_comp: 31 passed; not applicable: frozen, antenna, levels
+
+Its figures equal the record run's. Commit ``633aba1`` is release 1.1.
+CI (``.ci/run``) passed there in a fresh clone with an empty ``HOME`` in
+192 s, 6 passed and 0 failed, while the release run went on beside it.
+
 Hold buffers
 ------------
 

@@ -112,7 +112,7 @@ the sign-off's record check compares with.
      - 52.6% to 53.1% of 215.040 x 301.056 um
    * - `11 <11-release-1.1.rst>`_
      - ``7e9b031``
-     - SIGNOFF PASS (record and release); own checks and pair bench pass
+     - SIGNOFF PASS (record and release); own checks and pair bench pass; release 1.1 at ``633aba1``
      - +34.5
      - 0
      - +6.2

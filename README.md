@@ -18,14 +18,17 @@ north-west, and the logic of the north band.
 
 ## Release 1.1
 
-Release 1.1 is signed off by run 11. It recovers power and area in the
+Release 1.1 is commit `633aba1`, signed off by run 11. It recovers power and area in the
 clock tree and the hold repair of release 1.0.1, with the same RTL,
 outline, pins and layers. A clean `make signoff SIGNOFF_FLAGS=--record`
 in a fresh clone at commit `7e9b031` rebuilt the block to GDS, passed
 every one of the project's own checks and the pair bench, and the
 sign-off command gave **SIGNOFF PASS** (30 checks passed, nothing open).
-Commit `e91b3e3` records its figures (`runs/signoff.csv`). The commits
-after `7e9b031` change documents and run records only. `make handoff`
+Commit `e91b3e3` records its figures (`runs/signoff.csv`). `make
+release` at `633aba1` on the same build then gave **SIGNOFF PASS** under
+the release bars (31 checks passed, nothing open, the record compared, all
+fourteen faults caught, 35 minutes). The commits after `7e9b031` change
+documents and run records only. `make handoff`
 from that build gives the hand-off set, whose files, sizes and checksums
 are listed in the run record (`runs/11-release-1.1.rst`), and the views
 in `handoff/` equal what the layout builds. The trials behind each
@@ -195,10 +198,11 @@ compile):
 Alone at 4 threads the bench builds in 17 s. Run 09's record gives 41 to
 45 minutes for each of run 08's builds, and run 08's record 40 minutes for
 its bench build. In run 08 one C++ file of 10.9 MB, which held every test
-once more at each call, took most of each build. CI (`.ci/run`) took 184 s in a
-fresh clone at the release commit `229c8b7`, 209 s at `e046952` and 169 s
-at `d04edde`, against an aim of 20 minutes (1,583 s at `5c5a8f8` before
-the change).
+once more at each call, took most of each build. CI (`.ci/run`) took 192 s in a
+fresh clone at release 1.1's commit `633aba1`, with an empty `HOME` and
+the release run beside it (6 passed, 0 failed), and 184 s at release
+1.0.1's commit `229c8b7`, against an aim of 20 minutes (1,583 s at
+`5c5a8f8` before the change).
 
 ## Closed items
 
@@ -283,7 +287,7 @@ It runs the model's self-test and the sign-off's lock, design, bench, mutant
 and coverage checks beside the flow through global placement, then the
 equivalence of that netlist with the RTL, the early sign-off on the placed
 DEF and the floorplan and scan check side by side, and ends with a line
-`N passed, N failed`. It took 184 s in a fresh clone at commit `229c8b7`
+`N passed, N failed`. It took 192 s in a fresh clone at commit `633aba1`
 with an empty `HOME` (6 passed, 0 failed).
 
 `make signoff` rebuilds the block from a clean build to GDS (synthesis,
