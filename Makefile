@@ -24,6 +24,7 @@ include tb/bench.mk
 include flow/flow.mk
 include tests/tests.mk
 include views/views.mk
+include eco/eco.mk
 
 # sign-off
 SIGNOFF_FLAGS ?=

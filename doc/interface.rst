@@ -244,6 +244,11 @@ ignored, and a read of one returns 0.
      - STATUS
      - 9:0
      - status bits, below; a write clears each sticky bit written as 1
+   * - ``0x21``
+     - REVISION
+     - 15:0
+     - read only: major revision in bits 15:8, minor revision in bits 7:0;
+       a write is ignored
 
 Bits of a register that are not listed read as 0 and are ignored on write.
 
@@ -287,6 +292,11 @@ Bits of a register that are not listed read as 0 and are ignored on write.
      - sticky, core
      - a beat taken from the row stream had ``row_tlast`` on a beat other
        than beat 255 of its row, or beat 255 came without it (*Row framing*)
+   * - 7
+     - CHAIN_STALL
+     - sticky, core
+     - the blend held an upstream pixel while no own-layer pixel was ready
+       (*Chain stall*)
    * - 8
      - COMMIT_PENDING
      - live
@@ -301,6 +311,47 @@ issued at least 8 ``ring_clk`` cycles after the event. A clear of a core bit
 likewise takes effect within 8 ``ring_clk`` cycles after the last byte of
 the write. An event in the cycle of a clear sets the bit. A STATUS write is
 never dropped.
+
+REVISION reads ``0x0102`` in release 1.2 (major 1, minor 2). Release 1.1
+reads 0 at this address, as at any address that is not listed. Each bit of
+the code is driven by a tie cell of its own, with a tie cell of the
+opposite value placed beside it, so that a later revision can be set by a
+change of the metal layers alone.
+
+Chain stall
+~~~~~~~~~~~
+
+CHAIN_STALL tells the firmware that this instance held up its chain, for
+example because the row stream fell behind, since the lead of the chain on
+scanout rests on one pixel per cycle. The event is a ``clk`` cycle in which
+all of these hold:
+
+- the layer is enabled (the active CONTROL bit 0),
+- the frame's first own-layer pixel has been ready since the last frame
+  start or core reset,
+- the blend holds an upstream pixel, accepted at ``chain_in`` and not yet
+  blended or passed,
+- the downstream does not hold the blend, that is, the blend is not
+  waiting with a pixel in ``chain_out`` that ``chain_out_ready`` has not
+  taken and a second pixel in its elastic entry behind it,
+- no own-layer pixel is ready for the blend.
+
+These waits do not count: every wait before the frame's first own-layer
+pixel is ready (the own path filling its window after a frame start or a
+core reset, including old upstream pixels that wait to pass unblended),
+waits for the downstream, cycles in which the blend holds no upstream
+pixel, and every cycle while the layer is disabled. A pixel pair whose
+markers disagree sets MARKER_SLIP and not CHAIN_STALL. The bit reaches the
+ring and clears like the other core bits above.
+
+The own path of a warped layer delivers 1,024 pixels in 1,025 cycles in
+steady state, and fewer while its window is still filling after the
+frame's first pixel. An upstream that offers a pixel in every cycle from
+the start of the frame therefore sets CHAIN_STALL even with the row stream
+at full rate, within the throughput of *Throughput*. An upstream that
+starts its frame once the window is full and leaves an idle cycle in each
+line is never held by an own path that keeps up, and the bit stays clear.
+A row stream that falls behind sets it.
 
 Commit and frame start
 ~~~~~~~~~~~~~~~~~~~~~~
