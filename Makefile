@@ -16,6 +16,8 @@ help:
 	@echo "make ci         what CI runs"
 	@echo "make signoff    rebuild everything and run the sign-off"
 	@echo "make release    the release bars on that build"
+	@echo "make eco        the ECO of release 1.2 on the routed block of release 1.1"
+	@echo "make handoff    the hand-off set of the ECO'd block"
 	@echo "make power_parts standard-cell power of the last sign-off in parts"
 
 include tools/tools.mk
@@ -28,21 +30,30 @@ include eco/eco.mk
 
 # sign-off
 SIGNOFF_FLAGS ?=
-# The block is rebuilt from synthesis to GDS, the project's own checks of the routed block and the
-# pair bench run, the views are made for the sign-off to compare with the committed ones, and then
-# the sign-off command runs. Every part runs even when an earlier one fails.
+# Release 1.1's block is rebuilt from synthesis to GDS and checked, and the ECO of release 1.2 runs on
+# its routed database. The base block's sign-off runs beside the ECO's layout and checks; the ECO'd
+# block's sign-off follows it, since both record into one file. Every part runs even when an earlier
+# one fails.
+BASE_CHECKS := check_routed scan_shift reset_x pair views check_handoff_sdc
+BASE_AFTER := check_views check_pair check_views_signoff check_pair_signoff power_parts
+ECO_BEFORE := eco_check_routed eco_scan_shift eco_reset_x eco_pair eco_views eco_check_handoff_sdc
+ECO_AFTER := eco_check_views eco_check_pair eco_check_views_signoff eco_check_pair_signoff eco_power_parts
+SIGNOFF_LOG := $(BUILD)/signoff_base.log
+run_checks = for check in $(1); do echo "== $$check"; $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; done
 .PHONY: signoff
 signoff:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(BENCH_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(BENCH_DIR) $(ECO_DIR)
 	$(MAKE) --no-print-directory gds
 	@status=0; \
-	for check in check_routed scan_shift reset_x pair views check_handoff_sdc; do \
-		echo "== $$check"; $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
-	done; \
-	signoff run -j 8 $(SIGNOFF_FLAGS) signoff/sulafat_comp.toml || status=1; \
-	for check in check_views check_pair check_views_signoff check_pair_signoff; do \
-		echo "== $$check"; $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
-	done; \
+	$(call run_checks,$(BASE_CHECKS)); \
+	{ status=0; signoff run -j 8 $(SIGNOFF_FLAGS) signoff/sulafat_comp.toml || status=1; \
+	  $(call run_checks,$(BASE_AFTER)); exit $$status; } > $(SIGNOFF_LOG) 2>&1 & base=$$!; \
+	echo "== release 1.1's sign-off in the background, log $(SIGNOFF_LOG)"; \
+	echo "== eco"; $(MAKE) --no-print-directory eco_gds || { status=1; echo "FAILED: eco"; }; \
+	$(call run_checks,$(ECO_BEFORE)); \
+	wait $$base || status=1; cat $(SIGNOFF_LOG); \
+	signoff run -j 8 $(SIGNOFF_FLAGS) signoff/sulafat_comp_eco.toml || status=1; \
+	$(call run_checks,$(ECO_AFTER)); \
 	exit $$status
 
 # the sign-off's release bars, on the build of the last make signoff, after its figures are recorded
@@ -50,19 +61,26 @@ signoff:
 # their own
 .PHONY: release
 release:
-	signoff run -j 8 --release --out $(BUILD)/signoff/release signoff/sulafat_comp.toml
+	@status=0; \
+	signoff run -j 8 --release --out $(BUILD)/signoff/release signoff/sulafat_comp.toml || status=1; \
+	signoff run -j 8 --release --out $(BUILD)/signoff/release_eco signoff/sulafat_comp_eco.toml || status=1; \
+	exit $$status
 
 # standard-cell power of the last sign-off's workload in parts
 POWER_PARTS_FLAGS ?=
+POWER_TABLE ?= $(BUILD)/signoff/sulafat_comp/power/instances.tsv
+POWER_CSV ?= $(BUILD)/signoff/power_parts.csv
 .PHONY: power_parts
 power_parts:
-	$(PYTHON) scripts/power_parts.py --table $(BUILD)/signoff/sulafat_comp/power/instances.tsv \
-		--def $(FLOW_DIR)/finish.def --csv $(BUILD)/signoff/power_parts.csv $(POWER_PARTS_FLAGS)
+	$(PYTHON) scripts/power_parts.py --table $(POWER_TABLE) --def $(FLOW_DIR)/finish.def --csv $(POWER_CSV) $(POWER_PARTS_FLAGS)
 
-# hand-off set for chip integration, from the routed block and its sign-off parasitics
+# hand-off set for chip integration, from the ECO'd block of release 1.2 and its sign-off parasitics
 HANDOFF_DIR ?= $(BUILD)/handoff
-.PHONY: handoff
-handoff: gds views
+.PHONY: handoff handoff_block
+handoff: eco_gds eco_views
+	$(ECO_MAKE) handoff_block HANDOFF_DIR=$(HANDOFF_DIR)
+
+handoff_block:
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/spef
 	cp $(FLOW_DIR)/sulafat_comp.gds $(FLOW_DIR)/finish.v $(HANDOFF_DIR)/

@@ -343,6 +343,35 @@ again. A write that arrives between a commit and its acknowledge is
 dropped with WRITE_DROPPED, so the controller waits for COMMIT_PENDING to
 fall before the next write.
 
+Status and revision
+-------------------
+
+Release 1.2 adds two registers that the firmware reads over the ring.
+
+REVISION (``0x21``) reads ``0x0102``, major revision 1 and minor revision
+2, and release 1.1 reads 0 there. A controller that serves both releases
+reads REVISION once after the ring reset and takes 0 for release 1.1.
+A write to it is ignored. The sixteen bits come from tie cells, each with
+a spare tie cell of the other value beside it, so that a later revision
+can be set by a change of the metal layers alone.
+
+CHAIN_STALL (STATUS bit 7) is set when the instance held its chain: with
+the layer enabled, the blend held an upstream pixel in a cycle in which no
+own-layer pixel was ready, once the frame's first own-layer pixel had been
+ready (interface specification, *Chain stall*). The lead of a chain on
+scanout rests on one pixel per cycle, so a bit that is set tells the
+firmware which instance slowed its chain, for example because its row
+stream fell behind. The own path of a warped layer delivers 1,024 pixels
+in 1,025 cycles, and fewer while its window fills in a frame's first
+lines, so with the chain's first source sending a pixel in every cycle
+from the frame start the bit is set in every frame while the throughput
+stays within the specification's 0.95. The firmware therefore judges it
+against the chain's own timing: it clears the bit with a STATUS write of
+bit 7, which takes effect within 8 ``ring_clk`` cycles of the write's last
+byte, and reads it again after the lines it watches. A read issued 8
+``ring_clk`` cycles after an event shows it, and an event in the cycle of
+the clear leaves the bit set.
+
 Row stream source
 -----------------
 

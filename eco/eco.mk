@@ -12,7 +12,7 @@ ECO_PATCHES := eco/rtl.patch eco/bench.patch
 ECO_BASE_TREE := $(shell git ls-files rtl tb model tests 2> /dev/null) design.json
 ECO_SIGNOFF := $(BUILD)/signoff/sulafat_comp_eco
 
-.PHONY: eco_source eco_synth eco eco_gds eco_checks eco_signoff FORCE
+.PHONY: eco_source eco_synth eco eco_gds eco_power_parts eco_release_views FORCE
 
 # content stamps, as for the base flow
 define eco_stamp
@@ -40,3 +40,36 @@ $(ECO_SYNTH)/sulafat_comp.v: $(ECO_STAMPS)/synth.sha | $(ECO_DIR)/design.json
 	@mkdir -p $(ECO_SYNTH)
 	$(SYNTHESIZE) $(ECO_SYNTH) $(ECO_RTL) > $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(ECO_SYNTH)/synth.log
+
+# the project's own checks on the ECO'd block
+# The targets of the base block run again with the ECO's folders. The routed database is named as an
+# old file, so that none of them starts a stage of the base flow in the ECO's folder.
+ECO_BENCH_CELLS := $(addprefix $(ECO_SRC)/tb/cells/,ICGx1_ASAP7_75t_L.sv TIEHIx1_ASAP7_75t_L.sv TIELOx1_ASAP7_75t_L.sv)
+ECO_PAIR_BENCH := $(addprefix $(ECO_SRC)/tb/,sulafat_tb_pkg.sv clock_reset.sv ring_agent.sv row_source.sv upstream_source.sv \
+	downstream_sink.sv chain_checker.sv pair_tb.sv)
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_VIEWS) TESTS_DIR=$(ECO_DIR)/tests \
+	BENCH_DIR=$(ECO_DIR)/bench SIGNOFF_PARASITICS=$(ECO_SIGNOFF)/parasitics NETLISTS=$(ECO_FLOW)/finish.v \
+	TEST_RTL="$(ECO_RTL) $(MACRO_MODELS) $(ECO_BENCH_CELLS)" BENCH_RTL="$(ECO_RTL) $(MACRO_MODELS) $(ECO_BENCH_CELLS)" \
+	BENCH_PAIR="$(ECO_PAIR_BENCH)" -o $(ECO_FLOW)/finish.odb -o $(ECO_FLOW)/scan_swap.def
+
+ECO_CHECKS := check_routed scan_shift reset_x pair views check_handoff_sdc check_views check_pair check_views_signoff \
+	check_pair_signoff check_neighbour_load view_parasitics
+.PHONY: $(addprefix eco_,$(ECO_CHECKS))
+$(addprefix eco_,$(ECO_CHECKS)): eco_source
+	@test -f $(ECO_FLOW)/finish.odb || { echo "$@: no ECO'd block in $(ECO_FLOW): run make eco"; exit 1; }
+	$(ECO_MAKE) $(@:eco_%=%)
+
+# CI: the ECO configuration's design, bench, mutant and coverage checks beside the base's
+CI_BESIDE += signoff_eco_design
+CI_CHECKS := $(CI_BESIDE) $(CI_FLOW) $(CI_PLACED)
+.PHONY: signoff_eco_design
+signoff_eco_design: eco_source
+	signoff run -j $(SIGNOFF_CORES) signoff/sulafat_comp_eco.toml --only lock,design,bench,mutants,coverage \
+		--out $(BUILD)/signoff/ci_eco
+
+eco_power_parts:
+	$(ECO_MAKE) power_parts POWER_TABLE=$(ECO_SIGNOFF)/power/instances.tsv POWER_CSV=$(BUILD)/signoff/power_parts_eco.csv
+
+# the views that handoff/ holds are the ECO'd block's
+eco_release_views: eco_source
+	$(ECO_MAKE) release_views

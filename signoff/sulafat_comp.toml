@@ -71,11 +71,31 @@ workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 
-# 17.5 mW of standard cells, 10% below run 09's 19.4 mW, with run 09's 29.94 mW of SRAM Liberty
-# power and the specification's 54 mW for the SRAMs
+# release 1.1's target of 17.5 mW of standard cells, with the SRAMs' 29.94 mW of Liberty power in run 09
+# and the specification's 54 mW for the SRAMs
 [[goal]]
 figure = "power_mw"
 max = 101.44
+
+# release targets that the sign-off measures: setup at SS in the functional mode and the routed
+# standard cells (taps, fill and decaps aside)
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.030
+
+[[goal]]
+figure = "placed_cells"
+max = 50000
+
+# release 1.1's clock targets as the sign-off measures them: the latest clock arrival at SS, within the
+# nominal insertion target of 315 ps, and the skew over the registers
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.315
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.025
 
 [[fault]]
 name = "scan_enable_tied_low"
@@ -180,19 +200,3 @@ command = "make check_handoff_sdc"
 says = "FAIL hand-off sdc func FF"
 needs = ["build/flow/finish.odb", "build/flow/finish.spef", "build/views/sulafat_comp.v", "build/views/sulafat_comp_*.lib", "build/views/sulafat_comp_*.spef", "build/views/sulafat_comp_*.sdc", "build/views/sdc/*"]
 release = true
-
-[[rebuilt]]
-committed = "handoff/sulafat_comp.lef"
-built = "build/views/sulafat_comp.lef"
-
-[[rebuilt]]
-committed = "handoff/sulafat_comp_*.lib"
-built = "build/views/sulafat_comp_*.lib"
-
-[[rebuilt]]
-committed = "handoff/sulafat_comp_scan.txt"
-built = "build/views/sulafat_comp_scan.txt"
-
-[[rebuilt]]
-committed = "handoff/sulafat_comp_*.sdc"
-built = "build/views/sulafat_comp_*.sdc"
