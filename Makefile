@@ -27,6 +27,7 @@ include flow/flow.mk
 include tests/tests.mk
 include views/views.mk
 include eco/eco.mk
+include scripts/hold_margins.mk
 
 # sign-off
 SIGNOFF_FLAGS ?=
@@ -34,9 +35,9 @@ SIGNOFF_FLAGS ?=
 # its routed database. The base block's sign-off runs beside the ECO's layout and checks; the ECO'd
 # block's sign-off follows it, since both record into one file. Every part runs even when an earlier
 # one fails.
-BASE_CHECKS := check_routed scan_shift reset_x pair views check_handoff_sdc
+BASE_CHECKS := check_routed hold_buffers scan_shift reset_x pair views check_handoff_sdc
 BASE_AFTER := check_views check_pair check_views_signoff check_pair_signoff power_parts
-ECO_BEFORE := eco_check_routed eco_scan_shift eco_reset_x eco_pair eco_views eco_check_handoff_sdc
+ECO_BEFORE := eco_check_routed eco_hold_buffers eco_scan_shift eco_reset_x eco_pair eco_views eco_check_handoff_sdc
 ECO_AFTER := eco_check_views eco_check_pair eco_check_views_signoff eco_check_pair_signoff eco_power_parts
 SIGNOFF_LOG := $(BUILD)/signoff_base.log
 run_checks = for check in $(1); do echo "== $$check"; $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; done
@@ -73,6 +74,11 @@ POWER_CSV ?= $(BUILD)/signoff/power_parts.csv
 .PHONY: power_parts
 power_parts:
 	$(PYTHON) scripts/power_parts.py --table $(POWER_TABLE) --def $(FLOW_DIR)/finish.def --csv $(POWER_CSV) $(POWER_PARTS_FLAGS)
+
+# hold buffers of the routed block against release 1.1's target
+.PHONY: hold_buffers
+hold_buffers:
+	$(PYTHON) scripts/hold_buffers.py --flow $(FLOW_DIR) --netlist $(FLOW_DIR)/finish.v finish
 
 # hand-off set for chip integration, from the ECO'd block of release 1.2 and its sign-off parasitics
 HANDOFF_DIR ?= $(BUILD)/handoff

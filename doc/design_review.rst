@@ -656,3 +656,122 @@ was reproduced on the release 1.0.1 build. The RTL did not change.
        simulator and the view timing in the layout tool were tried and
        kept where they were, for the reasons in the log excerpts.
      - ``tools/README.rst``, ``tools/log_excerpts.rst``.
+
+Review of release 1.1
+---------------------
+
+Release 1.1 was read again against its build, its scripts and its run
+records before the ECO of release 1.2. Each finding was reproduced on the
+release 1.1 build. The RTL, constraints and flow of release 1.1 are
+locked, so the fixes are measurements, checks, documents and open items,
+and a change of margin in the flow waits for a later base release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - Q1
+     - major
+     - The hold margin of 4 ps on extracted wires came from trial E1, an
+       SLVT tree without leaf sizing, and the README called it the largest
+       amount by which the flow's extraction reads hold above the
+       sign-off's. The 0 ps at the clock tree and at global route rested
+       on no measurement. On release 1.1's block the routed repair read up
+       to 4.59 ps above the sign-off on endpoints within 20 ps of zero
+       (3.91 ps on register paths). SRAM write data did not read 35 ps
+       worse on extracted wires: global route had padded 1,287 narrow
+       endpoints with 1,098 hold buffers, and detailed routing read
+       +7.06 ps and added none.
+     - ``make hold_margins`` times each repair stage on the parasitics
+       it used and the final block on the sign-off's extraction, endpoint
+       by endpoint, and prints per stage how many endpoints the stage read
+       higher and by how much. The documents quote its figures. The
+       margins of the locked flow are an open item.
+     - ``make hold_margins`` on release 1.1's build and in the release
+       run of 1.2.
+   * - Q2
+     - major
+     - Nothing failed on release 1.1's targets of at most 6,985 hold
+       buffers and 17.5 mW of standard-cell power. The hold buffer count
+       and ``make power_parts`` printed their figures and passed whatever
+       they were.
+     - Both scripts take the target as an option with the release value,
+       print a line ``PASS`` or ``FAIL`` that names it, and exit 1 over
+       it. Fault ``hold_buffers_over_target`` adds 4,400 hold buffers to
+       the routed DEF, and fault ``standard_cell_power_over_target`` adds
+       0.2 mW to the clock root in the sign-off's power table.
+     - ``scripts/hold_buffers.py``, ``make power_parts``, both faults in
+       the release run of 1.2.
+   * - Q3
+     - minor
+     - The plan described a tree that the scripts do not build: about 370
+       leaves made smaller, where every tree buffer is sized, leaves
+       first, down to ``BUFx4`` (418 buffers in run 11), and a routed ECO
+       that puts buffers ahead of leaves more than 21 ps early, where it
+       uses a 19 ps window, makes drivers smaller first, down to
+       ``BUFx2``, and bounds the sink slew at 78 ps at SS. The FIFO sizing
+       quoted run 09's hold buffers.
+     - The plan's *Clock tree* is written again from the scripts, with
+       the budget of insertion, skew and slew and run 11's figures, and
+       the FIFO sizing quotes run 11's 2,602 hold buffers.
+     - The plan, *Clock tree*.
+   * - Q4
+     - minor
+     - The clock ECO tries each early leaf alone and makes all its changes
+       together, times a buffer ahead of sinks on the router's own
+       estimate of the new nets, routes the whole parent net of a resized
+       driver again, and does not time its changes after they are routed.
+       On run 11's block 70 clock pins read up to 79.9 ps at SS behind
+       drivers that it made ``BUFx4``, over its 78 ps bound. The tree
+       sizing checks a smaller upper buffer's slew only at the pins it
+       drives.
+     - Listed as open items, since the flow of release 1.1 is locked.
+       The sign-off read 53.5 ps of clock slew at TT and 23.2 ps of skew
+       in run 11, within 60 ps and 25 ps.
+     - README, *Open items*; the sign-off's clock check and skew goal in
+       the release run of 1.2.
+   * - Q5
+     - minor
+     - Figures in the README had no record in run 11: the SLVT share of
+       3.2%, the pair slacks of 558.5, 558.9 and 67.1 ps, the 2,514
+       slacks of the hand-off SDC comparison, and the hold buffer and
+       power part tables, which equal trial E21 from before the slew
+       bound of commit ``8408ed4``. Run again on release 1.1's build, each
+       came out as quoted.
+     - Each is recorded from the release run of 1.2, for the base block
+       and for the ECO'd block.
+     - Release run of 1.2 and its record.
+   * - Q6
+     - major
+     - Release targets that nothing failed on: setup at least +30 ps,
+       at most 6,985 hold buffers, at most 50,000 routed standard cells
+       and at most 17.5 mW of standard-cell power.
+     - Goals for the functional setup slack at SS and the routed cell
+       count in both sign-off configurations, and the targets of the two
+       scripts (Q2).
+     - The sign-off's goals check, the release run of 1.2.
+   * - Q7
+     - minor
+     - The hold of +6.2 ps at FF ends at an SRAM write data pin, whose
+       hold time comes from the macro's typical-only view, yet it was
+       quoted as a measured figure.
+     - The figure is marked an estimate, as every figure that passes
+       through the SRAMs.
+     - README, *Targets and results*.
+   * - Q8
+     - minor
+     - Release 1.1's architecture changes had no review row: the copies
+       of wide clock gates, the scan chains stitched again by clock leaf,
+       and the clock tree by level.
+     - Each is reviewed with the check that covers it: the gate copies
+       keep the gate's enable, test enable and clock and run in the
+       sign-off's gate-level runs, the chains are shifted on the routed
+       netlist against their description, and the tree stands in the
+       plan with its budget.
+     - ``make scan_shift``, ``make check_routed``, the sign-off's
+       gate-level and clock checks in the release run of 1.2.

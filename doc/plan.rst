@@ -163,11 +163,13 @@ against the chain:
      - 54,264
 
 The depth is 48, whose 47,193 cells after the clock tree lie nearest the
-estimate. Routing and its repairs add 6,300 to 7,100 cells at every depth,
-most of them hold buffers, which the estimate did not count. The routed
-block of run 09 holds 13,971 hold buffers in all, about 8,300 of them
-ahead of scan inputs. No function
-is added to close the gap. The locked ceiling is 100,000 cells.
+estimate. Routing and its repairs added 6,300 to 7,100 cells at every
+depth in run 08, most of them hold buffers, which the estimate did not
+count. Since the scan chains are stitched again by clock leaf and hold is
+repaired with the kit's hold cells, the routed block of run 11 holds
+43,120 cells (taps and fill aside), of them 2,602 hold buffers, 254 of
+these ahead of scan inputs (13,971 and 8,743 in run 09). No function is
+added to close the gap. The locked ceiling is 100,000 cells.
 
 The own-layer path runs from span setup through the perspective stage,
 the fetch and the filter into the pixel FIFO. It runs ahead of the blend
@@ -548,13 +550,16 @@ block M1 to M4 and dissipate most of the power.
 Clock tree
 ----------
 
-The ``clk`` tree serves 11,500 flip-flops, of which about 10,000 stand
-behind 121 clock gates, and the ten SRAM clock pins. Its latency and
-skew are set by the gated branches, because the tree builder balances
-every sink against the slowest branch below a gate. The tree is built by
-``flow/cts.tcl`` with ``flow/clock_gates.tcl``, ``flow/clock_leaves.tcl``
-and ``flow/scan_order.tcl``, and finished on the routed block by
-``flow/eco.tcl``.
+The ``clk`` tree serves 10,917 sinks: 10,907 flip-flops, 10,223 of them
+behind the 121 clock gates of the netlist and their copies, and the ten
+SRAM clock pins. Its latency and skew are set by the gated branches,
+because the tree builder balances every sink against the slowest branch
+below a gate. The tree is built by ``flow/cts.tcl`` with
+``flow/clock_gates.tcl``, ``flow/clock_leaves.tcl`` and
+``flow/scan_order.tcl``, and finished on the routed block by the clock ECO
+of ``flow/eco.tcl``. The ``ring_clk`` tree serves the 597 flip-flops of
+the ring interface and the ring side of the crossings, has no clock gate,
+and is built and sized in the same steps.
 
 .. list-table::
    :header-rows: 1
@@ -568,103 +573,178 @@ and ``flow/scan_order.tcl``, and finished on the routed block by
      - The root drives the trunk itself, so the chip's driver sees
        about 2 fF at the pin and no wire.
    * - trunk and branches
-     - ``BUFx16f`` and ``BUFx12f``, on M5 to M7 under the builder's
-       non-default rule
+     - The builder's ``BUFx16f`` and ``BUFx12f``, routed on M4 to M7.
+       The tree sizing makes some of them ``BUFx4`` to ``BUFx8``.
      - The trunk runs north from the pin between the centre bank columns
-       and branches east and west in the channels. Smaller cells drove
-       the 280 um trunk with slews near 100 ps.
+       and branches east and west in the channels. Smaller cells in the
+       builder's list drove the 280 um trunk with slews near 100 ps.
    * - clock gates
      - ``ICGx1``, one copy for each 60 um part of a wide gate's
        registers
      - A gate stands among its registers, so the tree below it is one or
        two levels deep.
    * - leaves
-     - ``BUFx4`` to ``BUFx12f``, clusters of up to about 30 sinks
-     - The builder aims at 60 ps of slew at the register pins with
-       ``BUFx12f`` leaves. Each leaf is then given the smallest buffer
-       that keeps that slew and stays 8 ps clear of the latest sink.
+     - ``BUFx12f`` from the builder, made ``BUFx4``, ``BUFx6f`` or
+       ``BUFx8`` by the tree sizing where slew and timing allow. The
+       clock ECO makes early leaf drivers smaller still, down to
+       ``BUFx2``, or puts a buffer ahead of their sinks.
+     - Most clusters need far less drive than the builder's leaf cell,
+       and the leaves held 2.8 of the tree's 3.8 mW in trial E5
+       (run 10).
 
 All tree cells are LVT. An SLVT tree took 40 ps off the latency, which
 the targets did not need, and cost 0.3 mW more in the tree (run 10).
 Before routing, the flow estimates clock wires with the RC of M5. The
 plan's M7 trunk over the centre macros was not built as a trunk of its
 own, and was not tried in release 1.1. The builder routes the trunk and
-the other upper levels with its non-default rule on M4 to M7, outside
-the M7 tracks that the block keeps free, and the latency target is met
-without a trunk of its own.
+the other upper levels on M4 to M7, outside the M7 tracks that the block
+keeps free, and the latency target is met without a trunk of its own.
+
+The builder uses ``BUFx12f`` and ``BUFx16f`` alone, with ``BUFx16f`` at
+the root and ``BUFx12f`` on each cluster of sinks, no inverters, a slew
+aim of 60 ps and a skew bound of 20 ps. With ``BUFx4`` and ``BUFx8`` in
+its list, a ``BUFx8`` drove the trunk with a slew of 100 ps, and the
+latest register came at 350 ps when routed. At a slew aim of 75 ps the
+levels differed by up to 15 ps, and the routed skew was 42.7 ps against
+27.8 ps at 60 ps (run 10). After the tree is built, the root buffer of
+each clock is moved beside its pin.
 
 The row refill's clock gates each feed 128 to 268 registers that lie
 between the line-buffer columns they write, over about 120 x 140 um.
 With one gate each, the tree below it took four levels, and these
-registers were the latest of the clock by about 10 ps. A gate whose
-registers span more than 60 um is therefore copied before the tree is
-built, once for each part of a grid of at most 60 um that holds eight or
-more of its registers, and each copy is placed among its own registers.
-Every copy takes the gate's enable, test enable and clock, so the
-function is that of the single gate. The perspective stages and the
-texel fetch queue get one copy each, the row refill's gates one or two.
-A grid of 40 um gave 48 copies and a wider spread (run 10).
+registers were the latest of the clock by about 10 ps. A gate that feeds
+16 registers or more, spread over more than 60 um, is therefore copied
+before the tree is built, once for each part of a grid of at most 60 um
+that holds eight or more of its registers. Smaller parts join the
+nearest large one, the gate keeps the part nearest to it, and each copy
+is placed among its own registers. Every copy takes the gate's enable,
+test enable and clock, so the function is that of the single gate. The
+perspective stages and the texel fetch queue get one copy each, the row
+refill's gates one or two, 23 copies in all. A grid of 40 um gave 48
+copies and a wider spread (run 10).
 
-The builder's leaves are ``BUFx12f`` throughout, and the leaves held a
-third of the tree's power. Most clusters need far less drive, so after
-the tree is built each leaf takes the smallest of ``BUFx4``, ``BUFx6f``
-and ``BUFx8`` that keeps the slew at its sinks within 60 ps at SS and no
-sink within 8 ps of the clock's latest sink. About 370 leaves become
-smaller, and the tree is balanced again.
+Once the tree stands, every buffer of it is made as small as its loads
+allow, the leaves first and then the buffers above them. A buffer that
+is still a ``BUFx12f`` or ``BUFx16f`` takes the first of ``BUFx4``,
+``BUFx6f`` and ``BUFx8`` at which the slew at the pins it drives stays
+within 60 ps at SS, and no register or SRAM clock pin below it comes
+within 8 ps of the clock's latest sink as it stood before the sizing.
+For a buffer above the leaves, the pins it drives are the inputs of the
+next buffers, so its slew is checked there and not at the registers
+further down. The tree is then balanced again within 20 ps. In run 11
+the sizing made 418 buffers smaller: 377 became ``BUFx6f``, 25
+``BUFx8`` and 16 ``BUFx4``.
 
 The SRAM clock pins are ordinary sinks of the register tree and count in
 the skew. When they were taken off before the tree and joined to its
 leaves afterwards, they were clocked about 40 ps after the latest
 register, and the skew rose from 35 to 59 ps (run 03).
 
-Routing spreads the sinks by a few ps more than the builder's estimate,
-to about 27 ps. On the routed block the clock ECO therefore gives every
-leaf whose earliest sink comes more than 21 ps before the latest sink a
-buffer ahead of its sinks, the smallest that lifts it past that point
-without bringing a sink within 1 ps of the latest. The latest sink is
-never moved. About 80 leaves take such a buffer.
+Routing spreads the sinks by a few ps more than the builder's estimate.
+The clock ECO therefore times the routed block on the flow's extraction
+at SS, with each arrival taken midway between the early and the late
+edge, and takes every leaf whose earliest sink comes more than 19 ps
+before the latest sink of ``clk``, SRAM clock pins included. No change
+may bring a sink later than 1 ps before the latest sink, a leaf of chain
+port registers must stay within 7 ps after the mean arrival, and no
+change may take the slew at a sink past 78 ps at SS. Each such leaf's
+driver is first made smaller, one size at a time from its own size down
+to ``BUFx2``, until its sinks are lifted past the window, which also
+saves power. The sizes stop at the first one that takes a sink past the
+slew bound. Where no smaller driver lands the leaf inside the window,
+the smallest buffer that does is put ahead of the leaf's sinks, or else
+the one that lifts it most. Each leaf is tried on its own with the rest
+of the tree unchanged, and the chosen changes are then made together,
+legalized and routed again. In run 11, 99 leaves had a sink before the
+window. Their drivers became ``BUFx4`` on 77 leaves, ``BUFx8`` on 15 and
+``BUFx2`` on 2, and five leaves took a buffer ahead of their sinks
+(three ``BUFx12f``, one ``BUFx6f`` and one ``BUFx3``). The 6 ps between
+the window and the skew target cover the routing of these changes and
+the hold repair after them, which moved sinks by up to 3 ps in the
+trials (run 10).
+
+The sign-off limits the clock pin slew to 60 ps at TT. The same pins
+read 1.39 times as much at SS as at TT on this block, so the ECO's
+78 ps at SS stands for about 56 ps at TT. The first release build of
+1.1, whose ECO had no slew bound, failed the sign-off's clock check on
+33 register clock pins at up to 66.7 ps at TT, behind leaf drivers that
+the ECO had made ``BUFx4`` (run 10).
 
 Scan chains are stitched again once the tree stands (*Test and clock
 gating*), so that a scan hop between leaves goes from a later to an
 earlier leaf and needs no hold buffer.
 
-The budget of the tree at SS, taken at the nominal arrival with the
-constraints' driver at the pin, is:
+The routed tree of run 11 holds 588 buffers, 110 above the leaves and
+478 leaves. The leaves drive a median of 21 sinks and at most 64. The
+budget of the tree at SS, taken at the nominal arrival with the
+constraints' driver at the pin (midway between the early and the late
+edge), and the figures of run 11, are:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 46 24 30
 
-   * - Part
+   * - Figure
      - Budget
-     - Note
-   * - pin and root
-     - 25 ps
-     - root beside the pin, about 21 fF of trunk
-   * - trunk and branches
-     - 140 ps
-     - three or four levels
-   * - clock gate
-     - 35 ps
-     - a gate copy among its registers
-   * - below the gate and the leaf
-     - 95 ps
-     - one or two levels and the leaf
-   * - latest register
-     - 295 ps
-     - release target 315 ps, limit 350 ps with the late derate
-   * - skew
-     - 25 ps
-     - latest less earliest register or SRAM clock pin
+     - Run 11
+   * - ``clk`` insertion, nominal, latest register or SRAM clock pin
+     - 315 ps (release target)
+     - 293.2 ps
+   * - ``clk`` insertion with the late derate
+     - 350 ps (specification)
+     - 318.6 ps
+   * - ``ring_clk`` insertion, nominal and with the late derate
+     - 315 ps and 350 ps
+     - 203.4 ps and 218.7 ps
+   * - ``clk`` skew, latest less earliest sink, SRAM clock pins included
+     - 25 ps, of which the clock ECO's window takes 19 ps
+     - 20.8 ps
+   * - ``clk`` latency and skew by the sign-off's own measure
+     - 315 ps and 25 ps (goals)
+     - 283.1 ps and 23.2 ps
+   * - slew at the sinks, estimated, as the builder and the tree sizing
+       aim
+     - 60 ps at SS
+     - 59.8 ps, estimated after the sizing and balancing
+   * - slew at the sinks after a clock ECO change, flow's extraction
+     - 78 ps at SS
+     - 79.9 ps once the changes were routed, on 70 pins over 78 ps
+   * - clock pin slew at TT, the sign-off's extraction
+     - 60 ps (sign-off)
+     - 53.5 ps
+
+The latest ``clk`` sink of run 11 is a register of the row refill's
+queue, below a copy of its clock gate. Its nominal arrival builds up as
+follows on the flow's extraction, against 272.4 ps at the earliest sink:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part of the path
+     - Delay
+     - Arrival
+   * - pin and root (``BUFx16f``)
+     - 25.9 ps
+     - 25.9 ps
+   * - four levels above the gate (``BUFx12f``, ``BUFx12f``,
+       ``BUFx16f``, ``BUFx12f``)
+     - 188.0 ps
+     - 213.9 ps
+   * - clock gate copy
+     - 33.8 ps
+     - 247.7 ps
+   * - one ``BUFx16f`` below the gate, and the wire to the register
+     - 45.5 ps
+     - 293.2 ps
 
 The chain port registers on the west and east edges are clocked within
 10 ps of the tree's mean arrival, so that the abutted pair keeps its hold
-margin. A clock ECO on the routed block can delay a leaf that clocks a
-chain port register more than 8 ps before the mean, by a buffer ahead of
-the leaf's driver or ahead of the port registers alone.
-
-The ``ring_clk`` tree is small, from the same cells, and serves the ring
-interface and the ring side of the crossing.
+margin. After the leaf changes the clock ECO can delay a leaf that clocks
+a chain port register more than 8 ps before the mean, by a buffer ahead
+of the leaf's driver or ahead of the port registers alone. Run 11 needed
+none, and its chain port registers lay between 5.7 ps before and 2.6 ps
+after the mean.
 
 Budgets
 =======
@@ -824,8 +904,10 @@ In run 04 the first level of the tree was a ``BUFx8`` that drove the
 280 um trunk with a slew of 77.6 ps at its output, and the tree builder
 had put the root buffer 110 um from the pin in the west channel. The latest
 sink was a refill register, not a mesh SRAM. The last column is the tree
-described under `Clock tree`_, measured on the routed block by the flow's
-own report after run 04. The Liberty model
+as it was fixed after run 04, with its root beside the pin and
+``BUFx12f`` and ``BUFx16f`` alone, measured on the routed block by the
+flow's own report. The tree of release 1.1 and its figures of run 11 are
+under `Clock tree`_. The Liberty model
 of run 04 gives 288.6 to 340.2 ps from its ``clk`` pin at SS, and
 186.1 to 206.0 ps from its ``ring_clk`` pin.
 

@@ -52,7 +52,7 @@ ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_VIE
 	TEST_RTL="$(ECO_RTL) $(MACRO_MODELS) $(ECO_BENCH_CELLS)" BENCH_RTL="$(ECO_RTL) $(MACRO_MODELS) $(ECO_BENCH_CELLS)" \
 	BENCH_PAIR="$(ECO_PAIR_BENCH)" -o $(ECO_FLOW)/finish.odb -o $(ECO_FLOW)/scan_swap.def
 
-ECO_CHECKS := check_routed scan_shift reset_x pair views check_handoff_sdc check_views check_pair check_views_signoff \
+ECO_CHECKS := check_routed hold_buffers scan_shift reset_x pair views check_handoff_sdc check_views check_pair check_views_signoff \
 	check_pair_signoff check_neighbour_load view_parasitics
 .PHONY: $(addprefix eco_,$(ECO_CHECKS))
 $(addprefix eco_,$(ECO_CHECKS)): eco_source

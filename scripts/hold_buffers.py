@@ -1,5 +1,4 @@
-"""Hold buffers in each layout stage's database, by the names that hold repair gives them, and on the
-routed netlist by the kind of input that each chain of them feeds."""
+# hold buffers by layout stage, and by what they feed on the routed netlist
 
 import argparse
 import collections
@@ -9,16 +8,24 @@ import sys
 COMPONENT = re.compile(r"^\s+- (hold\d+) (\S+)")
 
 
+def fail(message):
+    print(f"FAIL hold buffers: {message}")
+    sys.exit(1)
+
+
 def count(path):
     cells = collections.Counter()
-    with open(path) as database:
-        for line in database:
-            match = COMPONENT.match(line)
-            if match:
-                cells[match.group(2)] += 1
-            elif line.startswith("END COMPONENTS"):
-                return cells
-    sys.exit(f"hold buffers: no end of the components in {path}")
+    try:
+        with open(path) as database:
+            for line in database:
+                match = COMPONENT.match(line)
+                if match:
+                    cells[match.group(2)] += 1
+                elif line.startswith("END COMPONENTS"):
+                    return cells
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    fail(f"no end of the components in {path}")
 
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
@@ -31,10 +38,13 @@ CLASSES = ("port", "scan", "sram", "data")
 
 def classes(path):
     """Each hold buffer chain by what it joins: a port, a scan input (SI), an SRAM pin, or other data."""
-    text = open(path).read()
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
     body = re.search(r"\bmodule\s+sulafat_comp\b(.*?)\bendmodule\b", text, re.DOTALL)
     if not body:
-        sys.exit(f"hold buffers: no module sulafat_comp in {path}")
+        fail(f"no module sulafat_comp in {path}")
     ports = set()
     for declaration in re.finditer(r"^\s*(input|output)\s+(?:\[[^\]]*\]\s*)?([^;]+);", body.group(1), re.MULTILINE):
         ports.update(name.strip() for name in declaration.group(2).split(","))
@@ -63,13 +73,13 @@ def classes(path):
             for net in nets.split(","):
                 loads[net.strip()].append((name, pin))
     if not cells:
-        sys.exit(f"hold buffers: no cells read from {path}")
+        fail(f"no cells read from {path}")
 
     def feeds(name, seen):
         found = set()
         net = drives.get(name)
         if net is None:
-            sys.exit(f"hold buffers: {name} drives nothing in {path}")
+            fail(f"{name} drives nothing in {path}")
         if net.split("[")[0] in ports or net in ports:
             found.add("port")
         for load, pin in loads[net]:
@@ -104,20 +114,23 @@ def classes(path):
             found.add("port")
         kind = next((kind for kind in CLASSES if kind in found), None)
         if kind is None:
-            sys.exit(f"hold buffers: {name} feeds no input in {path}")
+            fail(f"{name} feeds no input in {path}")
         counts[kind] += 1
     return counts, len(holds)
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--flow", default="build/flow")
     parser.add_argument("--netlist", help="routed netlist whose hold buffers are sorted by what they feed")
+    parser.add_argument("--max-hold-buffers", type=int, default=6985,
+                        help="release target for the last stage given and the netlist")
     parser.add_argument("stages", nargs="*")
     args = parser.parse_args()
     if not args.stages and not args.netlist:
         parser.error("give stages, a netlist or both")
 
+    totals = []
     before = 0
     if args.stages:
         print(f"{'stage':14s} {'added':>7s} {'total':>7s}  cells")
@@ -127,10 +140,20 @@ def main():
         mix = ", ".join(f"{number} {name}" for name, number in sorted(cells.items()))
         print(f"{stage:14s} {total - before:7d} {total:7d}  {mix}")
         before = total
+    if args.stages:
+        totals.append((args.stages[-1], before))
     if args.netlist:
         counts, total = classes(args.netlist)
         print(f"hold buffers of {args.netlist} by what they feed: " +
               ", ".join(f"{counts[kind]} {kind}" for kind in CLASSES) + f", {total} in all")
+        totals.append((args.netlist, total))
+
+    failed = False
+    for name, total in totals:
+        verdict = "PASS" if total <= args.max_hold_buffers else "FAIL"
+        failed |= verdict == "FAIL"
+        print(f"{verdict} hold buffers in {name}: {total:,}, target at most {args.max_hold_buffers:,}")
+    sys.exit(1 if failed else 0)
 
 
 if __name__ == "__main__":

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Standard-cell power of the sign-off's workload in parts, from its per-instance table.
-
-Each part is the dynamic power of its cells, and the leakage of every standard cell is a part of
-its own. A register's row holds its whole internal power, that of its own clock pin included,
-because the table has one figure for each instance. The charge of the register's clock pin
-capacitance is switching power of the clock net, so it is in the clock tree's row.
-"""
+# standard-cell power of the sign-off's workload in parts
 
 import argparse
 import collections
@@ -46,7 +40,8 @@ TOLERANCE_MW = 0.005
 
 
 def fail(message):
-    sys.exit(f"power parts: FAIL {message}")
+    print(f"FAIL power parts: {message}")
+    sys.exit(1)
 
 
 def read_text(path, what):
@@ -255,7 +250,9 @@ def parts(table, tree, figures, total_mw):
             sums[part][2] += switching * 1e3
             sums[part][3] += leakage * 1e3
 
-    # leakage apart from the dynamic power of each part
+    # Leakage is a part of its own. A register's row holds the internal power of its own clock pin,
+    # since the table has one figure for each instance, while the charge of that pin's capacitance is
+    # switching power of the clock net and stays in the clock tree's row.
     result = {key: (cells, internal, switching, 0.0, internal + switching)
               for key, (cells, internal, switching, _) in sums.items() if key in dict(PARTS)}
     standard = sums["standard_cells"]
@@ -310,7 +307,7 @@ def print_comparison(before, after):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--table", default="build/signoff/sulafat_comp/power/instances.tsv",
                         help="the sign-off's per-instance power table")
     parser.add_argument("--report", help="the sign-off's report.json (default: beside the table's folder)")
@@ -321,6 +318,7 @@ def main():
     parser.add_argument("--config", default="signoff/sulafat_comp.toml", help="the sign-off's configuration")
     parser.add_argument("--csv", help="write the parts to this file")
     parser.add_argument("--against", help="parts written by --csv before, shown beside these")
+    parser.add_argument("--max-standard-cell-mw", type=float, default=17.5, help="release target")
     args = parser.parse_args()
 
     table = read_table(args.table)
@@ -365,6 +363,10 @@ def main():
             for key, _ in ROWS:
                 cells_count, internal, switching, leakage, total = result[key]
                 writer.writerow([key, cells_count] + [f"{value:.6f}" for value in (internal, switching, leakage, total)])
+
+    verdict = "PASS" if standard <= args.max_standard_cell_mw else "FAIL"
+    print(f"{verdict} standard-cell power {standard:.2f} mW, target at most {args.max_standard_cell_mw:g} mW")
+    sys.exit(0 if verdict == "PASS" else 1)
 
 
 if __name__ == "__main__":

@@ -200,3 +200,21 @@ command = "make check_handoff_sdc"
 says = "FAIL hand-off sdc func FF"
 needs = ["build/flow/finish.odb", "build/flow/finish.spef", "build/views/sulafat_comp.v", "build/views/sulafat_comp_*.lib", "build/views/sulafat_comp_*.spef", "build/views/sulafat_comp_*.sdc", "build/views/sdc/*"]
 release = true
+
+[[fault]]
+name = "hold_buffers_over_target"
+build = "python3 tests/faults/add_hold_buffers.py --def build/flow/finish.def --count 4400"
+command = "python3 scripts/hold_buffers.py --flow build/flow finish"
+says = "FAIL hold buffers in finish"
+needs = ["build/flow/finish.def"]
+
+# The power table of the copy pairs with the report of the record run only under the release bars,
+# since a plain run writes its report after the faults.
+[[fault]]
+name = "standard_cell_power_over_target"
+build = "python3 tests/faults/raise_instance_power.py --table build/signoff/sulafat_comp/power/instances.tsv --instance clkbuf_0_clk --mw 0.2"
+command = "make power_parts"
+says = "FAIL standard-cell power"
+needs = ["build/signoff/sulafat_comp/power/instances.tsv", "build/signoff/sulafat_comp/report.json", "build/flow/finish.def"]
+release = true
+
