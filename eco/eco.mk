@@ -9,10 +9,10 @@ ECO_FLOW := $(ECO_DIR)/flow
 ECO_VIEWS := $(ECO_DIR)/views
 ECO_STAMPS := $(ECO_DIR)/stamps
 ECO_PATCHES := eco/rtl.patch eco/bench.patch
-ECO_BASE_TREE := $(shell git ls-files rtl tb model tests 2> /dev/null) design.json
+ECO_BASE_TREE := $(shell find rtl tb model tests -type f ! -path '*/__pycache__/*' | LC_ALL=C sort) design.json
 ECO_SIGNOFF := $(BUILD)/signoff/sulafat_comp_eco
 
-.PHONY: eco_source eco_synth eco eco_gds eco_power_parts eco_release_views FORCE
+.PHONY: eco_source eco_synth eco eco_gds eco_picture eco_power_parts eco_release_views FORCE
 
 # content stamps, as for the base flow
 define eco_stamp
@@ -40,6 +40,48 @@ $(ECO_SYNTH)/sulafat_comp.v: $(ECO_STAMPS)/synth.sha | $(ECO_DIR)/design.json
 	@mkdir -p $(ECO_SYNTH)
 	$(SYNTHESIZE) $(ECO_SYNTH) $(ECO_RTL) > $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(ECO_SYNTH)/synth.log
+
+# layout stages on release 1.1's routed database, each from the database of the one before
+# The netlist stage writes the change cell by cell, the placement stage puts the new cells in place of
+# fill and joins the new registers to their scan chains, and only the changed nets are routed and
+# repaired.
+ECO_COMMON := eco/common.tcl flow/libraries.tcl tools/layout_hooks.tcl constraints/func.sdc constraints/common.sdc
+$(eval $(call eco_stamp,netlist,eco/netlist.tcl $(ECO_COMMON) $(FLOW_DIR)/finish.odb $(FLOW_DIR)/finish.spef \
+	$(ECO_SYNTH)/sulafat_comp.v $(ECO_SYNTH)/registers.tsv))
+$(eval $(call eco_stamp,place,eco/place.tcl eco/fill.tcl flow/scan_chains.tcl $(ECO_COMMON) $(FLOW_DIR)/scan_chains_cts.json \
+	$(ECO_FLOW)/netlist.odb))
+$(eval $(call eco_stamp,route,eco/route.tcl $(ECO_COMMON) $(ECO_FLOW)/place.odb))
+$(eval $(call eco_stamp,repair,eco/repair.tcl eco/fill.tcl views/extract.tcl views/libraries.tcl $(ECO_COMMON) $(ECO_FLOW)/route.odb))
+$(eval $(call eco_stamp,finish,eco/finish.tcl $(ECO_COMMON) constraints/shift.sdc $(FLOW_DIR)/finish.def $(ECO_FLOW)/repair.odb))
+
+define eco_stage
+$(ECO_FLOW)/$(1).odb: $(ECO_STAMPS)/$(1).sha
+	@mkdir -p $(ECO_FLOW)/logs
+	FLOW_BUILD=$(ECO_FLOW) BASE_BUILD=$(FLOW_DIR) ECO_SYNTH=$(ECO_SYNTH) $(PNR) eco/$(1).tcl \
+		> $(ECO_FLOW)/logs/$(1).log 2>&1 || { tail -30 $(ECO_FLOW)/logs/$(1).log; exit 1; }
+	@grep "^eco:" $(ECO_FLOW)/logs/$(1).log | tail -8
+endef
+$(foreach name,netlist place route repair finish,$(eval $(call eco_stage,$(name))))
+
+eco: $(ECO_FLOW)/finish.odb
+
+# GDS of the ECO'd block, and the floorplan of release 1.1 beside it for the floorplan check
+eco_gds: $(ECO_FLOW)/sulafat_comp.gds $(ECO_FLOW)/scan_swap.def
+$(ECO_FLOW)/sulafat_comp.gds: $(ECO_FLOW)/finish.odb flow/stream_gds.py
+	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $(ECO_FLOW)/finish.def --top sulafat_comp --out $@ \
+		> $(ECO_FLOW)/logs/gds.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/gds.log; exit 1; }
+$(ECO_FLOW)/scan_swap.def: $(FLOW_DIR)/scan_swap.odb
+	@mkdir -p $(ECO_FLOW)
+	rm -f $@ && cp $(FLOW_DIR)/scan_swap.def $@
+
+# the ECO's cells marked on the layout
+ECO_PICTURE_DIR ?= $(ECO_DIR)/pictures
+eco_picture: $(ECO_FLOW)/finish.odb eco/picture.tcl
+	@mkdir -p $(ECO_PICTURE_DIR)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FLOW)/finish.def PICTURE_CELLS=$(ECO_FLOW)/finish_cells.txt \
+		PICTURE_PNG=$(ECO_PICTURE_DIR)/eco_block.png PICTURE_ZOOM_PNG=$(ECO_PICTURE_DIR)/eco_cells.png \
+		openroad -gui -no_splash eco/picture.tcl > $(ECO_PICTURE_DIR)/picture.log 2>&1 || { tail -5 $(ECO_PICTURE_DIR)/picture.log; exit 1; }
+	@grep "^picture:" $(ECO_PICTURE_DIR)/picture.log
 
 # the project's own checks on the ECO'd block
 # The targets of the base block run again with the ECO's folders. The routed database is named as an

@@ -121,6 +121,77 @@ start = "build/flow/finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "release 1.2 is a functional ECO on the routed block of release 1.1"
 
+
+# the project's own checks on the ECO'd block, each seen to fail on a bad copy
+[[fault]]
+name = "eco_scan_enable_tied_low"
+build = "python3 tests/faults/cut_scan_enable.py --netlist build/eco/flow/finish.v --chains build/eco/flow/scan_chains_cts.json --chain 5"
+command = "make eco_scan_shift SIM_THREADS=4"
+says = "finish: scan shift FAIL"
+needs = ["build/eco/flow/finish.odb", "build/eco/flow/finish.def", "build/eco/flow/finish.spef", "build/eco/flow/finish.v", "build/eco/flow/scan_swap.def", "build/eco/flow/scan_chains_cts.json"]
+
+[[fault]]
+name = "eco_fifo_count_reset"
+patch = "tests/faults/fifo_count_reset.patch"
+command = "make eco_reset_x SIM_THREADS=4"
+says = "reset both: FAIL"
+needs = ["build/eco/flow/finish.odb", "build/eco/flow/finish.def", "build/eco/flow/finish.spef", "build/eco/flow/finish.v", "build/eco/flow/scan_swap.def"]
+
+[[fault]]
+name = "eco_port_register_clock_late"
+build = "make -f tests/faults/faults.mk port_clock_delay FLOW_DIR=build/eco/flow"
+command = "make eco_check_routed THREADS=4"
+says = "FAIL  chain port registers within 10 ps of the mean arrival"
+needs = ["build/eco/flow/finish.odb", "build/eco/flow/finish.def", "build/eco/flow/finish.spef", "build/eco/flow/finish.v", "build/eco/flow/scan_swap.def", "build/eco/flow/scan_chains_cts.json"]
+
+[[fault]]
+name = "eco_clock_skew_wide"
+build = "make -f tests/faults/faults.mk clock_skew FLOW_DIR=build/eco/flow"
+command = "make eco_check_routed THREADS=4"
+says = "FAIL  clk skew"
+needs = ["build/eco/flow/finish.odb", "build/eco/flow/finish.def", "build/eco/flow/finish.spef", "build/eco/flow/finish.v", "build/eco/flow/scan_swap.def", "build/eco/flow/scan_chains_cts.json"]
+
+[[fault]]
+name = "eco_hold_buffers_over_target"
+build = "python3 tests/faults/add_hold_buffers.py --def build/eco/flow/finish.def --count 4400"
+command = "python3 scripts/hold_buffers.py --flow build/eco/flow finish"
+says = "FAIL hold buffers in finish"
+needs = ["build/eco/flow/finish.def"]
+
+# The power table of the copy pairs with the report of the record run only under the release bars,
+# since a plain run writes its report after the faults.
+[[fault]]
+name = "eco_standard_cell_power_over_target"
+build = "python3 tests/faults/raise_instance_power.py --table build/signoff/sulafat_comp_eco/power/instances.tsv --instance clkbuf_0_clk --mw 0.2"
+command = "make eco_power_parts"
+says = "FAIL standard-cell power"
+needs = ["build/signoff/sulafat_comp_eco/power/instances.tsv", "build/signoff/sulafat_comp_eco/report.json", "build/eco/flow/finish.def"]
+release = true
+
+[[fault]]
+name = "eco_model_setup_arc_late"
+build = "make eco_views && python3 tests/faults/shift_arc.py --lib build/eco/views/sulafat_comp_TT.lib --pin 'chain_in_data[12]' --timing-type setup_rising --ps 20 && rm -f build/eco/views/check/ports_*.txt"
+command = "make eco_check_views"
+says = "FAIL model ports TT"
+needs = ["build/eco/flow/finish.odb", "build/eco/flow/finish.def", "build/eco/flow/finish.spef", "build/eco/flow/finish.v", "build/eco/flow/scan_swap.def", "build/eco/views/parasitics/*.spef", "build/eco/views/sulafat_comp.v", "build/eco/views/sulafat_comp_*.lib", "build/eco/views/sulafat_comp_*.spef", "build/eco/flow/scan_chains_cts.json"]
+release = true
+
+[[fault]]
+name = "eco_model_hold_optimistic"
+build = "make eco_views && python3 tests/faults/shift_arc.py --lib build/eco/views/sulafat_comp_FF.lib --timing-type hold_rising --ps -20 --pin 'chain_in_data[0]' 'chain_in_data[1]' 'chain_in_data[2]' 'chain_in_data[3]' 'chain_in_data[4]' 'chain_in_data[5]' 'chain_in_data[6]' 'chain_in_data[7]' 'chain_in_data[8]' 'chain_in_data[9]' 'chain_in_data[10]' 'chain_in_data[11]' 'chain_in_data[12]' 'chain_in_data[13]' 'chain_in_data[14]' 'chain_in_data[15]' 'chain_in_data[16]' 'chain_in_data[17]' 'chain_in_data[18]' 'chain_in_data[19]' 'chain_in_data[20]' 'chain_in_data[21]' 'chain_in_data[22]' 'chain_in_data[23]' 'chain_in_data[24]' 'chain_in_data[25]' 'chain_in_data[26]' 'chain_in_data[27]' 'chain_in_data[28]' 'chain_in_data[29]' 'chain_in_data[30]' 'chain_in_data[31]' chain_in_valid chain_in_sof chain_in_eol"
+command = "make eco_check_pair"
+says = "FAIL pair models at most 10.0 ps more optimistic than flat"
+needs = ["build/eco/flow/finish.odb", "build/eco/flow/finish.def", "build/eco/flow/finish.spef", "build/eco/flow/finish.v", "build/eco/flow/scan_swap.def", "build/eco/views/parasitics/*.spef", "build/eco/views/sulafat_comp.v", "build/eco/views/sulafat_comp_*.lib", "build/eco/views/sulafat_comp_*.spef", "build/eco/flow/scan_chains_cts.json"]
+release = true
+
+[[fault]]
+name = "eco_handoff_output_delay_late"
+build = "python3 tests/faults/shift_output_delay.py --sdc build/eco/views/sulafat_comp_func_FF.sdc --ps 10"
+command = "make eco_check_handoff_sdc"
+says = "FAIL hand-off sdc func FF"
+needs = ["build/eco/flow/finish.odb", "build/eco/flow/finish.def", "build/eco/flow/finish.spef", "build/eco/flow/finish.v", "build/eco/flow/scan_swap.def", "build/eco/views/sulafat_comp.v", "build/eco/views/sulafat_comp_*.lib", "build/eco/views/sulafat_comp_*.spef", "build/eco/views/sulafat_comp_*.sdc", "build/eco/views/sdc/*", "build/eco/flow/scan_chains_cts.json"]
+release = true
+
 [[rebuilt]]
 committed = "handoff/sulafat_comp.lef"
 built = "build/eco/views/sulafat_comp.lef"
