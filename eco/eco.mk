@@ -54,6 +54,9 @@ $(eval $(call eco_stamp,route,eco/route.tcl $(ECO_COMMON) $(ECO_FLOW)/place.odb)
 $(eval $(call eco_stamp,repair,eco/repair.tcl eco/fill.tcl views/extract.tcl views/libraries.tcl $(ECO_COMMON) $(ECO_FLOW)/route.odb))
 $(eval $(call eco_stamp,finish,eco/finish.tcl $(ECO_COMMON) constraints/shift.sdc $(FLOW_DIR)/finish.def $(ECO_FLOW)/repair.odb))
 
+# The stage rules stand only in the make that runs the ECO: the checks below run the base block's
+# targets in a make whose flow folder is the ECO's, where these rules would start the base flow there.
+ifndef ECO_CHECKING
 # files that the stages of release 1.1 and the synthesis write beside their databases and netlists
 $(ECO_SYNTH)/registers.tsv: $(ECO_SYNTH)/sulafat_comp.v
 $(FLOW_DIR)/finish.spef $(FLOW_DIR)/finish.def: $(FLOW_DIR)/finish.odb
@@ -78,6 +81,7 @@ $(ECO_FLOW)/sulafat_comp.gds: $(ECO_FLOW)/finish.odb flow/stream_gds.py
 $(ECO_FLOW)/scan_swap.def: $(FLOW_DIR)/scan_swap.odb
 	@mkdir -p $(ECO_FLOW)
 	rm -f $@ && cp $(FLOW_DIR)/scan_swap.def $@
+endif
 
 # the ECO's cells marked on the layout
 ECO_PICTURE_DIR ?= $(ECO_DIR)/pictures
@@ -90,12 +94,11 @@ eco_picture: $(ECO_FLOW)/finish.odb eco/picture.tcl
 
 # the project's own checks on the ECO'd block
 # The targets of the base block run again with the ECO's folders. The routed database is named as an
-# old file, so that none of them starts a stage of the base flow in the ECO's folder, and the ECO's own
-# rules are moved aside in that make, whose flow folder is the ECO's.
+# old file, so that none of them starts a stage of the base flow in the ECO's folder.
 ECO_BENCH_CELLS := $(addprefix $(ECO_SRC)/tb/cells/,ICGx1_ASAP7_75t_L.sv TIEHIx1_ASAP7_75t_L.sv TIELOx1_ASAP7_75t_L.sv)
 ECO_PAIR_BENCH := $(addprefix $(ECO_SRC)/tb/,sulafat_tb_pkg.sv clock_reset.sv ring_agent.sv row_source.sv upstream_source.sv \
 	downstream_sink.sv chain_checker.sv pair_tb.sv)
-ECO_MAKE = $(MAKE) --no-print-directory ECO_DIR=$(ECO_DIR)/unused FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_VIEWS) TESTS_DIR=$(ECO_DIR)/tests \
+ECO_MAKE = $(MAKE) --no-print-directory ECO_CHECKING=1 FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_VIEWS) TESTS_DIR=$(ECO_DIR)/tests \
 	BENCH_DIR=$(ECO_DIR)/bench SIGNOFF_PARASITICS=$(ECO_SIGNOFF)/parasitics NETLISTS=$(ECO_FLOW)/finish.v \
 	TEST_RTL="$(ECO_RTL) $(MACRO_MODELS) $(ECO_BENCH_CELLS)" BENCH_RTL="$(ECO_RTL) $(MACRO_MODELS) $(ECO_BENCH_CELLS)" \
 	BENCH_PAIR="$(ECO_PAIR_BENCH)" -o $(ECO_FLOW)/finish.odb -o $(ECO_FLOW)/scan_swap.def
