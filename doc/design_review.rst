@@ -775,3 +775,72 @@ and a change of margin in the flow waits for a later base release.
        plan with its budget.
      - ``make scan_shift``, ``make check_routed``, the sign-off's
        gate-level and clock checks in the release run of 1.2.
+
+Review of the release 1.2 change
+--------------------------------
+
+The change of release 1.2 (CHAIN_STALL and REVISION) was worked through
+against the interface specification, the RTL patch and the bench before
+the ECO, case by case at the blend's frame start, reset and stall
+conditions. Each finding below was reproduced in a bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - major
+     - A rule that looked only at whether the held upstream pixel carried
+       ``sof`` counted old upstream pixels as a stall after a frame
+       start, while they wait for the new frame's first own-layer pixel
+       to pass unblended.
+     - ``own_started`` in the blend: a wait counts only once the frame's
+       first own-layer pixel has been ready, and the register is cleared
+       with the markers at a frame start or reset.
+     - Bench test ``own_ahead`` (old pixels waiting for a new frame's
+       first own pixel, with the previous own ``sof`` in the FIFO).
+   * - E2
+     - minor
+     - With an upstream that offers a pixel in every cycle from the frame
+       start, the rule sets CHAIN_STALL in every warped frame: 1,295
+       held cycles while the window fills after the first pixel, then one
+       a line, within the throughput of 0.95.
+     - The rule is kept as specified. The interface specification and the
+       integration notes state it, and the firmware clears the bit and
+       reads it again over the lines it watches.
+     - Bench tests ``chain_stall`` (set) and ``own_ahead`` (an upstream
+       that starts behind a full window and leaves an idle cycle a line
+       keeps it clear).
+   * - E3
+     - major
+     - Constant revision bits are folded into the read logic by synthesis
+       and leave no cell that a change of the metal layers alone could
+       rewire.
+     - Each bit is a ``tie_cell`` wrapper around the kit's tie cell, kept
+       as an instance, and the ECO places a tie cell of the other value
+       beside each one.
+     - The ECO's netlist stage (16 ties and 16 spares), bench test
+       ``ring`` (REVISION reads ``0x0102`` and ignores writes).
+   * - E4
+     - minor
+     - A core reset of one cycle during a stall must clear the sticky bit,
+       as it clears the other core bits.
+     - The crossing's status register is cleared by the core reset, bit 4
+       as the others.
+     - Bench test ``chain_stall``.
+   * - E5
+     - minor
+     - The ``own_sof`` term of ``own_started``'s set condition cannot be
+       seen at the ports: the pixel FIFO is emptied at a frame start, so
+       the first own-layer pixel of a frame always carries ``sof``. A
+       mutant that holds the term at 1 survives the bench.
+     - None; the term keeps the rule as specified if the FIFO's emptying
+       changes. Listed as an open item.
+     - A hand-made mutant run of the bench (62 of 63 caught); the
+       sign-off's draw of run 12 did not land in the new logic.
+

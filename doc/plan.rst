@@ -206,6 +206,48 @@ expected to be the critical paths.
 
 .. include:: arithmetic.rst
 
+Release 1.2 change
+==================
+
+Release 1.2 adds STATUS bit 7 (CHAIN_STALL) and the REVISION register
+(interface specification, *Registers* and *Chain stall*). It is made as an
+ECO on the routed block of release 1.1, whose RTL, constraints and layout
+scripts are kept unchanged so that the block can be built again. The RTL,
+model and testbench change is a patch in ``eco/``, which make applies to
+a copy of the sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Module
+     - Change
+   * - ``blend``
+     - ``own_started`` is set when the frame's first own-layer pixel is
+       ready and cleared with the markers at a frame start or reset. The
+       registered event ``event_chain_stall`` is the AND of the active
+       enable, ``own_started``, a held upstream pixel, an output stage
+       that can advance, and no own-layer pixel.
+   * - ``register_crossing``
+     - The core status, its clear mask and its synchronizers grow from four
+       to five bits. Bit 4 takes the chain stall event and clears as the
+       others do.
+   * - ``ring_interface``
+     - STATUS bit 7 reads core status bit 4, and a STATUS write of bit 7
+       clears it. Address ``0x21`` reads the revision code, whose sixteen
+       bits come from ``tie_cell`` wrappers.
+   * - ``tie_cell``
+     - A wrapper around the kit's tie-high or tie-low cell, so that each
+       revision bit stays a cell of its own through synthesis and layout.
+
+The change adds six registers, three on ``clk`` and three on
+``ring_clk``, and no path of the stage budget: the stall event is two
+gate levels behind registers of the blend and the pixel FIFO, and the read
+data of the ring has 5 ns. The ECO places the new cells in place of fill
+beside the logic they join, hangs each new register on the clock leaf of
+its neighbour and puts it into that leaf's scan chain, and routes only
+the changed nets (run 12).
+
 Memories
 ========
 

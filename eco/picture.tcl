@@ -41,6 +41,7 @@ save_image -area [list 0 0 [expr {[$die xMax] / double($microns)}] [expr {[$die 
 
 set margin 10.0
 lassign [lmap value $box { expr {$value / double($microns)} }] x0 y0 x1 y1
+puts [format "picture: window from (%.1f, %.1f) to (%.1f, %.1f) um" [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
 save_image -area [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
-    -resolution 0.05 {*}$options $::env(PICTURE_ZOOM_PNG)
+    -resolution 0.07 {*}$options $::env(PICTURE_ZOOM_PNG)
 exit
