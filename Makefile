@@ -59,13 +59,16 @@ signoff:
 
 # the sign-off's release bars, on the build of the last make signoff, after its figures are recorded
 # (make signoff SIGNOFF_FLAGS=--record); the command takes --record and --release only in runs of
-# their own
+# their own; the two configurations run side by side, each in its own folder, and print in turn
 .PHONY: release
 release:
-	@status=0; \
-	signoff run -j 8 --release --out $(BUILD)/signoff/release signoff/sulafat_comp.toml || status=1; \
-	signoff run -j 8 --release --out $(BUILD)/signoff/release_eco signoff/sulafat_comp_eco.toml || status=1; \
-	exit $$status
+	@mkdir -p $(BUILD)/signoff
+	@signoff run -j 7 --release --out $(BUILD)/signoff/release signoff/sulafat_comp.toml \
+		> $(BUILD)/signoff/release.log 2>&1 & base=$$!; \
+	signoff run -j 7 --release --out $(BUILD)/signoff/release_eco signoff/sulafat_comp_eco.toml \
+		> $(BUILD)/signoff/release_eco.log 2>&1 & eco=$$!; \
+	status=0; wait $$base || status=1; wait $$eco || status=1; \
+	cat $(BUILD)/signoff/release.log $(BUILD)/signoff/release_eco.log; exit $$status
 
 # standard-cell power of the last sign-off's workload in parts
 POWER_PARTS_FLAGS ?=
