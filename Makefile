@@ -19,6 +19,7 @@ help:
 	@echo "make eco        the ECO of release 1.2 on the routed block of release 1.1"
 	@echo "make handoff    the hand-off set of the ECO'd block"
 	@echo "make power_parts standard-cell power of the last sign-off in parts"
+	@echo "make eco_cone   cells that an ECO from the patched synthesis would change"
 
 include tools/tools.mk
 include model/model.mk

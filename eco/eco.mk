@@ -41,6 +41,12 @@ $(ECO_SYNTH)/sulafat_comp.v: $(ECO_STAMPS)/synth.sha | $(ECO_DIR)/design.json
 	$(SYNTHESIZE) $(ECO_SYNTH) $(ECO_RTL) > $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(ECO_SYNTH)/synth.log
 
+# the cells that an ECO taken from the patched synthesis would change, for the run record's choice
+# between that and the cells written by name
+.PHONY: eco_cone
+eco_cone: $(ECO_SYNTH)/sulafat_comp.v $(SYNTH_DIR)/sulafat_comp.v
+	$(PYTHON) scripts/eco_cone.py $(SYNTH_DIR)/sulafat_comp.v $(ECO_SYNTH)/sulafat_comp.v --list $(ECO_DIR)/eco_cone.tsv
+
 # layout stages on release 1.1's routed database, each from the database of the one before
 # The netlist stage writes the change cell by cell, the placement stage puts the new cells in place of
 # fill and joins the new registers to their scan chains, and only the changed nets are routed and
