@@ -841,6 +841,8 @@ conditions. Each finding below was reproduced in a bench run.
        mutant that holds the term at 1 survives the bench.
      - None; the term keeps the rule as specified if the FIFO's emptying
        changes. Listed as an open item.
-     - A hand-made mutant run of the bench (62 of 63 caught); the
-       sign-off's draw of run 12 did not land in the new logic.
+     - ``make eco_mutants`` in run 12: the mutant survives all twelve
+       runs of the patched bench, and a mutant that never sets
+       ``own_started`` fails two of them. The sign-off's draw of run 12
+       did not land in the new logic.
 

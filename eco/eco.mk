@@ -41,6 +41,19 @@ $(ECO_SYNTH)/sulafat_comp.v: $(ECO_STAMPS)/synth.sha | $(ECO_DIR)/design.json
 	$(SYNTHESIZE) $(ECO_SYNTH) $(ECO_RTL) > $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(ECO_SYNTH)/synth.log
 
+# hand-made mutants of the new logic against the patched bench (review table, E5): the own_sof term
+# of own_started held at 1, which the ports cannot show, and own_started never set, which the chain
+# stall tests must catch; the target fails while a mutant survives
+ECO_MUTANTS_DIR := $(ECO_DIR)/mutants
+.PHONY: eco_mutants
+eco_mutants: eco_source
+	@status=0; \
+	sh scripts/eco_mutant.sh own_sof_held blend.sv "end else if (own_valid && own_sof) begin" \
+		"end else if (own_valid) begin" $(ECO_SRC) $(ECO_MUTANTS_DIR) || status=1; \
+	sh scripts/eco_mutant.sh own_started_never_set blend.sv "own_started <= 1'b1;" "own_started <= 1'b0;" \
+		$(ECO_SRC) $(ECO_MUTANTS_DIR) || status=1; \
+	exit $$status
+
 # the cells that an ECO taken from the patched synthesis would change, for the run record's choice
 # between that and the cells written by name
 .PHONY: eco_cone
