@@ -9,8 +9,8 @@ blended pixels and the configuration ring pass between them without chip
 routing. The behaviour at the ports is specified in the interface
 specification, and the sizes and budgets are derived in the plan.
 
-Figures of the routed block are those of run 11, the sign-off of release
-1.1, unless a figure names another run.
+Figures of the routed block are those of run 12, the sign-off of the
+ECO'd block of release 1.2, unless a figure names another run.
 
 Placement and abutment
 ----------------------
@@ -45,7 +45,7 @@ is 215.040 x 301.056 um, 70 groups of 48 M7 tracks (3.072 um) wide. Each instanc
 M7 track pattern, so that the free tracks of both instances line up with
 the chip's routes.
 
-The pins of run 11 are placed as follows, as in every run since the RTL
+The pins of run 12 are placed as follows, as in every run since the RTL
 freeze. Offsets are to the pin centre from the die's south-west corner.
 
 .. list-table::
@@ -151,7 +151,7 @@ constraint at the matching port leaves it the same 583 ps. A path across
 the abutment has 913 ps for both sides together, so each side must
 actually stay within the 330 ps that the other assumes. The block keeps
 its chain pin-to-register and register-to-pin paths under 250 ps for
-this reason (219.9 ps in and 188.4 ps out in run 11, by
+this reason (219.4 ps in and 188.4 ps out in run 12, by
 ``make check_routed``), and the pair is timed flat and through the
 models. For the
 row stream the source, which is far away, has 520 ps, and the block
@@ -165,7 +165,7 @@ Two abutted instances meet these budgets. ``make check_pair`` times the
 pair through the Liberty models and flat on the routed netlist, setup at
 SS and hold at FF. The flat pair reads the block's parasitics for each
 instance, and each link between them, like each clock pin, as one net made
-of the two instances' port wires. The worst slacks of run 11 are:
+of the two instances' port wires. The worst slacks of run 12 are:
 
 .. list-table::
    :header-rows: 1
@@ -176,30 +176,30 @@ of the two instances' port wires. The worst slacks of run 11 are:
      - Ready (ps)
      - Ring (ps)
    * - setup at SS, models
-     - 558.5
-     - 559.2
-     - 4,160.4
+     - 558.6
+     - 558.7
+     - 4,127.3
    * - setup at SS, flat
-     - 558.9
-     - 559.5
-     - 4,166.9
+     - 559.0
+     - 559.0
+     - 4,127.8
    * - hold at FF, models
-     - 67.1
-     - 85.5
-     - 103.9
+     - 66.8
+     - 85.7
+     - 104.4
    * - hold at FF, flat
-     - 67.1
-     - 88.1
-     - 103.9
+     - 66.8
+     - 88.3
+     - 104.4
 
 The check fails where the models read more than 10 ps more optimistic
 than flat. These slacks give the clock skew between the two instances of
 a chain that the pair tolerates, taken where models and flat differ from
 the tighter of the two. The chain paths run west to east and the ready
 path east to west, and hold at FF binds in both directions. The east
-instance's ``clk`` may arrive up to 67.1 ps after the west one's (chain
-hold) or up to 85.5 ps before it (ready hold). The ring runs west to east
-only, so the east ``ring_clk`` may arrive up to 103.9 ps after the west
+instance's ``clk`` may arrive up to 66.8 ps after the west one's (chain
+hold) or up to 85.7 ps before it (ready hold). The ring runs west to east
+only, so the east ``ring_clk`` may arrive up to 104.4 ps after the west
 one and far earlier. The chip's tree must keep the skew between the two
 clock pins of a chain inside these bounds, less its own margin.
 
@@ -239,8 +239,8 @@ differ even without derates. Only the ``cell_rise`` tables apply.
      - Block at 0 ps (ps)
    * - ``clk``
      - SS
-     - 258.2 to 298.6
-     - 268.9 to 309.4
+     - 258.3 to 298.7
+     - 269.0 to 309.4
      - 258.1 to 298.5
    * - ``clk``
      - TT
@@ -254,14 +254,14 @@ differ even without derates. Only the ``cell_rise`` tables apply.
      - 160.4 to 186.0
    * - ``ring_clk``
      - SS
-     - 192.0 to 206.1
-     - 202.6 to 216.8
-     - 192.0 to 206.1
+     - 192.0 to 206.8
+     - 202.6 to 217.5
+     - 192.0 to 206.8
    * - ``ring_clk``
      - TT
-     - 154.4 to 165.0
-     - 163.1 to 173.6
-     - 154.4 to 165.0
+     - 154.4 to 165.2
+     - 163.1 to 173.8
+     - 154.4 to 165.2
    * - ``ring_clk``
      - FF
      - 132.1 to 141.6
@@ -271,7 +271,7 @@ differ even without derates. Only the ``cell_rise`` tables apply.
 ``make check_views`` measures the routed block in the same way, with the
 transition set at the clock port, no driving cell and no derates, and
 requires every table value at 0 ps and at 40 ps to lie within 10 ps of
-the block's. The largest difference in run 11 is 0.19 ps. A
+the block's. The largest difference in run 12 is 0.19 ps. A
 ``BUFx4_ASAP7_75t_L`` driving the pin gives about 9 ps of transition at FF
 and 16 ps at SS.
 
@@ -282,13 +282,13 @@ register's arrival is taken midway between its early and its late
 arrival, which takes the derates out again, and the latest of the
 clock's rising-edge registers and SRAM clock pins is reported, clock
 gates aside. It reads 293.2 ps on ``clk`` and 203.4 ps on ``ring_clk`` in
-run 11, against the limit of 350 ps and the release target of 315 ps.
+run 12, as in run 11, against the limit of 350 ps and the release target of 315 ps.
 With the late derate the latest sinks read 318.6 ps and 218.7 ps,
 inside 350 ps. In release 1.0.1 (run 09) ``clk`` read 335.8 ps, 14.2 ps
 inside the limit, and 361.4 ps with the late derate, 11.4 ps over it.
 The same check holds the skew, the latest less the earliest register or
-SRAM clock pin, to 25 ps: 20.8 ps on ``clk`` and 7.6 ps on ``ring_clk``
-in run 11 (42.1 ps on ``clk`` in run 09). The timer's latency report
+SRAM clock pin, to 25 ps: 20.7 ps on ``clk`` and 7.6 ps on ``ring_clk``
+in run 12 (20.8 ps in run 11, 42.1 ps on ``clk`` in run 09). The timer's latency report
 under the constraints reads 0.95 times the model's minimum and 1.05
 times its maximum.
 
@@ -598,7 +598,7 @@ figures of release 1.1 are under *Results*.
 and FF, under the project's constraints and under the hand-off file of
 that mode and corner. It compares the worst setup and the worst hold
 slack of every path group and every port, 497 slacks a corner in
-``func`` and 341 in ``shift``, 2,514 in all, within 0.1 ps. In run 11 the
+``func`` and 341 in ``shift``, 2,514 in all, within 0.1 ps. In run 12 the
 largest difference is 0.001 ps. A file used at another corner puts the
 port budgets up to 118 ps off (release 1.0 block).
 
@@ -616,7 +616,7 @@ port budgets up to 118 ps off (release 1.0 block).
    * - Liberty at SS, TT and FF
      - Port timing and clock insertion delay (*Clocks*). The port timing
        of each model is within 10 ps of the routed block's at its corner
-       (6.3 ps at SS, 4.4 ps at TT and 3.6 ps at FF in run 11), and its
+       (6.3 ps at SS, 4.4 ps at TT and 3.6 ps at FF in run 12), and its
        insertion within 0.2 ps.
    * - scan chain description
      - Ports, clock, edge, length, cell order and the inversion at every
@@ -652,20 +652,20 @@ Results
    * - ``clk`` insertion delay at SS
      - at most 350 ps, release target 315 ps
      - 293.2 ps at the latest register, 318.6 ps with the late derate
-       (``make check_routed``); 258.2 to 298.6 ps in the model at 0 ps
+       (``make check_routed``); 258.3 to 298.7 ps in the model at 0 ps
    * - ``clk`` skew at SS
      - at most 25 ps
-     - 20.8 ps, SRAM clock pins included
+     - 20.7 ps, SRAM clock pins included
    * - ``ring_clk`` insertion delay at SS
      - at most 350 ps
      - 203.4 ps at the latest register, 218.7 ps with the late derate;
-       192.0 to 206.1 ps in the model
+       192.0 to 206.8 ps in the model
    * - pair setup through the models at SS
      - no violation, models within 10 ps of flat
-     - chain slack 558.5 ps, flat 558.9 ps
+     - chain slack 558.6 ps, flat 559.0 ps
    * - pair hold through the models at FF
      - no violation, models within 10 ps of flat
-     - chain slack 67.1 ps, flat 67.1 ps
+     - chain slack 66.8 ps, flat 66.8 ps
    * - model port timing against the routed block
      - within 10 ps
      - 6.3 ps at SS, 4.4 ps at TT, 3.6 ps at FF
