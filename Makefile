@@ -37,9 +37,10 @@ SIGNOFF_FLAGS ?=
 # block's sign-off follows it, since both record into one file. Every part runs even when an earlier
 # one fails.
 BASE_CHECKS := check_routed hold_buffers scan_shift reset_x pair views check_handoff_sdc
-BASE_AFTER := check_views check_pair check_views_signoff check_pair_signoff power_parts
+BASE_AFTER := check_views check_pair check_views_signoff check_pair_signoff power_table power_parts
 ECO_BEFORE := eco_check_routed eco_hold_buffers eco_scan_shift eco_reset_x eco_pair eco_views eco_check_handoff_sdc
-ECO_AFTER := eco_check_views eco_check_pair eco_check_views_signoff eco_check_pair_signoff eco_power_parts
+ECO_AFTER := eco_check_views eco_check_pair eco_check_views_signoff eco_check_pair_signoff eco_power_table \
+	eco_power_parts
 SIGNOFF_LOG := $(BUILD)/signoff_base.log
 run_checks = for check in $(1); do echo "== $$check"; $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; done
 .PHONY: signoff
@@ -72,11 +73,24 @@ release:
 	cat $(BUILD)/signoff/release.log $(BUILD)/signoff/release_eco.log; exit $$status
 
 # standard-cell power of the last sign-off's workload in parts
+# make power_table keeps the sign-off's per-instance table and report under build/power, and
+# make power_parts reads that copy: in run 12's first release run the copy of the project in which
+# the sign-off planted a fault had no table under build/signoff, though the fault's needs named it.
 POWER_PARTS_FLAGS ?=
-POWER_TABLE ?= $(BUILD)/signoff/sulafat_comp/power/instances.tsv
-POWER_CSV ?= $(BUILD)/signoff/power_parts.csv
-.PHONY: power_parts
+POWER_SIGNOFF ?= $(BUILD)/signoff/sulafat_comp
+POWER_KEPT ?= $(BUILD)/power/sulafat_comp
+POWER_TABLE ?= $(POWER_KEPT)/power/instances.tsv
+POWER_CSV ?= $(BUILD)/power/power_parts.csv
+.PHONY: power_table power_parts
+power_table:
+	@test -f $(POWER_SIGNOFF)/power/instances.tsv -a -f $(POWER_SIGNOFF)/report.json \
+		|| { echo "no power table and report in $(POWER_SIGNOFF): run make signoff"; exit 1; }
+	rm -rf $(POWER_KEPT) && mkdir -p $(POWER_KEPT)/power
+	cp $(POWER_SIGNOFF)/power/instances.tsv $(POWER_KEPT)/power/
+	cp $(POWER_SIGNOFF)/report.json $(POWER_KEPT)/
+
 power_parts:
+	@mkdir -p $(dir $(POWER_CSV))
 	$(PYTHON) scripts/power_parts.py --table $(POWER_TABLE) --def $(FLOW_DIR)/finish.def --csv $(POWER_CSV) $(POWER_PARTS_FLAGS)
 
 # hold buffers of the routed block against release 1.1's target

@@ -137,8 +137,13 @@ signoff_eco_design: eco_source
 	signoff run -j $(SIGNOFF_CORES) signoff/sulafat_comp_eco.toml --only lock,design,bench,mutants,coverage \
 		--out $(BUILD)/signoff/ci_eco
 
+ECO_POWER_KEPT := $(BUILD)/power/sulafat_comp_eco
+.PHONY: eco_power_table
+eco_power_table:
+	$(MAKE) --no-print-directory power_table POWER_SIGNOFF=$(ECO_SIGNOFF) POWER_KEPT=$(ECO_POWER_KEPT)
+
 eco_power_parts:
-	$(ECO_MAKE) power_parts POWER_TABLE=$(ECO_SIGNOFF)/power/instances.tsv POWER_CSV=$(BUILD)/signoff/power_parts_eco.csv
+	$(ECO_MAKE) power_parts POWER_TABLE=$(ECO_POWER_KEPT)/power/instances.tsv POWER_CSV=$(BUILD)/power/power_parts_eco.csv
 
 # the views that handoff/ holds are the ECO'd block's
 eco_release_views: eco_source

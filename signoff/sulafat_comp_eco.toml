@@ -158,14 +158,16 @@ command = "python3 scripts/hold_buffers.py --flow build/eco/flow finish"
 says = "FAIL hold buffers in finish"
 needs = ["build/eco/flow/finish.def"]
 
-# The power table of the copy pairs with the report of the record run only under the release bars,
-# since a plain run writes its report after the faults.
+# The power table kept by make power_table pairs with the report of the record run only under the
+# release bars, since a plain run writes its report after the faults. In run 12's first release run
+# the copy of the project made for a fault had no table under build/signoff, though needs named it,
+# so the fault now reads the kept one.
 [[fault]]
 name = "eco_standard_cell_power_over_target"
-build = "python3 tests/faults/raise_instance_power.py --table build/signoff/sulafat_comp_eco/power/instances.tsv --instance clkbuf_0_clk --mw 0.2"
+build = "python3 tests/faults/raise_instance_power.py --table build/power/sulafat_comp_eco/power/instances.tsv --instance clkbuf_0_clk --mw 0.2"
 command = "make eco_power_parts"
 says = "FAIL standard-cell power"
-needs = ["build/signoff/sulafat_comp_eco/power/instances.tsv", "build/signoff/sulafat_comp_eco/report.json", "build/eco/flow/finish.def"]
+needs = ["build/power/sulafat_comp_eco/power/instances.tsv", "build/power/sulafat_comp_eco/report.json", "build/eco/flow/finish.def"]
 release = true
 
 [[fault]]
