@@ -119,3 +119,12 @@ the sign-off's record check compares with.
      - 0
      - 0
      - 52.6% of 215.040 x 301.056 um
+   * - `12 <12-release-1.2.rst>`_
+     - ``4ed75f6``
+     - SIGNOFF PASS (record and release) of release 1.1's block and of the ECO'd block; own checks and pair bench pass on both; release run at ``7a0ef55``
+     - +34.5
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 52.6% of 215.040 x 301.056 um
