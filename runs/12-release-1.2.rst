@@ -591,7 +591,10 @@ The second ``make release``, at ``7a0ef55`` on the same build after
 Both configurations passed under the release bars with nothing open,
 every fault caught (16 for release 1.1's block, 9 for the ECO'd block)
 and the record of run 12 compared. Their figures equal the record run's.
-The commits after ``7a0ef55`` change documents only.
+The commits after ``7a0ef55`` change documents only. Commit ``02d3241``,
+which adds this record and the README's section, is release 1.2. CI
+(``.ci/run``) passed there in a fresh clone with an empty ``HOME`` in
+237 s, 7 passed and 0 failed.
 
 Hand-off
 --------

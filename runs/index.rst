@@ -121,7 +121,7 @@ the sign-off's record check compares with.
      - 52.6% of 215.040 x 301.056 um
    * - `12 <12-release-1.2.rst>`_
      - ``4ed75f6``
-     - SIGNOFF PASS (record and release) of release 1.1's block and of the ECO'd block; own checks and pair bench pass on both; release run at ``7a0ef55``
+     - SIGNOFF PASS (record and release) of release 1.1's block and of the ECO'd block; own checks and pair bench pass on both; release run at ``7a0ef55``; release 1.2 at ``02d3241``
      - +34.5
      - 0
      - +6.2

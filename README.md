@@ -21,7 +21,7 @@ ECO's cells on it.
 
 ## Release 1.2
 
-Release 1.2 is signed off by run 12. It adds STATUS
+Release 1.2 is commit `02d3241`, signed off by run 12. It adds STATUS
 bit 7 (CHAIN_STALL), which tells the firmware that the instance held up
 its chain, and the read-only REVISION register at `0x21` (`0x0102`),
 as a functional ECO on the routed block of release 1.1. Release 1.1's
@@ -293,9 +293,10 @@ compile):
 Alone at 4 threads the bench builds in 17 s. Run 09's record gives 41 to
 45 minutes for each of run 08's builds, and run 08's record 40 minutes for
 its bench build. In run 08 one C++ file of 10.9 MB, which held every test
-once more at each call, took most of each build. CI (`.ci/run`) took 192 s in a
-fresh clone at release 1.1's commit `633aba1`, with an empty `HOME` and
-the release run beside it (6 passed, 0 failed), and 184 s at release
+once more at each call, took most of each build. CI (`.ci/run`) took 237 s in a
+fresh clone at release 1.2's commit `02d3241`, with an empty `HOME` (7
+passed, 0 failed; the ECO configuration's design and bench checks are the
+seventh), 192 s at release 1.1's commit `633aba1` and 184 s at release
 1.0.1's commit `229c8b7`, against an aim of 20 minutes (1,583 s at
 `5c5a8f8` before the change).
 
@@ -426,8 +427,9 @@ and coverage checks of both configurations (the ECO's on the patched
 sources) beside the flow through global placement, then the
 equivalence of that netlist with the RTL, the early sign-off on the placed
 DEF and the floorplan and scan check side by side, and ends with a line
-`N passed, N failed`. It took 192 s in a fresh clone at commit `633aba1`
-with an empty `HOME` (6 passed, 0 failed).
+`N passed, N failed`. It took 237 s in a fresh clone at release 1.2's
+commit `02d3241` with an empty `HOME` (7 passed, 0 failed), and 192 s at
+release 1.1's commit `633aba1` (6 passed, 0 failed).
 
 `make signoff` rebuilds release 1.1's block from a clean build to GDS
 (synthesis, floorplan, power grid, scan, placement, clock tree, routing,
