@@ -596,6 +596,14 @@ which adds this record and the README's section, is release 1.2. CI
 (``.ci/run``) passed there in a fresh clone with an empty ``HOME`` in
 237 s, 7 passed and 0 failed.
 
+Last, a clean ``make signoff`` (without ``--record``) in a fresh clone at
+``ef38ac9``, the last commit, with ``build/`` linked to an empty folder at
+8 threads, exited 0 after 112 minutes: SIGNOFF PASS for release 1.1's
+block (30 passed, the record compared 20 of 20) and for the ECO'd block
+(32 passed, record 20 of 20), every own check passed on both, the power
+parts read the kept tables, and both finished DEFs had the same sha256 as
+in this record's run (``7f7fabce5a2d…`` and ``97a58c4292fc…``).
+
 Hand-off
 --------
 

@@ -47,7 +47,10 @@ passed, nothing open, all 16 and 9 faults caught, the records compared,
 each configuration, the new standard-cell power fault, whose copy of the
 project lacked the sign-off's power table; `7a0ef55` keeps that table
 under `build/power` (run record, *Release run*). The commits after
-`7a0ef55` change documents only. The block that ships is the ECO'd one:
+`7a0ef55` change documents only. A last clean `make signoff` at the
+final commit `ef38ac9` passed both sign-offs again with the records
+compared and the same layouts (run record, *Release run*). The block that
+ships is the ECO'd one:
 `handoff/` holds its views, which the ECO's configuration compares, and
 `make handoff` gathers its GDS, netlist, parasitics and views (run record,
 *Hand-off*). Release 1.1's views stay reproducible at its commit.
