@@ -339,9 +339,9 @@ defined value. The ring controller programs each instance in this order:
    reads 0.
 
 For later frames the controller writes the changed registers and commits
-again. A write that arrives between a commit and its acknowledge is
-dropped with WRITE_DROPPED, so the controller waits for COMMIT_PENDING to
-fall before the next write.
+again. A configuration write that arrives between a commit and its
+acknowledge is dropped with WRITE_DROPPED, so the controller waits for
+COMMIT_PENDING to fall before the next one.
 
 Status and revision
 -------------------
@@ -361,8 +361,8 @@ own-layer pixel was ready, once the frame's first own-layer pixel had been
 ready (interface specification, *Chain stall*). The lead of a chain on
 scanout rests on one pixel per cycle, so a bit that is set tells the
 firmware which instance slowed its chain, for example because its row
-stream fell behind. The own path of a warped layer delivers 1,024 pixels
-in 1,025 cycles, and fewer while its window fills in a frame's first
+stream fell behind. The own path of a warped layer within the limits of
+*Layer configuration* delivers 1,024 pixels in 1,025 cycles, and fewer while its window fills in a frame's first
 lines, so with the chain's first source sending a pixel in every cycle
 from the frame start the bit is set in every frame while the throughput
 stays within the specification's 0.95. The firmware therefore judges it
@@ -418,8 +418,11 @@ pose keeps every frame inside it:
   transparent while the rows between are sent and discarded.
 - The rows that one line spans, plus the rows by which the next line
   advances, plus the guard rows, must not exceed 14. The throughput
-  figure of the plan holds at 13 or less, since at 14 a line can wait for
-  its last row.
+  figure of the plan needs that sum at 13 or less and the next line's
+  advance at 4 rows or less. At 14 a line can wait for its last row, and
+  a line that advances 5 rows needs 5 x 256 = 1,280 cycles of row stream
+  for its 1,024 pixels, so a block fed at full rate then delivers about
+  0.8 pixels per cycle at most.
 - ``LINES`` equals the height of the upstream frame. With fewer lines the
   upstream pixels past the layer's last pixel wait for the next frame
   start.

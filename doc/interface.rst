@@ -197,7 +197,7 @@ first.
      - mesh write
      - 20
      - word address (0 to 255), SRAM select (bit 0: 0 even grid rows,
-       1 odd), then the 128-bit word, bits 7:0 first
+       1 odd, bits 7:1 ignored), then the 128-bit word, bits 7:0 first
    * - ``0x04``
      - commit
      - 3
@@ -210,10 +210,13 @@ first.
 Registers
 ~~~~~~~~~
 
-The configuration registers are shadow registers in the ring domain. They
-take effect at the first frame start after a commit (see below). A read
-returns the shadow value. A write to an address that is not listed is
-ignored, and a read of one returns 0.
+The configuration registers CONTROL, ROWS, LINES and POSE are shadow
+registers in the ring domain, and a configuration write is a write to one
+of them. They take effect at the first frame start after a commit (see
+below). A read returns the shadow value. A write to an address that is not
+listed is ignored, and a read of one returns 0. Writes to STATUS, REVISION
+and unlisted addresses are not dropped between a commit and its
+acknowledge and do not set WRITE_DROPPED.
 
 .. list-table::
    :header-rows: 1
@@ -281,12 +284,14 @@ Bits of a register that are not listed read as 0 and are ignored on write.
    * - 4
      - RESET_DROPPED
      - sticky, ring
-     - a mesh write or a commit arrived while the core domain was in reset,
-       or a pending one was abandoned because the core domain was reset
+     - the last byte of a mesh write or a commit arrived while CORE_RESET
+       was set, or a pending commit was abandoned because the core domain
+       was reset
    * - 5
      - MESH_DROPPED
      - sticky, ring
-     - a mesh write arrived while the previous one was still pending
+     - the command byte of a mesh write arrived while the previous one was
+       still pending, and CORE_RESET was clear at its last byte
    * - 6
      - ROW_FRAMING
      - sticky, core
@@ -307,10 +312,10 @@ Bits of a register that are not listed read as 0 and are ignored on write.
      - the core domain is in reset, as seen through its synchronizer
 
 The core bits reach the ring through synchronizers, so they show in a read
-issued at least 8 ``ring_clk`` cycles after the event. A clear of a core bit
+issued at least 8 ``ring_clk`` cycles after the event. A read counts as
+issued when its first byte arrives at the instance. A clear of a core bit
 likewise takes effect within 8 ``ring_clk`` cycles after the last byte of
-the write. An event in the cycle of a clear sets the bit. A STATUS write is
-never dropped.
+the write. An event in the cycle of a clear sets the bit.
 
 REVISION reads ``0x0102`` in release 1.2 (major 1, minor 2). Release 1.1
 reads 0 at this address, as at any address that is not listed. Each bit of
@@ -341,11 +346,14 @@ pixel is ready (the own path filling its window after a frame start or a
 core reset, including old upstream pixels that wait to pass unblended),
 waits for the downstream, cycles in which the blend holds no upstream
 pixel, and every cycle while the layer is disabled. A pixel pair whose
-markers disagree sets MARKER_SLIP and not CHAIN_STALL. The bit reaches the
-ring and clears like the other core bits above.
+``sof`` markers disagree sets MARKER_SLIP and not CHAIN_STALL. An upstream
+pixel with ``sof`` that still waits once the rest of the own frame has
+been discarded and the own frame is used up counts as a stall, and the
+discarded pixels set MARKER_SLIP. The bit reaches the ring and clears like
+the other core bits above.
 
-The own path of a warped layer delivers 1,024 pixels in 1,025 cycles in
-steady state, and fewer while its window is still filling after the
+The own path of a warped layer within the limits of *Throughput* delivers
+1,024 pixels in 1,025 cycles in steady state, and fewer while its window is still filling after the
 frame's first pixel. An upstream that offers a pixel in every cycle from
 the start of the frame therefore sets CHAIN_STALL even with the row stream
 at full rate, within the throughput of *Throughput*. An upstream that
@@ -359,10 +367,12 @@ Commit and frame start
 A commit packet marks the shadow registers as pending. At the first frame
 start after the commit has passed its synchronizer, the core copies every
 shadow register into its active register in one cycle, and the ring side
-clears COMMIT_PENDING when the acknowledge returns. A configuration write
-between the commit and the clearing of COMMIT_PENDING is dropped and sets
-WRITE_DROPPED. A second commit while one is pending has no further effect.
-A frame start without a pending commit keeps the active values.
+clears COMMIT_PENDING when the acknowledge returns. A read issued 8
+``ring_clk`` and 4 ``clk`` cycles or more after that frame start reads
+COMMIT_PENDING as 0. A configuration write between the commit and the
+clearing of COMMIT_PENDING is dropped and sets WRITE_DROPPED. A second
+commit while one is pending has no further effect. A frame start without
+a pending commit keeps the active values.
 
 Mesh writes
 ~~~~~~~~~~~
@@ -373,12 +383,13 @@ write waits while span setup reads the same SRAM. The ring controller leaves
 at least 8 idle ``ring_clk`` cycles after each mesh write packet, which is
 longer than the handshake takes. A mesh write packet whose command byte
 arrives while the previous write is pending is dropped whole, leaves the
-pending word intact and sets MESH_DROPPED.
-A mesh write that arrives while the core domain is in reset is dropped and
-sets RESET_DROPPED, and so is a commit. The mesh is meant to be loaded while the layer is
-disabled. If it is written during a frame, a line set up after the write
-uses the new word, and the order between a write and the reads of the same
-line is free.
+pending word intact and sets MESH_DROPPED. A mesh write and a commit are
+judged at the packet's last byte against the core reset as the ring side
+sees it (CORE_RESET). One whose last byte arrives while CORE_RESET is set
+is dropped and sets only RESET_DROPPED. The mesh is meant to be loaded
+while the layer is disabled. If it is written during a frame, a line set
+up after the write uses the new word, and the order between a write and
+the reads of the same line is free.
 
 Row stream
 ----------
@@ -410,7 +421,8 @@ credited in the frame equals ``min(base + 16, last_row + 1) - first_row``,
 at most one pulse a cycle, and again each time ``base`` moves. The first
 frame therefore gets 16 credits, fewer where the last row is nearer, and
 rows past the last row are never credited. Credits are issued whether or
-not the layer is enabled.
+not the layer is enabled. After a core reset no credit is issued until the
+next frame start.
 
 A credit pulse sampled before the edge at which ``row_restart`` is high
 belongs to the old frame, and every one sampled after it to the new frame.
@@ -473,8 +485,10 @@ for the next frame start.
 Blend and markers
 ~~~~~~~~~~~~~~~~~
 
-The blend pairs each upstream pixel with the next own-layer pixel and
-forwards the blended pixel with the upstream pixel's markers.
+The blend pairs each upstream pixel with the next own-layer pixel by
+their ``sof`` markers and forwards the blended pixel with the upstream
+pixel's ``sof`` and ``eol``. ``eol`` is not compared, and an upstream
+``eol`` that does not line up with the own layer's sets no bit.
 
 - An upstream pixel with ``sof`` waits for an own-layer pixel with ``sof``.
   Own-layer pixels ahead of it are discarded.
@@ -506,20 +520,24 @@ Frame start during a frame
 
 A frame start while a frame is in progress ends it. The own-layer pipeline
 and its FIFO are emptied, the window empties, and ``base`` takes the first
-row that is active after that frame start. Upstream pixels of the old frame
-lose their ``sof`` (see *Blend and markers*) and pass unblended once the
-new frame's first own-layer pixel is ready, and the new frame's upstream
-``sof`` pairs with the new frame's own ``sof``.
+row that is active after that frame start. An upstream pixel that the
+blend takes up to the second edge after the frame start edge (accepted at
+``chain_in`` up to the first edge after it, with no stall) still pairs
+with a waiting own-layer pixel of the ended frame. Later upstream pixels
+of the old frame lose their ``sof`` (see *Blend and markers*) and pass
+unblended once the new frame's first own-layer pixel is ready, and the new
+frame's upstream ``sof`` pairs with the new frame's own ``sof``.
 
 Throughput
 ----------
 
 With the row stream sending at full rate, upstream pixels always valid and
 ``chain_out_ready`` always high, the block delivers at least 0.95 pixels
-per cycle over 32 consecutive lines of a warped layer in steady state. The
-initial fill of the window after a frame start is not counted. The figure
-holds for the pixel FIFO of 48 entries that the block is built with
-(``PIXEL_FIFO_DEPTH``).
+per cycle over 32 consecutive lines in steady state, for a warped layer
+within the limits that *Layer configuration* in the integration notes
+sets for this figure. The initial fill of the window after a frame start
+is not counted. The figure holds for the pixel FIFO of 48 entries that the
+block is built with (``PIXEL_FIFO_DEPTH``).
 
 Resets
 ------
@@ -556,13 +574,15 @@ ring side has answered it through a synchronizer, and the core end of the
 crossing (not the rest of the core) stays in reset until that answer has
 been withdrawn again, so it accepts no request from before the reset. It
 leaves reset at most 8 ``ring_clk`` and 8 ``clk`` cycles after the core
-reset begins, or 4 of each after it ends, whichever is later.
-The ring side cancels a pending commit when it sees the level, with
-RESET_DROPPED, and shows the level as CORE_RESET. A ring reset lasts at
-least two ``ring_clk`` cycles inside the block, which the core side always
-sees, and the ring side takes no new request until the core's end of that
-handshake is idle. Two core resets closer together than the answer's round
-trip (about 4 ``ring_clk`` cycles) are seen by the ring side as one.
+reset begins, or 4 of each after it ends, whichever is later, and the
+ring side takes every mesh write and commit whose last byte arrives later
+than the same bound. The ring side cancels a pending commit when it sees
+the level, with RESET_DROPPED, and shows the level as CORE_RESET. A ring
+reset lasts at least two ``ring_clk`` cycles inside the block, which the
+core side always sees, and the ring side takes no new request until the
+core's end of that handshake is idle. Two core resets closer together than
+the answer's round trip (about 4 ``ring_clk`` cycles) are seen by the ring
+side as one.
 
 Each reset pin passes a two-flop synchronizer without an asynchronous
 clear, so a pulse on the pin must span at least one edge of its clock to be
@@ -603,10 +623,11 @@ Order where requests meet
    * - configuration write and commit
      - Writes before the commit are copied; writes after it and before the
        acknowledge are dropped with WRITE_DROPPED.
-   * - commit and frame start in the same ``clk`` cycle
-     - The commit is taken at the next frame start if it has not passed its
-       synchronizer; which of the two frame starts takes it is free within
-       the synchronizer's two cycles.
+   * - commit and frame start close together
+     - Counted from the commit packet's last byte, a frame start at least
+       2 ``ring_clk`` and 4 ``clk`` cycles after it takes the commit, one
+       before it does not, and one between may do either. A frame start
+       that does not take the commit leaves it for the next one.
    * - upstream ``sof`` and own-layer ``sof`` out of step
      - The marker rules of *Blend and markers*.
    * - frame start and a row in progress

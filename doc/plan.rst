@@ -358,7 +358,8 @@ Clocks and modes
      - 28 ps, 8 ps
 
 The two clocks are asynchronous. Mode ``func`` holds ``scan_en`` and
-``test_mode`` at 0, and mode ``shift`` holds both at 1. Setup is signed
+``test_mode`` at 0. Mode ``shift`` holds ``test_mode`` at 1 and times
+``scan_en`` as an input of ``clk`` with 3 ns outside. Setup is signed
 off at SS (0.63 V, 100 C) and hold at SS and FF, with extracted
 parasitics and 5% on-chip variation.
 
@@ -904,7 +905,9 @@ lines in steady state. 32 lines are 32,768 pixels, which at 0.95 may
 take 34,493 cycles, which leaves 1,725 cycles spare. Filling the empty window
 at a frame start takes 7 to 12 rows of 256 cycles for an ordinary
 rotation, that is 1,792 to 3,072 cycles, more than the whole spare. The
-fill is therefore excluded from the figure and reported on its own.
+fill is therefore excluded from the figure and reported on its own. The
+figure holds for the layer limits that the integration notes give under
+*Layer configuration*.
 
 Insertion delay
 ---------------
@@ -983,9 +986,11 @@ Timing exceptions
 Every exception in the constraints carries a written reason, and no data
 path is declared false. The exceptions are:
 
-- Each reset pin is bounded by a maximum delay of one core period to its
-  reset synchronizer and has no hold check, because it is asynchronous
-  at the pin and reaches only that synchronizer.
+- In ``func`` each reset pin is bounded by a maximum delay of one core
+  period to its reset synchronizer and has no hold check, because it is
+  asynchronous at the pin and reaches only that synchronizer. In
+  ``shift`` each reset pin is timed as an input of its own clock, since
+  there it drives its domain's resets straight.
 - Paths between ``clk`` and ``ring_clk`` are bounded by a maximum delay
   of one core period (0.941 ns). Their data is held stable while its
   request passes a two-flop synchronizer, and one core period is
@@ -994,6 +999,8 @@ path is declared false. The exceptions are:
   and the test paths of the clock gates. ``scan_en`` is held at 0 in
   ``func`` for sign-off, and the layout leaves it free so that shift
   paths also get hold repair.
-- In ``shift`` both ``scan_en`` and ``test_mode`` are held at 1.
+- In ``shift`` ``test_mode`` is held at 1. ``scan_en`` is not held but
+  timed as an input of ``clk`` with 3 ns outside, because it switches
+  between the shift and capture cycles of a test.
 
 No multicycle path is planned.
