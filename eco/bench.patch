@@ -157,6 +157,258 @@ diff -ruN a/tb/bench.mk b/tb/bench.mk
  BENCH_COMMON  := tb/sulafat_tb_pkg.sv tb/clock_reset.sv tb/ring_agent.sv tb/row_source.sv \
                   tb/upstream_source.sv tb/downstream_sink.sv tb/chain_checker.sv
  BENCH_MAIN    := $(BENCH_COMMON) tb/sulafat_comp_tb.sv
+diff -ruN a/tb/chain_checker.sv b/tb/chain_checker.sv
+--- a/tb/chain_checker.sv
++++ b/tb/chain_checker.sv
+@@ -7,6 +7,8 @@
+ ) (
+   input  logic        clk,
+   input  longint      cycle,
++  input  logic        core_closed,
++  input  logic        core_cleared,
+   input  logic        core_quiet,
+   input  logic        core_armed,
+   input  logic        frame_start,
+@@ -203,8 +205,8 @@
+       frame_sof_seen = 0;
+       summarize();
+     end
+-    if (core_quiet && chain_out_valid) fail("chain_out_valid high while the core is in reset");
+-    if (core_quiet && chain_in_ready) fail("chain_in_ready high while the core is in reset");
++    if (core_cleared && chain_out_valid) fail("chain_out_valid high while the core is in reset");
++    if (core_closed && chain_in_ready) fail("chain_in_ready high while the core is in reset");
+ 
+     // hold rule
+     sof_may_drop = cycle == sof_cleared_edge + 1 && stalled_sof && !chain_out_sof;
+@@ -220,9 +222,10 @@
+     stalled_sof = chain_out_sof;
+     stalled_eol = chain_out_eol;
+ 
+-    // input transfer
+-    if (chain_in_valid && chain_in_ready) begin
+-      if (core_quiet) fail("chain_in transfer while the core is in reset");
++    // input transfer; a pixel taken while the core is in reset is lost
++    if (chain_in_valid && chain_in_ready && core_closed) begin
++      fail("chain_in transfer while the core is in reset");
++    end else if (chain_in_valid && chain_in_ready) begin
+       inputs++;
+       item.entry = offered;
+       item.accepted = cycle;
+@@ -245,7 +248,7 @@
+ 
+     // output transfer
+     if (chain_out_valid && chain_out_ready) begin
+-      if (core_quiet) fail("chain_out transfer while the core is in reset");
++      if (core_cleared) fail("chain_out transfer while the core is in reset");
+       outputs++;
+       last_output = cycle;
+       if (in_flight.size() == 0) begin
+diff -ruN a/tb/pair_tb.sv b/tb/pair_tb.sv
+--- a/tb/pair_tb.sv
++++ b/tb/pair_tb.sv
+@@ -141,9 +141,16 @@
+     .ring_out_valid (ring_out_valid)
+   );
+ 
++  // edges of a core reset count from the first with rst_n low; the readies
++  // must be low and no input transfer taken from the third edge to the third
++  // with the pin high, and the cleared outputs must be low from the fourth
++  // to the same end; the other checks are excused from the fourth edge with
++  // the pin low to the second with it high
+   int   core_low_edges = 0;
+   int   core_high_edges = 0;
+   int   core_low_run = 0;
++  logic core_closed;
++  logic core_cleared;
+   logic core_quiet;
+ 
+   // nothing is judged before the power-up reset has acted
+@@ -156,37 +163,45 @@
+     if (!rst_n && core_low_edges >= 3) core_armed <= 1'b1;
+   end
+ 
++  assign core_closed = (!rst_n && core_low_edges >= 2)
++                       || (rst_n && core_high_edges < 3 && core_high_edges + core_low_run >= 2);
++  assign core_cleared = (!rst_n && core_low_edges >= 3)
++                        || (rst_n && core_high_edges < 3 && core_high_edges + core_low_run >= 3);
+   assign core_quiet = (!rst_n && core_low_edges >= 3)
+                       || (rst_n && core_high_edges < 2 && core_high_edges + core_low_run >= 3);
+ 
+   row_source u_west_rows (
+-    .clk         (clk),
+-    .cycle       (cycle),
+-    .core_quiet  (core_quiet),
+-    .core_armed  (core_armed),
+-    .frame_start (frame_start),
+-    .row_tdata   (west_tdata),
+-    .row_tvalid  (west_tvalid),
+-    .row_tready  (west_tready),
+-    .row_tlast   (west_tlast),
+-    .row_tuser   (west_tuser),
+-    .row_credit  (west_credit),
+-    .row_restart (west_restart)
++    .clk          (clk),
++    .cycle        (cycle),
++    .core_closed  (core_closed),
++    .core_cleared (core_cleared),
++    .core_quiet   (core_quiet),
++    .core_armed   (core_armed),
++    .frame_start  (frame_start),
++    .row_tdata    (west_tdata),
++    .row_tvalid   (west_tvalid),
++    .row_tready   (west_tready),
++    .row_tlast    (west_tlast),
++    .row_tuser    (west_tuser),
++    .row_credit   (west_credit),
++    .row_restart  (west_restart)
+   );
+ 
+   row_source u_east_rows (
+-    .clk         (clk),
+-    .cycle       (cycle),
+-    .core_quiet  (core_quiet),
+-    .core_armed  (core_armed),
+-    .frame_start (frame_start),
+-    .row_tdata   (east_tdata),
+-    .row_tvalid  (east_tvalid),
+-    .row_tready  (east_tready),
+-    .row_tlast   (east_tlast),
+-    .row_tuser   (east_tuser),
+-    .row_credit  (east_credit),
+-    .row_restart (east_restart)
++    .clk          (clk),
++    .cycle        (cycle),
++    .core_closed  (core_closed),
++    .core_cleared (core_cleared),
++    .core_quiet   (core_quiet),
++    .core_armed   (core_armed),
++    .frame_start  (frame_start),
++    .row_tdata    (east_tdata),
++    .row_tvalid   (east_tvalid),
++    .row_tready   (east_tready),
++    .row_tlast    (east_tlast),
++    .row_tuser    (east_tuser),
++    .row_credit   (east_credit),
++    .row_restart  (east_restart)
+   );
+ 
+   // the row sources judge row_restart at every edge from the reset pin
+@@ -222,6 +237,8 @@
+   chain_checker #(.INSTANCES(2)) u_checker (
+     .clk             (clk),
+     .cycle           (cycle),
++    .core_closed     (core_closed),
++    .core_cleared    (core_cleared),
+     .core_quiet      (core_quiet),
+     .core_armed      (core_armed),
+     .frame_start     (frame_start),
+@@ -267,6 +284,14 @@
+     link_stalled = link_valid && !link_ready && !core_quiet;
+     link_held = {link_sof, link_eol, link_data};
+     if (link_valid && link_ready) link_transfers++;
++    if (core_armed && core_closed && link_ready) begin
++      errors++;
++      $display("BENCH ERROR link: edge %0d: east chain_in_ready high while the core is in reset", cycle);
++    end
++    if (core_armed && core_cleared && link_valid) begin
++      errors++;
++      $display("BENCH ERROR link: edge %0d: west chain_out_valid high while the core is in reset", cycle);
++    end
+   end
+ 
+   // sof marks taken at the chain input
+@@ -557,6 +582,46 @@
+     end
+   endtask
+ 
++  // a long core reset and pulses of three, two and one edges, each with an
++  // upstream pixel and a row beat for either instance offered at the third
++  // edge after rst_n falls; the ports hold them off until the reset has
++  // ended, then the pixel passes both instances unblended, since the reset
++  // disables the layer, and the beats are discarded while the blocks hunt
++  // for row_tuser
++  task automatic run_core_resets();
++    int widths [4] = '{12, 3, 2, 1};
++    longint fall;
++
++    u_upstream.stall_percent = 0;
++    foreach (widths[i]) begin
++      repeat (16) @(posedge clk);
++      wait_drained("before a core reset");
++      u_upstream.hold = 1;
++      u_upstream.push(old_pixel(200 + i, 0));
++      u_clock.core_reset_assert();
++      fall = cycle;
++      fork
++        begin
++          repeat (widths[i]) @(posedge clk);
++          u_clock.core_reset_release();
++        end
++        begin
++          repeat (2) @(posedge clk);
++          u_upstream.hold = 0;
++          u_west_rows.single_user = 0;
++          u_west_rows.single_last = 0;
++          u_west_rows.single_request = 1;
++          u_east_rows.single_user = 0;
++          u_east_rows.single_last = 0;
++          u_east_rows.single_request = 1;
++        end
++      join
++      $display("core reset with rst_n low for %0d edges from edge %0d, pixel and beats offered at edge %0d",
++               widths[i], fall + 1, fall + 3);
++    end
++    wait_drained("after the core resets");
++  endtask
++
+   initial begin
+     vector_case identity;
+     vector_case first_row_20;
+@@ -580,6 +645,7 @@
+     u_sink.stall_percent = 30;
+     run_held_sof(identity, 0, 1);
+     run_held_sof(identity, 1, 0);
++    run_core_resets();
+ 
+     repeat (20) @(posedge clk);
+     $display("FIGURE cycles %0d", cycle);
+diff -ruN a/tb/row_source.sv b/tb/row_source.sv
+--- a/tb/row_source.sv
++++ b/tb/row_source.sv
+@@ -5,6 +5,8 @@
+ (
+   input  logic         clk,
+   input  longint       cycle,
++  input  logic         core_closed,
++  input  logic         core_cleared,
+   input  logic         core_quiet,
+   input  logic         core_armed,
+   input  logic         frame_start,
+@@ -97,12 +99,12 @@
+     longint pin_edge;
+ 
+     if (row_tvalid && row_tready && core_armed) begin
+-      if (core_quiet) fail("row beat accepted while the core is in reset");
++      if (core_closed) fail("row beat accepted while the core is in reset");
+       if (single_active) single_edge = cycle;
+       accepted = 1;
+     end
+-    if (row_credit && core_armed && core_quiet) fail("row_credit while the core is in reset");
+-    if (core_armed && core_quiet && row_tready) fail("row_tready high while the core is in reset");
++    if (row_credit && core_armed && core_cleared) fail("row_credit while the core is in reset");
++    if (core_armed && core_closed && row_tready) fail("row_tready high while the core is in reset");
+ 
+     delayed_credit.push_back(row_credit && core_armed);
+     delayed_restart.push_back(row_restart && core_armed);
+@@ -196,7 +198,7 @@
+         void'(expected_restarts.pop_front());
+       end
+       if (row_restart) begin
+-        if (core_quiet) begin
++        if (core_cleared) begin
+           fail("row_restart while the core is in reset");
+         end else if (reset_pin_known) begin
+         end else if (expected_restarts.size() > 0 && expected_restarts[0] == cycle) begin
 diff -ruN a/tb/runs.txt b/tb/runs.txt
 --- a/tb/runs.txt
 +++ b/tb/runs.txt
@@ -179,7 +431,79 @@ diff -ruN a/tb/runs.txt b/tb/runs.txt
 diff -ruN a/tb/sulafat_comp_tb.sv b/tb/sulafat_comp_tb.sv
 --- a/tb/sulafat_comp_tb.sv
 +++ b/tb/sulafat_comp_tb.sv
-@@ -351,6 +351,8 @@
+@@ -86,13 +86,17 @@
+     .ring_out_valid (ring_out_valid)
+   );
+ 
+-  // the core counts as in reset from the fourth edge with rst_n low to the
+-  // second edge after it rises, which allows for its two-flop synchronizer
+-  // and the registered ports; after a pulse of fewer than three edges only
+-  // the edges from the fourth on count
++  // edges of a core reset count from the first with rst_n low; the readies
++  // must be low and no row beat or upstream pixel taken from edge
++  // reset_slack to the third edge with the pin high, and the cleared outputs
++  // (chain_out_valid, row_credit, row_restart) must be low from the edge
++  // after it to the same end; the other checks are excused from the fourth
++  // edge with the pin low to the second with it high
+   int  core_low_edges = 0;
+   int  core_high_edges = 0;
+   int  core_low_run = 0;
++  logic core_closed;
++  logic core_cleared;
+   logic core_quiet;
+ 
+   // nothing is judged before the power-up reset has acted
+@@ -108,22 +112,28 @@
+   int reset_slack = 3;
+   initial void'($value$plusargs("reset_slack=%d", reset_slack));
+ 
++  assign core_closed = (!rst_n && core_low_edges >= reset_slack - 1)
++                       || (rst_n && core_high_edges < 3 && core_high_edges + core_low_run >= reset_slack - 1);
++  assign core_cleared = (!rst_n && core_low_edges >= reset_slack)
++                        || (rst_n && core_high_edges < 3 && core_high_edges + core_low_run >= reset_slack);
+   assign core_quiet = (!rst_n && core_low_edges >= reset_slack)
+                       || (rst_n && core_high_edges < 2 && core_high_edges + core_low_run >= 3);
+ 
+   row_source u_rows (
+-    .clk         (clk),
+-    .cycle       (cycle),
+-    .core_quiet  (core_quiet),
+-    .core_armed  (core_armed),
+-    .frame_start (frame_start),
+-    .row_tdata   (row_tdata),
+-    .row_tvalid  (row_tvalid),
+-    .row_tready  (row_tready),
+-    .row_tlast   (row_tlast),
+-    .row_tuser   (row_tuser),
+-    .row_credit  (row_credit),
+-    .row_restart (row_restart)
++    .clk          (clk),
++    .cycle        (cycle),
++    .core_closed  (core_closed),
++    .core_cleared (core_cleared),
++    .core_quiet   (core_quiet),
++    .core_armed   (core_armed),
++    .frame_start  (frame_start),
++    .row_tdata    (row_tdata),
++    .row_tvalid   (row_tvalid),
++    .row_tready   (row_tready),
++    .row_tlast    (row_tlast),
++    .row_tuser    (row_tuser),
++    .row_credit   (row_credit),
++    .row_restart  (row_restart)
+   );
+ 
+   // the row source judges row_restart at every edge from the reset pin
+@@ -154,6 +164,8 @@
+   chain_checker u_checker (
+     .clk             (clk),
+     .cycle           (cycle),
++    .core_closed     (core_closed),
++    .core_cleared    (core_cleared),
+     .core_quiet      (core_quiet),
+     .core_armed      (core_armed),
+     .frame_start     (frame_start),
+@@ -351,6 +363,8 @@
          ROWS: return 32'h07ff_07ff;
          LINES: return 32'h0000_07ff;
          8'h08, 8'h09, 8'h0a, 8'h0b, 8'h0c, 8'h0d, 8'h0e, 8'h0f, 8'h10: return 32'h00ff_ffff;
@@ -188,7 +512,7 @@ diff -ruN a/tb/sulafat_comp_tb.sv b/tb/sulafat_comp_tb.sv
          default: return 32'h0;
        endcase
      endfunction
-@@ -365,7 +367,8 @@
+@@ -365,7 +379,8 @@
  
      task read_status(output bit [31:0] value);
        u_ring.read_register(STATUS, value);
@@ -198,7 +522,7 @@ diff -ruN a/tb/sulafat_comp_tb.sv b/tb/sulafat_comp_tb.sv
      endtask
  
      task expect_status(int position, bit expected, string where);
-@@ -637,7 +640,8 @@
+@@ -637,7 +652,8 @@
      task run_ring();
        vector_case c = load_case("identity");
        byte unsigned listed [12] = '{CONTROL, ROWS, LINES, 8'h08, 8'h09, 8'h0a, 8'h0b, 8'h0c, 8'h0d, 8'h0e, 8'h0f, 8'h10};
@@ -208,7 +532,7 @@ diff -ruN a/tb/sulafat_comp_tb.sv b/tb/sulafat_comp_tb.sv
        byte unsigned commands [6] = '{8'h00, 8'h05, 8'h06, 8'h7f, 8'h80, 8'hff};
        bit [31:0] shadow [12];
        bit [31:0] value;
-@@ -646,6 +650,7 @@
+@@ -646,6 +662,7 @@
        read_status(value);
        if (value[5:0] != 0 || value[COMMIT_PENDING] || value[CORE_RESET])
          fail($sformatf("STATUS 0x%03h after power-up", value));
@@ -216,7 +540,7 @@ diff -ruN a/tb/sulafat_comp_tb.sv b/tb/sulafat_comp_tb.sv
  
        // listed bits read back, the others read 0
        foreach (listed[i]) begin
-@@ -666,6 +671,14 @@
+@@ -666,6 +683,14 @@
          check_register(unlisted[i], 32'h0);
        end
  
@@ -231,7 +555,7 @@ diff -ruN a/tb/sulafat_comp_tb.sv b/tb/sulafat_comp_tb.sv
        // packets for other instances pass with the hop count less one
        u_ring.write_register(CONTROL, ~shadow[0], 1);
        u_ring.write_register(ROWS, ~shadow[1], 2);
-@@ -682,6 +695,7 @@
+@@ -682,6 +707,7 @@
        settle_status();
        read_status(value);
        if (value[5:0] != 0) fail($sformatf("STATUS 0x%03h after writing ones", value));
@@ -239,7 +563,7 @@ diff -ruN a/tb/sulafat_comp_tb.sv b/tb/sulafat_comp_tb.sv
  
        // a packet cut short by an idle cycle writes nothing
        u_ring.send_truncated('{8'h00, 8'h01, LINES, 8'h07, 8'h00, 8'h00, 8'h00}, 5);
-@@ -714,6 +728,17 @@
+@@ -714,6 +740,17 @@
        wait_drained();
        expect_commit_taken();
  
@@ -257,7 +581,72 @@ diff -ruN a/tb/sulafat_comp_tb.sv b/tb/sulafat_comp_tb.sv
        // sticky bits clear only where a one is written
        u_ring.write_register(STATUS, 32'h0);
        expect_status(WRITE_DROPPED, 1, "after writing zero to it");
-@@ -1935,6 +1960,331 @@
+@@ -1452,9 +1489,10 @@
+       check_miss_bits(c);
+     endtask
+ 
+-    // core resets shorter than a ring_clk cycle with a commit pending, at
+-    // phases spread over a ring cycle: the commit must be abandoned, so the
+-    // next frame start leaves the layer disabled
++    // core resets of 1 to 3 clk cycles, shorter than a ring_clk cycle, with a
++    // commit pending, at phases spread over a ring cycle: the commit must be
++    // abandoned, so the next frame start leaves the layer disabled; a pixel
++    // and a row beat offered from the third edge wait for the reset to end
+     task run_short_reset();
+       vector_case c = load_case("identity");
+       vector_case short_frame = load_case("identity");
+@@ -1463,12 +1501,13 @@
+       short_frame.config_word[2] = 32'd2;
+       short_frame.expected = new[2 * COLUMNS] (c.expected);
+       configure(short_frame);
+-      for (int k = 0; k < 20; k++) begin
+-        int width = k < 16 ? 3 : 1;
+-        real offset = (k < 16 ? k : 4 * (k - 16) + 1.5) * 5.0 / 16.0;
++      for (int k = 0; k < 24; k++) begin
++        int width = k < 16 ? 3 : k < 20 ? 1 : 2;
++        real offset = (k < 16 ? k : 4 * ((k - 16) % 4) + 1.5) * 5.0 / 16.0;
+         u_ring.commit();
+         u_ring.idle(4);
+         expect_status(COMMIT_PENDING, 1, "before the short core reset");
++        offer_through_reset(32'h6000 + k);
+         @(posedge ring_clk);
+         #(offset);
+         u_clock.rst_n = 1'b0;
+@@ -1568,6 +1607,22 @@
+       u_rows.single_request = 1;
+     endfunction
+ 
++    // an unblended upstream pixel and a row beat without row_tuser, both
++    // offered at the third edge after the next fall of rst_n; once the reset
++    // has ended the pixel passes and the beat is discarded
++    task offer_through_reset(bit [31:0] pixel_seed);
++      u_upstream.hold = 1;
++      push_unblended(1, pixel_seed, 0);
++      fork
++        begin
++          @(negedge rst_n);
++          repeat (2) @(posedge clk);
++          u_upstream.hold = 0;
++          offer_beat(0, 0);
++        end
++      join_none
++    endtask
++
+     // a core reset whose pin is low for the given edges; returns the first
+     // edge with the pin high, so the reset ends at that edge plus 2
+     task core_pulse(int low_edges, output longint high_edge);
+@@ -1590,8 +1645,10 @@
+       longint start;
+ 
+       u_rows.hold = 1;
++      offer_through_reset(32'h2a00);
+       core_pulse(8, high);
+       while (row_tvalid && cycle - high < 2000) @(posedge clk);
++      wait_drained();
+ 
+       // a beat offered through the release without row_tuser
+       u_clock.core_reset_assert();
+@@ -1935,6 +1992,331 @@
        check_miss_bits(next);
      endtask
  
@@ -589,7 +978,7 @@ diff -ruN a/tb/sulafat_comp_tb.sv b/tb/sulafat_comp_tb.sv
      task run(string name);
        case (name)
          "workload": run_workload();
-@@ -1961,6 +2311,9 @@
+@@ -1961,6 +2343,9 @@
          "disabled_credits": run_disabled_credits();
          "row_framing": run_row_framing();
          "capture_reset": run_capture_reset();
