@@ -16,7 +16,7 @@ help:
 	@echo "make ci         what CI runs"
 	@echo "make signoff    rebuild everything and run the sign-off"
 	@echo "make release    the release bars on that build"
-	@echo "make eco        the ECO of release 1.2 on the routed block of release 1.1"
+	@echo "make eco        the ECO of release 1.2.1 on the routed block of release 1.1"
 	@echo "make handoff    the hand-off set of the ECO'd block"
 	@echo "make power_parts standard-cell power of the last sign-off in parts"
 	@echo "make eco_cone   cells that an ECO from the patched synthesis would change"
@@ -32,7 +32,7 @@ include scripts/hold_margins.mk
 
 # sign-off
 SIGNOFF_FLAGS ?=
-# Release 1.1's block is rebuilt from synthesis to GDS and checked, and the ECO of release 1.2 runs on
+# Release 1.1's block is rebuilt from synthesis to GDS and checked, and the ECO of release 1.2.1 runs on
 # its routed database. The base block's sign-off runs beside the ECO's layout and checks; the ECO'd
 # block's sign-off follows it, since both record into one file. Every part runs even when an earlier
 # one fails.
@@ -98,7 +98,7 @@ power_parts:
 hold_buffers:
 	$(PYTHON) scripts/hold_buffers.py --flow $(FLOW_DIR) --netlist $(FLOW_DIR)/finish.v finish
 
-# hand-off set for chip integration, from the ECO'd block of release 1.2 and its sign-off parasitics
+# hand-off set for chip integration, from the ECO'd block of release 1.2.1 and its sign-off parasitics
 HANDOFF_DIR ?= $(BUILD)/handoff
 .PHONY: handoff handoff_block
 handoff: eco_gds eco_views

@@ -553,7 +553,7 @@ Resets
        and the active registers, so the layer stays disabled until a commit
        and a frame start. While it is asserted ``chain_in_ready``,
        ``row_tready``, ``row_credit``, ``row_restart`` and ``chain_out_valid``
-       are low. After it the refill discards beats until one with
+       are low, from the edges given below. After it the refill discards beats until one with
        ``row_tuser``. The ring keeps running, and ring writes to the core
        side are dropped with RESET_DROPPED until the ring side has seen the
        end of the core reset (see below).
@@ -587,18 +587,37 @@ side as one.
 Each reset pin passes a two-flop synchronizer without an asynchronous
 clear, so a pulse on the pin must span at least one edge of its clock to be
 seen. A reset takes effect from the third edge of its clock after the pin
-falls at the latest, and ends at the third edge after the pin rises. "While it is asserted" in the
-table above counts from those edges. No port accepts a transfer while the
-logic behind it is in reset. An access
-in the first cycle after a reset ends is accepted by the rules above.
-``row_tready`` and ``chain_in_ready`` are registered, so they are still low
-at the edge at which the core reset ends, and the first beat or upstream
-pixel is taken at the next edge at the earliest. ``frame_start`` is
-sampled from the edge at which the core reset ends. A strobe that is first
-seen high at that edge starts a frame, and one that is already high at the
-last edge of the reset, and stays high while the reset ends, does not. The
-next rising edge does.
-Both resets must be asserted together at power-up, because the shadow
+falls at the latest, and ends at the third edge after the pin rises. These
+counts hold for a pin change that meets the synchronizer's setup and hold
+times, and one that does not may shift either edge by one. "While it is
+asserted" in the table above counts from those edges. No port accepts a
+transfer while the logic behind it is in reset. An access in the first
+cycle after a reset ends is accepted by the rules above.
+
+The core outputs are low at these edges of a core reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Outputs
+     - Low at every edge
+   * - ``chain_in_ready``, ``row_tready``
+     - from the edge at which the reset takes effect to the edge at which
+       it ends, both included
+   * - ``chain_out_valid``, ``row_credit``, ``row_restart``
+     - from the edge after the one at which the reset takes effect to the
+       edge at which it ends, both included
+
+The first beat or upstream pixel is therefore taken at the edge after the
+one at which the reset ends at the earliest. At the edge at which the
+reset takes effect the downstream may still take a pixel, and a credit or
+restart pulse may still be sampled.
+
+``frame_start`` is sampled from the edge at which the core reset ends. A
+strobe that is first seen high at that edge starts a frame, and one that is
+already high at the last edge of the reset, and stays high while the reset
+ends, does not. The next rising edge does. Both resets must be asserted together at power-up, because the shadow
 registers have no reset.
 
 Order where requests meet

@@ -248,6 +248,42 @@ beside the logic they join, hangs each new register on the clock leaf of
 its neighbour and puts it into that leaf's scan chain, and routes only
 the changed nets (run 12).
 
+Release 1.2.1 change
+====================
+
+Release 1.2.1 makes both ready pins low from the edge at which a core
+reset takes effect (interface specification, *Resets*). Each ready
+register is cleared by the synchronized core reset only at that edge, so
+it would still accept a transfer there. Each pin is therefore the AND of
+its ready register and the inverted output of the second flop of the core
+reset synchronizer, which is set one edge earlier. The synchronizer's
+first flop drives nothing but the second, the pins keep no path from an
+input, and the blend and the refill still use their registers unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Module
+     - Change
+   * - ``reset_synchronizer``
+     - A second output gives the synchronized reset without the scan
+       bypass.
+   * - ``sulafat_comp``
+     - ``chain_in_ready`` and ``row_tready`` are gated by that output of
+       the core reset synchronizer.
+
+The change is made in the same ECO as release 1.2 on the routed block of
+release 1.1. The NOR gate of the inverted ready register and the
+synchronized reset drives the west output buffer of ``chain_in_ready``,
+and the OR gate of the same two drives the inverter that leads
+``row_tready`` to its south pin. Each gate has a buffer of its own beside
+the synchronizer, so that the long wire to the south gate stays off the
+chain port's path. That path must stay within the 250 ps that
+`Budgets`_ allows a chain port path inside the block, and the
+synchronizer's flop joins the east chain port registers, whose clock
+must arrive within 10 ps of the mean.
+
 Memories
 ========
 

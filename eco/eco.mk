@@ -1,4 +1,4 @@
-# release 1.2: a functional ECO on the routed block of release 1.1
+# releases 1.2 and 1.2.1: a functional ECO on the routed block of release 1.1
 # The RTL, model and bench change is a patch on a copy of release 1.1's sources, and the layout
 # change runs on release 1.1's routed database in a build folder of its own.
 
@@ -41,9 +41,10 @@ $(ECO_SYNTH)/sulafat_comp.v: $(ECO_STAMPS)/synth.sha | $(ECO_DIR)/design.json
 	$(SYNTHESIZE) $(ECO_SYNTH) $(ECO_RTL) > $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(ECO_SYNTH)/synth.log
 
-# hand-made mutants of the new logic against the patched bench (review table, E5): the own_sof term
-# of own_started held at 1, which the ports cannot show, and own_started never set, which the chain
-# stall tests must catch; the target fails while a mutant survives
+# hand-made mutants of the new logic against the patched bench: the own_sof term of own_started held
+# at 1, which the ports cannot show (review table, E5), own_started never set, which the chain stall
+# tests must catch, and either ready pin without its reset gate, which the reset window must catch; the
+# target fails while a mutant survives
 ECO_MUTANTS_DIR := $(ECO_DIR)/mutants
 .PHONY: eco_mutants
 eco_mutants: eco_source
@@ -52,6 +53,12 @@ eco_mutants: eco_source
 		"end else if (own_valid) begin" $(ECO_SRC) $(ECO_MUTANTS_DIR) || status=1; \
 	sh scripts/eco_mutant.sh own_started_never_set blend.sv "own_started <= 1'b1;" "own_started <= 1'b0;" \
 		$(ECO_SRC) $(ECO_MUTANTS_DIR) || status=1; \
+	sh scripts/eco_mutant.sh chain_in_ready_ungated sulafat_comp.sv \
+		"assign chain_in_ready = blend_chain_in_ready && !core_sync_reset;" \
+		"assign chain_in_ready = blend_chain_in_ready;" $(ECO_SRC) $(ECO_MUTANTS_DIR) || status=1; \
+	sh scripts/eco_mutant.sh row_tready_ungated sulafat_comp.sv \
+		"assign row_tready = refill_row_tready && !core_sync_reset;" \
+		"assign row_tready = refill_row_tready;" $(ECO_SRC) $(ECO_MUTANTS_DIR) || status=1; \
 	exit $$status
 
 # the cells that an ECO taken from the patched synthesis would change, for the run record's choice

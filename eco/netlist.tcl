@@ -47,8 +47,12 @@ proc add_cell {name master connections} {
     return $inst
 }
 
+# A port buffer is dont_touch, which is lifted for the one reconnection and set again.
 proc move_pin {inst_name pin spec} {
     set iterm [find_iterm $inst_name $pin]
+    set inst [find_inst $inst_name]
+    set held [$inst isDoNotTouch]
+    if {$held} { $inst setDoNotTouch 0 }
     set old [$iterm getNet]
     set net [resolve_net $spec]
     if {$old ne "NULL"} {
@@ -57,6 +61,7 @@ proc move_pin {inst_name pin spec} {
     }
     $iterm connect $net
     note_net $net
+    if {$held} { $inst setDoNotTouch 1 }
 }
 
 # new registers
@@ -206,6 +211,24 @@ for {set bit 0} {$bit < 8} {incr bit} {
         C $held Y "u_ring_interface.read_data_next\[$bit\]"]
     move_pin $flop D "u_ring_interface.read_data_next\[$bit\]"
 }
+
+# port readies in reset
+# Each ready pin is its register ANDed with the second flop of the core reset synchronizer, which is set
+# one edge before the ready registers are cleared. _3803_ is that flop's inverted output, the
+# synchronized reset itself, and _3884_ and _3886_ are the inverted ready registers. Each gate gets a
+# buffer of its own beside the synchronizer, so that the long wire to the south gate stays off the
+# chain port's path, which must stay within the plan's 250 ps. net5046 keeps feeding the blend, and
+# rebuffer2302 keeps driving the long wire to the south pin, now from its gate.
+add_cell u_core_reset_sync.eco_sync_reset_west BUFx4_ASAP7_75t_L {
+    A _3803_ Y u_core_reset_sync.sync_reset_west}
+add_cell u_core_reset_sync.eco_sync_reset_south BUFx4_ASAP7_75t_L {
+    A _3803_ Y u_core_reset_sync.sync_reset_south}
+add_cell eco_chain_in_ready_gate NOR2x2_ASAP7_75t_L {
+    A _3884_ B u_core_reset_sync.sync_reset_west Y chain_in_ready_gated}
+move_pin output5985 A chain_in_ready_gated
+add_cell eco_row_tready_gate OR2x2_ASAP7_75t_L {
+    A _3886_ B u_core_reset_sync.sync_reset_south Y row_tready_gated_n}
+move_pin rebuffer2302 A row_tready_gated_n
 
 # every changed net has one driver and a load
 # A mistyped net name above makes a new net that nothing drives, so this is checked before anything

@@ -116,6 +116,27 @@ diff -ruN a/rtl/register_crossing.sv b/rtl/register_crossing.sv
  
    always_ff @(posedge clk) begin
      if (crossing_reset) begin
+diff -ruN a/rtl/reset_synchronizer.sv b/rtl/reset_synchronizer.sv
+--- a/rtl/reset_synchronizer.sv
++++ b/rtl/reset_synchronizer.sv
+@@ -2,7 +2,8 @@
+   input  logic clk,
+   input  logic reset_n_in,
+   input  logic test_mode,
+-  output logic reset
++  output logic reset,
++  output logic sync_reset
+ );
+ 
+   // no asynchronous clear, since the scan flops have none
+@@ -15,4 +16,7 @@
+   // scan takes the reset straight from the pin
+   assign reset = test_mode ? !reset_n_in : !stage[1];
+ 
++  // synchronized reset without the scan bypass
++  assign sync_reset = !stage[1];
++
+ endmodule
 diff -ruN a/rtl/ring_interface.sv b/rtl/ring_interface.sv
 --- a/rtl/ring_interface.sv
 +++ b/rtl/ring_interface.sv
@@ -190,7 +211,43 @@ diff -ruN a/rtl/ring_interface.sv b/rtl/ring_interface.sv
 diff -ruN a/rtl/sulafat_comp.sv b/rtl/sulafat_comp.sv
 --- a/rtl/sulafat_comp.sv
 +++ b/rtl/sulafat_comp.sv
-@@ -78,8 +78,8 @@
+@@ -47,22 +47,33 @@
+ 
+   // resets
+   logic core_reset;
++  logic core_sync_reset;
+   logic ring_reset;
+ 
+   reset_synchronizer u_core_reset_sync (
+     .clk        (clk),
+     .reset_n_in (rst_n),
+     .test_mode  (test_mode),
+-    .reset      (core_reset)
++    .reset      (core_reset),
++    .sync_reset (core_sync_reset)
+   );
+ 
+   reset_synchronizer u_ring_reset_sync (
+     .clk        (ring_clk),
+     .reset_n_in (ring_rst_n),
+     .test_mode  (test_mode),
+-    .reset      (ring_reset)
++    .reset      (ring_reset),
++    .sync_reset ()
+   );
+ 
++  // ready pins in reset
++  // A ready register is cleared only at the edge at which the core reset takes effect, so each ready
++  // pin is also gated by the synchronizer's second flop, which is set one edge earlier.
++  logic refill_row_tready;
++  logic blend_chain_in_ready;
++  assign row_tready = refill_row_tready && !core_sync_reset;
++  assign chain_in_ready = blend_chain_in_ready && !core_sync_reset;
++
+   // ring side
+   logic         shadow_enable;
+   logic [3:0]   shadow_guard;
+@@ -78,8 +89,8 @@
    logic         ring_mesh_request;
    logic         ring_mesh_busy;
    logic         ring_core_in_reset;
@@ -201,7 +258,7 @@ diff -ruN a/rtl/sulafat_comp.sv b/rtl/sulafat_comp.sv
    logic         ring_status_clear_request;
  
    ring_interface u_ring_interface (
-@@ -119,6 +119,7 @@
+@@ -119,6 +130,7 @@
    logic         event_outside;
    logic         event_marker_slip;
    logic         event_row_framing;
@@ -209,7 +266,7 @@ diff -ruN a/rtl/sulafat_comp.sv b/rtl/sulafat_comp.sv
  
    register_crossing u_register_crossing (
      .ring_clk                  (ring_clk),
-@@ -145,7 +146,8 @@
+@@ -145,7 +157,8 @@
      .event_texel_miss          (event_texel_miss),
      .event_outside             (event_outside),
      .event_marker_slip         (event_marker_slip),
@@ -219,7 +276,25 @@ diff -ruN a/rtl/sulafat_comp.sv b/rtl/sulafat_comp.sv
    );
  
    // active configuration
-@@ -442,7 +444,8 @@
+@@ -359,7 +372,7 @@
+     .config_last_row   (config_last_row),
+     .row_tdata         (row_tdata),
+     .row_tvalid        (row_tvalid),
+-    .row_tready        (row_tready),
++    .row_tready        (refill_row_tready),
+     .row_tlast         (row_tlast),
+     .row_tuser         (row_tuser),
+     .row_credit        (row_credit),
+@@ -434,7 +447,7 @@
+     .own_sof           (own_sof),
+     .chain_in_data     (chain_in_data),
+     .chain_in_valid    (chain_in_valid),
+-    .chain_in_ready    (chain_in_ready),
++    .chain_in_ready    (blend_chain_in_ready),
+     .chain_in_sof      (chain_in_sof),
+     .chain_in_eol      (chain_in_eol),
+     .chain_out_data    (chain_out_data),
+@@ -442,7 +455,8 @@
      .chain_out_ready   (chain_out_ready),
      .chain_out_sof     (chain_out_sof),
      .chain_out_eol     (chain_out_eol),

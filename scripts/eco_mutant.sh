@@ -1,5 +1,5 @@
 #!/bin/sh
-# One hand-made mutant of release 1.2's new logic against the patched bench.
+# One hand-made mutant of the ECO's new logic against the patched bench.
 #
 # Usage: eco_mutant.sh NAME FILE FROM TO SOURCE_DIR WORK_DIR
 #

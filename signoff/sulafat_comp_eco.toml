@@ -119,7 +119,7 @@ figure = "nets_rerouted"
 [frozen]
 start = "build/flow/finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.2 is a functional ECO on the routed block of release 1.1"
+reason = "release 1.2.1 is a functional ECO on the routed block of release 1.1"
 
 
 # the project's own checks on the ECO'd block, each seen to fail on a bad copy
