@@ -4,8 +4,8 @@
 # The port delays count from the clock edge at the clock port and assume propagated clocks, and
 # they serve timing at FF only. Each -max delay holds the late arrival, and each -min delay
 # the early arrival, at FF of the register nearest the clock's mean arrival:
-#   clk late 189.648 ps, early 162.743 ps (u_line_buffer.gen_capture[7].capture[108]$_DFF_P_/CLK)
-#   ring_clk late 151.315 ps, early 130.844 ps (u_ring_interface.shadow_pose[191]$_DFFE_PP_/CLK)
+#   clk late 189.696 ps, early 162.714 ps (u_line_buffer.gen_capture[5].capture[148]$_DFF_P_/CLK)
+#   ring_clk late 151.318 ps, early 130.846 ps (u_ring_interface.shadow_pose[191]$_DFFE_PP_/CLK)
 
 # clocks
 create_clock -name clk -period 941 [get_ports clk]
@@ -60,33 +60,33 @@ set_max_delay 941 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # chain pixel ports
-set_input_delay -clock clk -max 519.648 [get_ports {chain_in_data* chain_in_valid chain_in_sof chain_in_eol chain_out_ready}]
-set_input_delay -clock clk -min 162.743 [get_ports {chain_in_data* chain_in_valid chain_in_sof chain_in_eol chain_out_ready}]
-set_output_delay -clock clk -max 140.352 [get_ports {chain_in_ready chain_out_data* chain_out_valid chain_out_sof chain_out_eol}]
-set_output_delay -clock clk -min -162.743 [get_ports {chain_in_ready chain_out_data* chain_out_valid chain_out_sof chain_out_eol}]
+set_input_delay -clock clk -max 519.696 [get_ports {chain_in_data* chain_in_valid chain_in_sof chain_in_eol chain_out_ready}]
+set_input_delay -clock clk -min 162.714 [get_ports {chain_in_data* chain_in_valid chain_in_sof chain_in_eol chain_out_ready}]
+set_output_delay -clock clk -max 140.304 [get_ports {chain_in_ready chain_out_data* chain_out_valid chain_out_sof chain_out_eol}]
+set_output_delay -clock clk -min -162.714 [get_ports {chain_in_ready chain_out_data* chain_out_valid chain_out_sof chain_out_eol}]
 
 # row stream, credit and frame strobe
-set_input_delay -clock clk -max 709.648 [get_ports {row_tdata* row_tvalid row_tlast row_tuser frame_start}]
-set_input_delay -clock clk -min 162.743 [get_ports {row_tdata* row_tvalid row_tlast row_tuser frame_start}]
-set_output_delay -clock clk -max 330.352 [get_ports {row_tready row_credit row_restart}]
-set_output_delay -clock clk -min -162.743 [get_ports {row_tready row_credit row_restart}]
+set_input_delay -clock clk -max 709.696 [get_ports {row_tdata* row_tvalid row_tlast row_tuser frame_start}]
+set_input_delay -clock clk -min 162.714 [get_ports {row_tdata* row_tvalid row_tlast row_tuser frame_start}]
+set_output_delay -clock clk -max 330.304 [get_ports {row_tready row_credit row_restart}]
+set_output_delay -clock clk -min -162.714 [get_ports {row_tready row_credit row_restart}]
 
 # ring ports
-set_input_delay -clock ring_clk -max 1901.315 [get_ports {ring_in_data* ring_in_valid}]
-set_input_delay -clock ring_clk -min 130.844 [get_ports {ring_in_data* ring_in_valid}]
-set_output_delay -clock ring_clk -max 1598.685 [get_ports {ring_out_data* ring_out_valid}]
-set_output_delay -clock ring_clk -min -130.844 [get_ports {ring_out_data* ring_out_valid}]
+set_input_delay -clock ring_clk -max 1901.318 [get_ports {ring_in_data* ring_in_valid}]
+set_input_delay -clock ring_clk -min 130.846 [get_ports {ring_in_data* ring_in_valid}]
+set_output_delay -clock ring_clk -max 1598.682 [get_ports {ring_out_data* ring_out_valid}]
+set_output_delay -clock ring_clk -min -130.846 [get_ports {ring_out_data* ring_out_valid}]
 
 # scan ports, chain 7 on the ring clock
-set_input_delay -clock clk -max 709.648 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk -min 162.743 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk -max 330.352 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk -min -162.743 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock ring_clk -max 671.315 [get_ports {scan_in[7]}]
-set_input_delay -clock ring_clk -min 130.844 [get_ports {scan_in[7]}]
-set_output_delay -clock ring_clk -max 368.685 [get_ports {scan_out[7]}]
-set_output_delay -clock ring_clk -min -130.844 [get_ports {scan_out[7]}]
-set_input_delay -clock clk -max 709.648 [get_ports scan_en]
-set_input_delay -clock clk -min 162.743 [get_ports scan_en]
-set_input_delay -clock ring_clk -add_delay -max 671.315 [get_ports scan_en]
-set_input_delay -clock ring_clk -add_delay -min 130.844 [get_ports scan_en]
+set_input_delay -clock clk -max 709.696 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk -min 162.714 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk -max 330.304 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk -min -162.714 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock ring_clk -max 671.318 [get_ports {scan_in[7]}]
+set_input_delay -clock ring_clk -min 130.846 [get_ports {scan_in[7]}]
+set_output_delay -clock ring_clk -max 368.682 [get_ports {scan_out[7]}]
+set_output_delay -clock ring_clk -min -130.846 [get_ports {scan_out[7]}]
+set_input_delay -clock clk -max 709.696 [get_ports scan_en]
+set_input_delay -clock clk -min 162.714 [get_ports scan_en]
+set_input_delay -clock ring_clk -add_delay -max 671.318 [get_ports scan_en]
+set_input_delay -clock ring_clk -add_delay -min 130.846 [get_ports scan_en]

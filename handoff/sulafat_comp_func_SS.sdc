@@ -4,8 +4,8 @@
 # The port delays count from the clock edge at the clock port and assume propagated clocks, and
 # they serve timing at SS only. Each -max delay holds the late arrival, and each -min delay
 # the early arrival, at SS of the register nearest the clock's mean arrival:
-#   clk late 304.769 ps, early 261.449 ps (u_row_refill.write_data[195]$_DFF_P_/CLK)
-#   ring_clk late 223.604 ps, early 192.787 ps (u_ring_interface.mesh_word[31]$_DFFE_PP_/CLK)
+#   clk late 307.025 ps, early 259.229 ps (u_row_refill.gen_queue[2].high[86]$_DFF_P_/CLK)
+#   ring_clk late 224.040 ps, early 192.373 ps (u_ring_interface.mesh_word[102]$_DFFE_PP_/CLK)
 
 # clocks
 create_clock -name clk -period 941 [get_ports clk]
@@ -60,33 +60,33 @@ set_max_delay 941 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # chain pixel ports
-set_input_delay -clock clk -max 634.769 [get_ports {chain_in_data* chain_in_valid chain_in_sof chain_in_eol chain_out_ready}]
-set_input_delay -clock clk -min 261.449 [get_ports {chain_in_data* chain_in_valid chain_in_sof chain_in_eol chain_out_ready}]
-set_output_delay -clock clk -max 25.231 [get_ports {chain_in_ready chain_out_data* chain_out_valid chain_out_sof chain_out_eol}]
-set_output_delay -clock clk -min -261.449 [get_ports {chain_in_ready chain_out_data* chain_out_valid chain_out_sof chain_out_eol}]
+set_input_delay -clock clk -max 637.025 [get_ports {chain_in_data* chain_in_valid chain_in_sof chain_in_eol chain_out_ready}]
+set_input_delay -clock clk -min 259.229 [get_ports {chain_in_data* chain_in_valid chain_in_sof chain_in_eol chain_out_ready}]
+set_output_delay -clock clk -max 22.975 [get_ports {chain_in_ready chain_out_data* chain_out_valid chain_out_sof chain_out_eol}]
+set_output_delay -clock clk -min -259.229 [get_ports {chain_in_ready chain_out_data* chain_out_valid chain_out_sof chain_out_eol}]
 
 # row stream, credit and frame strobe
-set_input_delay -clock clk -max 824.769 [get_ports {row_tdata* row_tvalid row_tlast row_tuser frame_start}]
-set_input_delay -clock clk -min 261.449 [get_ports {row_tdata* row_tvalid row_tlast row_tuser frame_start}]
-set_output_delay -clock clk -max 215.231 [get_ports {row_tready row_credit row_restart}]
-set_output_delay -clock clk -min -261.449 [get_ports {row_tready row_credit row_restart}]
+set_input_delay -clock clk -max 827.025 [get_ports {row_tdata* row_tvalid row_tlast row_tuser frame_start}]
+set_input_delay -clock clk -min 259.229 [get_ports {row_tdata* row_tvalid row_tlast row_tuser frame_start}]
+set_output_delay -clock clk -max 212.975 [get_ports {row_tready row_credit row_restart}]
+set_output_delay -clock clk -min -259.229 [get_ports {row_tready row_credit row_restart}]
 
 # ring ports
-set_input_delay -clock ring_clk -max 1973.604 [get_ports {ring_in_data* ring_in_valid}]
-set_input_delay -clock ring_clk -min 192.787 [get_ports {ring_in_data* ring_in_valid}]
-set_output_delay -clock ring_clk -max 1526.396 [get_ports {ring_out_data* ring_out_valid}]
-set_output_delay -clock ring_clk -min -192.787 [get_ports {ring_out_data* ring_out_valid}]
+set_input_delay -clock ring_clk -max 1974.040 [get_ports {ring_in_data* ring_in_valid}]
+set_input_delay -clock ring_clk -min 192.373 [get_ports {ring_in_data* ring_in_valid}]
+set_output_delay -clock ring_clk -max 1525.960 [get_ports {ring_out_data* ring_out_valid}]
+set_output_delay -clock ring_clk -min -192.373 [get_ports {ring_out_data* ring_out_valid}]
 
 # scan ports, chain 7 on the ring clock
-set_input_delay -clock clk -max 824.769 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk -min 261.449 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk -max 215.231 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk -min -261.449 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock ring_clk -max 743.604 [get_ports {scan_in[7]}]
-set_input_delay -clock ring_clk -min 192.787 [get_ports {scan_in[7]}]
-set_output_delay -clock ring_clk -max 296.396 [get_ports {scan_out[7]}]
-set_output_delay -clock ring_clk -min -192.787 [get_ports {scan_out[7]}]
-set_input_delay -clock clk -max 824.769 [get_ports scan_en]
-set_input_delay -clock clk -min 261.449 [get_ports scan_en]
-set_input_delay -clock ring_clk -add_delay -max 743.604 [get_ports scan_en]
-set_input_delay -clock ring_clk -add_delay -min 192.787 [get_ports scan_en]
+set_input_delay -clock clk -max 827.025 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk -min 259.229 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk -max 212.975 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk -min -259.229 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock ring_clk -max 744.040 [get_ports {scan_in[7]}]
+set_input_delay -clock ring_clk -min 192.373 [get_ports {scan_in[7]}]
+set_output_delay -clock ring_clk -max 295.960 [get_ports {scan_out[7]}]
+set_output_delay -clock ring_clk -min -192.373 [get_ports {scan_out[7]}]
+set_input_delay -clock clk -max 827.025 [get_ports scan_en]
+set_input_delay -clock clk -min 259.229 [get_ports scan_en]
+set_input_delay -clock ring_clk -add_delay -max 744.040 [get_ports scan_en]
+set_input_delay -clock ring_clk -add_delay -min 192.373 [get_ports scan_en]

@@ -4,8 +4,8 @@
 # The port delays count from the clock edge at the clock port and assume propagated clocks, and
 # they serve timing at TT only. Each -max delay holds the late arrival, and each -min delay
 # the early arrival, at TT of the register nearest the clock's mean arrival:
-#   clk late 232.106 ps, early 199.686 ps (u_texel_fetch.stage[4][35]$_DFF_P_/CLK)
-#   ring_clk late 177.677 ps, early 152.857 ps (u_ring_interface.shadow_last_row[1]$_DFFE_PP_/CLK)
+#   clk late 232.161 ps, early 199.715 ps (u_texel_fetch.stage[3][31]$_DFF_P_/CLK)
+#   ring_clk late 177.553 ps, early 152.978 ps (u_ring_interface.mesh_word[83]$_DFFE_PP_/CLK)
 
 # clocks
 create_clock -name clk -period 10000 [get_ports clk]
@@ -49,20 +49,20 @@ set_false_path -hold -from [all_registers -clock clk] -to [get_clocks ring_clk]
 
 # core domain ports
 # In shift mode each reset pin drives its domain's resets straight, as a test input of that clock.
-set_input_delay -clock clk -max 3232.106 [get_ports {rst_n chain_in_data* chain_in_valid chain_in_sof chain_in_eol chain_out_ready row_tdata* row_tvalid row_tlast row_tuser frame_start scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk -min 199.686 [get_ports {rst_n chain_in_data* chain_in_valid chain_in_sof chain_in_eol chain_out_ready row_tdata* row_tvalid row_tlast row_tuser frame_start scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk -max 2767.894 [get_ports {chain_in_ready chain_out_data* chain_out_valid chain_out_sof chain_out_eol row_tready row_credit row_restart scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk -min -199.686 [get_ports {chain_in_ready chain_out_data* chain_out_valid chain_out_sof chain_out_eol row_tready row_credit row_restart scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock clk -max 3232.161 [get_ports {rst_n chain_in_data* chain_in_valid chain_in_sof chain_in_eol chain_out_ready row_tdata* row_tvalid row_tlast row_tuser frame_start scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk -min 199.715 [get_ports {rst_n chain_in_data* chain_in_valid chain_in_sof chain_in_eol chain_out_ready row_tdata* row_tvalid row_tlast row_tuser frame_start scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk -max 2767.839 [get_ports {chain_in_ready chain_out_data* chain_out_valid chain_out_sof chain_out_eol row_tready row_credit row_restart scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk -min -199.715 [get_ports {chain_in_ready chain_out_data* chain_out_valid chain_out_sof chain_out_eol row_tready row_credit row_restart scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 # ring domain ports
-set_input_delay -clock ring_clk -max 3177.677 [get_ports {ring_rst_n ring_in_data* ring_in_valid scan_in[7]}]
-set_input_delay -clock ring_clk -min 152.857 [get_ports {ring_rst_n ring_in_data* ring_in_valid scan_in[7]}]
-set_output_delay -clock ring_clk -max 2822.323 [get_ports {ring_out_data* ring_out_valid scan_out[7]}]
-set_output_delay -clock ring_clk -min -152.857 [get_ports {ring_out_data* ring_out_valid scan_out[7]}]
+set_input_delay -clock ring_clk -max 3177.553 [get_ports {ring_rst_n ring_in_data* ring_in_valid scan_in[7]}]
+set_input_delay -clock ring_clk -min 152.978 [get_ports {ring_rst_n ring_in_data* ring_in_valid scan_in[7]}]
+set_output_delay -clock ring_clk -max 2822.447 [get_ports {ring_out_data* ring_out_valid scan_out[7]}]
+set_output_delay -clock ring_clk -min -152.978 [get_ports {ring_out_data* ring_out_valid scan_out[7]}]
 
 # scan enable
 # scan_en switches between the shift and capture cycles of a test, so it is timed as an input, and its
 # buffer tree to every scan flop is checked with it. Both clocks shift together, and scan_en counts
 # from the core clock, whose tree is the later one.
-set_input_delay -clock clk -max 3232.106 [get_ports scan_en]
-set_input_delay -clock clk -min 199.686 [get_ports scan_en]
+set_input_delay -clock clk -max 3232.161 [get_ports scan_en]
+set_input_delay -clock clk -min 199.715 [get_ports scan_en]
