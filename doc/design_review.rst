@@ -846,3 +846,73 @@ conditions. Each finding below was reproduced in a bench run.
        ``own_started`` fails two of them. The sign-off's draw of run 12
        did not land in the new logic.
 
+
+Review of the release 1.2.1 change
+----------------------------------
+
+The change of release 1.2.1 (both ready pins gated by the core reset
+synchronizer) was reviewed from the requirements, the plan and the
+interface specification's *Resets* by a reviewer who had no part in it,
+case by case at the edges of long resets and of pulses of one and two
+edges, in both modes, at the abutted neighbour and at the port budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - major
+     - The synchronizer's second flop now launches ``chain_in_ready``, so
+       its path to the west pin must stay within the plan's 250 ps for a
+       chain port path inside the block, and its clock within 10 ps of
+       the mean arrival. A buffer shared with the long wire to the south
+       gate put the path at 269.5 ps.
+     - Each gate has a buffer of its own beside the synchronizer.
+     - ``make eco_check_routed``: chain output paths 231.7 ps inside the
+       block, the flop among the east chain port registers within 10 ps
+       (run 13).
+   * - G2
+     - minor
+     - ``chain_out_valid``, ``row_credit`` and ``row_restart`` are
+       registers cleared at the edge at which the reset takes effect, so
+       they may still be high there, and the downstream may take a pixel
+       at that edge.
+     - None in the logic. The interface specification gives each reset
+       output the edges from which it is low, these three from the edge
+       after.
+     - Bench and pair bench: the cleared outputs are judged from the
+       fourth edge after the pin falls to the third after it rises.
+   * - G3
+     - minor
+     - The plan did not say which signal gives the inverted ready at the
+       NOR gate, since the chain pin's output buffer does not invert.
+     - The plan names the ready register's inverted output.
+     - The sign-off's equivalence of the ECO'd netlist with the patched
+       RTL, and its gate-level bench.
+   * - G4
+     - minor
+     - A pin change inside the first flop's setup or hold window can
+       shift the edge at which a reset takes effect or ends by one, which
+       the edge counts of *Resets* did not allow.
+     - *Resets* states its counts for a pin change that meets the
+       synchronizer's setup and hold, and allows one edge either way
+       otherwise.
+     - None: the bench changes the pins between edges only (listed in the
+       run record).
+   * - G5
+     - minor
+     - "Registered" no longer describes the ready pins. Each is a gate of
+       two registers and can pulse between edges when a reset begins.
+     - *Resets* gives the edges at which each output is low, and the plan
+       describes the gate. Receivers sample at the edges only.
+     - The sign-off's setup and hold of the port paths.
+
+The reviewer advised against a second copy of the synchronizer's second
+flop beside the west pin: if the first flop resolved late, the two could
+disagree for one edge. The change takes both pins and the domain's reset
+from one flop.

@@ -9,8 +9,8 @@ blended pixels and the configuration ring pass between them without chip
 routing. The behaviour at the ports is specified in the interface
 specification, and the sizes and budgets are derived in the plan.
 
-Figures of the routed block are those of run 12, the sign-off of the
-ECO'd block of release 1.2, unless a figure names another run.
+Figures of the routed block are those of run 13, the sign-off of the
+ECO'd block of release 1.2.1, unless a figure names another run.
 
 Placement and abutment
 ----------------------
@@ -45,7 +45,7 @@ is 215.040 x 301.056 um, 70 groups of 48 M7 tracks (3.072 um) wide. Each instanc
 M7 track pattern, so that the free tracks of both instances line up with
 the chip's routes.
 
-The pins of run 12 are placed as follows, as in every run since the RTL
+The pins of run 13 are placed as follows, as in every run since the RTL
 freeze. Offsets are to the pin centre from the die's south-west corner.
 
 .. list-table::
@@ -151,11 +151,11 @@ constraint at the matching port leaves it the same 583 ps. A path across
 the abutment has 913 ps for both sides together, so each side must
 actually stay within the 330 ps that the other assumes. The block keeps
 its chain pin-to-register and register-to-pin paths under 250 ps for
-this reason (219.4 ps in and 188.4 ps out in run 12, by
-``make check_routed``), and the pair is timed flat and through the
-models. For the
-row stream the source, which is far away, has 520 ps, and the block
-keeps 393 ps. On the ring the neighbour has 1,750 ps of the 5 ns cycle.
+this reason (219.4 ps in and 231.7 ps out in run 13, by ``make
+check_routed``), and the pair is timed flat and through the models. The
+worst path out runs from the core reset synchronizer to
+``chain_in_ready``. For the row stream the source, which is far away,
+has 520 ps, and the block keeps 393 ps. On the ring the neighbour has 1,750 ps of the 5 ns cycle.
 
 The minimum delays are zero, so the hold repair of each block covers the
 path to and from its neighbour. The chain port registers are clocked
@@ -165,7 +165,7 @@ Two abutted instances meet these budgets. ``make check_pair`` times the
 pair through the Liberty models and flat on the routed netlist, setup at
 SS and hold at FF. The flat pair reads the block's parasitics for each
 instance, and each link between them, like each clock pin, as one net made
-of the two instances' port wires. The worst slacks of run 12 are:
+of the two instances' port wires. The worst slacks of run 13 are:
 
 .. list-table::
    :header-rows: 1
@@ -177,20 +177,20 @@ of the two instances' port wires. The worst slacks of run 12 are:
      - Ring (ps)
    * - setup at SS, models
      - 558.6
-     - 558.7
+     - 508.6
      - 4,127.3
    * - setup at SS, flat
-     - 559.0
-     - 559.0
+     - 559.1
+     - 510.1
      - 4,127.8
    * - hold at FF, models
      - 66.8
-     - 85.7
-     - 104.4
+     - 86.4
+     - 104.2
    * - hold at FF, flat
      - 66.8
-     - 88.3
-     - 104.4
+     - 89.0
+     - 104.2
 
 The check fails where the models read more than 10 ps more optimistic
 than flat. These slacks give the clock skew between the two instances of
@@ -198,13 +198,13 @@ a chain that the pair tolerates, taken where models and flat differ from
 the tighter of the two. The chain paths run west to east and the ready
 path east to west, and hold at FF binds in both directions. The east
 instance's ``clk`` may arrive up to 66.8 ps after the west one's (chain
-hold) or up to 85.7 ps before it (ready hold). The ring runs west to east
-only, so the east ``ring_clk`` may arrive up to 104.4 ps after the west
+hold) or up to 86.4 ps before it (ready hold). The ring runs west to east
+only, so the east ``ring_clk`` may arrive up to 104.2 ps after the west
 one and far earlier. The chip's tree must keep the skew between the two
 clock pins of a chain inside these bounds, less its own margin.
 
 Timed flat, the paths inside each instance keep the block's own worst
-slack: 34.5 ps of setup at SS and 6.2 ps of hold at FF both alone and in
+slack: 34.4 ps of setup at SS and 6.3 ps of hold at FF both alone and in
 the pair (``make check_pair``, on the sign-off's extraction), the same
 as the sign-off's. A chip timed flat therefore reads the block's
 internal hold as the block does.
@@ -240,8 +240,8 @@ differ even without derates. Only the ``cell_rise`` tables apply.
    * - ``clk``
      - SS
      - 258.3 to 298.7
-     - 269.0 to 309.4
-     - 258.1 to 298.5
+     - 269.1 to 309.4
+     - 258.2 to 298.5
    * - ``clk``
      - TT
      - 196.0 to 226.2
@@ -254,14 +254,14 @@ differ even without derates. Only the ``cell_rise`` tables apply.
      - 160.4 to 186.0
    * - ``ring_clk``
      - SS
-     - 192.0 to 206.8
-     - 202.6 to 217.5
-     - 192.0 to 206.8
+     - 192.0 to 206.7
+     - 202.6 to 217.3
+     - 192.0 to 206.6
    * - ``ring_clk``
      - TT
-     - 154.4 to 165.2
-     - 163.1 to 173.8
-     - 154.4 to 165.2
+     - 154.4 to 165.1
+     - 163.1 to 173.7
+     - 154.4 to 165.1
    * - ``ring_clk``
      - FF
      - 132.1 to 141.6
@@ -271,7 +271,7 @@ differ even without derates. Only the ``cell_rise`` tables apply.
 ``make check_views`` measures the routed block in the same way, with the
 transition set at the clock port, no driving cell and no derates, and
 requires every table value at 0 ps and at 40 ps to lie within 10 ps of
-the block's. The largest difference in run 12 is 0.19 ps. A
+the block's. The largest difference in run 13 is 0.19 ps. A
 ``BUFx4_ASAP7_75t_L`` driving the pin gives about 9 ps of transition at FF
 and 16 ps at SS.
 
@@ -282,13 +282,14 @@ register's arrival is taken midway between its early and its late
 arrival, which takes the derates out again, and the latest of the
 clock's rising-edge registers and SRAM clock pins is reported, clock
 gates aside. It reads 293.2 ps on ``clk`` and 203.4 ps on ``ring_clk`` in
-run 12, as in run 11, against the limit of 350 ps and the release target of 315 ps.
+run 13, as in runs 11 and 12, against the limit of 350 ps and the release target of 315 ps.
 With the late derate the latest sinks read 318.6 ps and 218.7 ps,
 inside 350 ps. In release 1.0.1 (run 09) ``clk`` read 335.8 ps, 14.2 ps
 inside the limit, and 361.4 ps with the late derate, 11.4 ps over it.
 The same check holds the skew, the latest less the earliest register or
-SRAM clock pin, to 25 ps: 20.7 ps on ``clk`` and 7.6 ps on ``ring_clk``
-in run 12 (20.8 ps in run 11, 42.1 ps on ``clk`` in run 09). The timer's latency report
+SRAM clock pin, to 25 ps: 20.8 ps on ``clk`` and 7.6 ps on ``ring_clk``
+in run 13 (20.7 ps in run 12, 20.8 ps in run 11, 42.1 ps on ``clk`` in
+run 09). The timer's latency report
 under the constraints reads 0.95 times the model's minimum and 1.05
 times its maximum.
 
@@ -349,7 +350,9 @@ Status and revision
 Release 1.2 adds two registers that the firmware reads over the ring.
 
 REVISION (``0x21``) reads ``0x0102``, major revision 1 and minor revision
-2, and release 1.1 reads 0 there. A controller that serves both releases
+2, in releases 1.2 and 1.2.1, and release 1.1 reads 0 there. Release
+1.2.1 changes only the ready pins during a core reset, which firmware
+does not see. A controller that serves both releases
 reads REVISION once after the ring reset and takes 0 for release 1.1.
 A write to it is ignored. The sixteen bits come from tie cells, each with
 a spare tie cell of the other value beside it, so that a later revision
@@ -445,9 +448,9 @@ tracks. The chip's grid on M8 and M9 connects to them.
 The static drop limit of 2% per rail is shared between the levels. The
 block is signed off at 0.5% measured from its M7 pins, and the chip's grid
 must hold its own drop to the block's pins within 1.5%. The block's static
-drop is 0.259% on VDD and 0.211% on VSS at its M7 pins.
+drop is 0.267% on VDD and 0.224% on VSS at its M7 pins (estimate).
 
-On the workload at TT the block draws 103.3 mW, 1.6 W/mm2 on
+On the workload at TT the block draws 101.36 mW (estimate), 1.6 W/mm2 on
 average over the die. The ten SRAM macros draw most of it in their
 25,153 um2, so they are the hot spots:
 
@@ -601,7 +604,7 @@ figures of release 1.1 are under *Results*.
 and FF, under the project's constraints and under the hand-off file of
 that mode and corner. It compares the worst setup and the worst hold
 slack of every path group and every port, 497 slacks a corner in
-``func`` and 341 in ``shift``, 2,514 in all, within 0.1 ps. In run 12 the
+``func`` and 341 in ``shift``, 2,514 in all, within 0.1 ps. In run 13 the
 largest difference is 0.001 ps. A file used at another corner puts the
 port budgets up to 118 ps off (release 1.0 block).
 
@@ -619,7 +622,7 @@ port budgets up to 118 ps off (release 1.0 block).
    * - Liberty at SS, TT and FF
      - Port timing and clock insertion delay (*Clocks*). The port timing
        of each model is within 10 ps of the routed block's at its corner
-       (6.3 ps at SS, 4.4 ps at TT and 3.6 ps at FF in run 12), and its
+       (6.3 ps at SS, 4.4 ps at TT and 3.6 ps at FF in run 13), and its
        insertion within 0.2 ps.
    * - scan chain description
      - Ports, clock, edge, length, cell order and the inversion at every
@@ -658,14 +661,14 @@ Results
        (``make check_routed``); 258.3 to 298.7 ps in the model at 0 ps
    * - ``clk`` skew at SS
      - at most 25 ps
-     - 20.7 ps, SRAM clock pins included
+     - 20.8 ps, SRAM clock pins included
    * - ``ring_clk`` insertion delay at SS
      - at most 350 ps
      - 203.4 ps at the latest register, 218.7 ps with the late derate;
-       192.0 to 206.8 ps in the model
+       192.0 to 206.7 ps in the model
    * - pair setup through the models at SS
      - no violation, models within 10 ps of flat
-     - chain slack 558.6 ps, flat 559.0 ps
+     - chain slack 558.6 ps, flat 559.1 ps
    * - pair hold through the models at FF
      - no violation, models within 10 ps of flat
      - chain slack 66.8 ps, flat 66.8 ps
@@ -683,4 +686,4 @@ Results
      - 0.267% VDD, 0.224% VSS (estimate)
    * - power at TT on the workload
      - goal at most 101.44 mW
-     - 101.35 mW, 17.41 mW of it in standard cells (estimate)
+     - 101.36 mW, 17.41 mW of it in standard cells (estimate)

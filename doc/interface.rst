@@ -317,7 +317,8 @@ issued when its first byte arrives at the instance. A clear of a core bit
 likewise takes effect within 8 ``ring_clk`` cycles after the last byte of
 the write. An event in the cycle of a clear sets the bit.
 
-REVISION reads ``0x0102`` in release 1.2 (major 1, minor 2). Release 1.1
+REVISION reads ``0x0102`` in releases 1.2 and 1.2.1 (major 1, minor 2),
+since the code has no third level. Release 1.1
 reads 0 at this address, as at any address that is not listed. Each bit of
 the code is driven by a tie cell of its own, with a tie cell of the
 opposite value placed beside it, so that a later revision can be set by a

@@ -282,7 +282,8 @@ the synchronizer, so that the long wire to the south gate stays off the
 chain port's path. That path must stay within the 250 ps that
 `Budgets`_ allows a chain port path inside the block, and the
 synchronizer's flop joins the east chain port registers, whose clock
-must arrive within 10 ps of the mean.
+must arrive within 10 ps of the mean. In run 13 the path reads 231.7 ps
+and the flop's clock 5.9 ps before the mean.
 
 Memories
 ========

@@ -128,3 +128,12 @@ the sign-off's record check compares with.
      - 0
      - 0
      - 52.6% of 215.040 x 301.056 um
+   * - `13 <13-release-1.2.1.rst>`_
+     - ``0187041``
+     - SIGNOFF PASS (record) of release 1.1's block and of the ECO'd block of release 1.2.1; own checks and pair bench pass on both
+     - +34.4
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 52.6% of 215.040 x 301.056 um

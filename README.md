@@ -9,15 +9,67 @@ per cycle. It is hardened as one arrayable ASAP7 macro, `sulafat_comp`,
 clocked at 1.0625 GHz (941 ps) at SS, with ten SRAM macros; the chip places
 eight instances as four abutted chains of two. Release 1.2 adds a chain
 stall status bit and a revision register, as an ECO on the routed block of
-release 1.1.
+release 1.1, and release 1.2.1 keeps both ready pins low from the edge at
+which a core reset takes effect, in the same ECO.
 
 ![Routed block](doc/images/layout.png)
 
-The picture is the ECO'd block of run 12 (`build/eco/flow/finish.def`),
+The picture is the ECO'd block of run 13 (`build/eco/flow/finish.def`),
 drawn by `flow/picture.tcl` at `PICTURE_RESOLUTION=0.5`: the eight
 line-buffer SRAMs in two rows with their two channels, the two mesh SRAMs in
-the north-west, and the logic of the north band. The run record shows the
-ECO's cells on it.
+the north-west, and the logic of the north band. `doc/images/eco_cells.png`
+(`make eco_picture`, run 13) marks the ECO's cells.
+
+## Release 1.2.1
+
+Release 1.2.1 is a functional ECO on release 1.2. In release 1.2,
+`chain_in_ready` and `row_tready` were registers cleared by the core
+reset, so at the edge at which a reset takes effect both were still high
+and an upstream pixel and a row beat were taken into logic in reset.
+Each pin is now its register ANDed with the inverse of the core reset
+synchronizer's second flop, which is set one edge earlier, so both are
+low from that edge to the edge at which the reset ends (interface
+specification, *Resets*, which also gives those edges for
+`chain_out_valid`, `row_credit` and `row_restart`). The gates join the ECO
+of release 1.2 on release 1.1's routed block: four cells written by name,
+no cell of release 1.1 or 1.2 moved or resized (run record, *Against
+release 1.2*). The testbench patch judges both readies and every input
+transfer from the third edge after `rst_n` falls to the third after it
+rises, in the block bench and the pair bench. On release 1.2's RTL it
+fails nine of the twelve runs and both pair seeds at that edge, and with
+the mend every run passes. REVISION still reads `0x0102`.
+
+A clean `make signoff SIGNOFF_FLAGS=--record` at commit `0187041` on a
+replaced machine (run 13, 79 minutes) rebuilt release 1.1's block, ran
+the ECO with the mend on it, passed every one of the project's own checks
+on both blocks, and the sign-off command gave **SIGNOFF PASS** for both
+configurations (29 and 31 checks passed, nothing open).
+
+| Target | Release 1.2 (run 12) | Release 1.2.1 (run 13) |
+|---|---|---|
+| No transfer accepted while the logic behind a port is in reset | readies high at the edge at which a core reset takes effect | met (bench, pair bench, gate-level bench) |
+| Setup at SS (func), at least +30 ps | +34.45 ps | +34.42 ps |
+| Setup at SS (shift) | +573.7 ps | +573.7 ps |
+| Hold at FF, both modes (estimate, at an SRAM write data pin) | +6.21 ps | +6.25 ps |
+| `clk` insertion at SS, nominal and late-derated, at most 315 and 350 ps | 293.2 and 318.6 ps | 293.2 and 318.6 ps |
+| `ring_clk` insertion at SS, nominal and late-derated | 203.4 and 218.7 ps | 203.4 and 218.7 ps |
+| `clk` skew at SS, SRAM clock pins included, at most 25 ps | 20.7 ps | 20.8 ps |
+| Sign-off's clock latency and skew, goals at most 315 and 25 ps | 283.1 and 23.2 ps | 283.1 and 23.1 ps |
+| Chain port registers, within 10 ps of the mean arrival | -5.4 ps | -5.9 ps (the reset synchronizer's second flop) |
+| Chain paths inside the block, under 250 ps, in and out | 219.4 and 188.4 ps | 219.4 and 231.7 ps |
+| Hold buffers, at most 6,985 | 2,602 | 2,602 |
+| Routed standard cells (taps, fill and decaps aside), at most 50,000 | 43,184 | 43,188 |
+| Standard-cell power of the workload at TT, at most 17.5 mW (estimate) | 17.41 mW | 17.41 mW |
+| Sign-off power, goal at most 101.44 mW (estimate) | 101.355 mW | 101.355 mW |
+| SLVT share, at most 28% | 3.2% | 3.2% |
+| Static IR drop, at most 0.5% per rail (estimate) | 0.267% and 0.224% | 0.267% and 0.224% |
+| Throughput, at least 0.95 pixels per cycle | 0.999 | 0.999 |
+| Models against the block at SS, TT and FF, within 10 ps | 6.3, 4.4 and 3.6 ps | 6.3, 4.4 and 3.6 ps |
+| Hand-off SDCs against the project's constraints | within 0.001 ps over 2,514 slacks | within 0.001 ps over 2,514 slacks |
+| Abutted pair, models (setup at SS, hold at FF) and flat | 558.6 and 66.8 ps; flat 559.0 and 66.8 ps | 558.6 and 66.8 ps; flat 559.1 and 66.8 ps |
+| Mutants and coverage | 29 of 30, 20 of 20; 99.5% and 98.7% | 29 of 30, 20 of 20; 99.5% and 98.7% |
+| DRC and LVS | 0 and 0 | 0 and 0 |
+| ECO against release 1.1: cells added, at most 150; cells moved, 0 | 48; 0 | 52; 0 |
 
 ## Release 1.2
 
@@ -247,35 +299,35 @@ after it twice: for three cases of a second reading of the plan
 
 ## Targets and results
 
-All figures are of the ECO'd block of release 1.2 in run 12. Setup is at
-SS and hold at FF.
+All figures are of the ECO'd block of release 1.2.1 in run 13. Setup is
+at SS and hold at FF.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 941 ps, setup met | +34.5 ps (func), +573.7 ps (shift) |
-| Hold at FF | met | +6.2 ps in both modes (estimate: the worst endpoint is an SRAM write data pin, whose hold time comes from the typical-only view) |
+| Core clock at SS, 0.63 V, 100 C | 941 ps, setup met | +34.4 ps (func), +573.7 ps (shift) |
+| Hold at FF | met | +6.3 ps in both modes (estimate: the worst endpoint is an SRAM write data pin, whose hold time comes from the typical-only view) |
 | Ring clock | 5 ns, asynchronous | met (in the slack above) |
 | Uncertainty | 28 ps setup, 8 ps hold | in the constraints; the sign-off's sdc check passes |
 | Modes | functional and scan shift (100 MHz) | both signed in every corner; `scan_en` timed in shift |
 | Port delays | 330 ps chain, 520 ps stream, 1.75 ns ring, 3 ns in shift | in the constraints; sdc check passes |
 | Abutted output load | at least 3 fF | 3 fF; the neighbour's pin reads at most 0.87 fF |
 | Insertion delay at SS | at most 350 ps on both clocks | clk 293.2 ps, ring_clk 203.4 ps (nominal arrival at the latest register or SRAM clock pin with the constraints' driver, the derates taken out by the midpoint of early and late arrival); 318.6 ps and 218.7 ps with the late derate |
-| Skew at SS | 25 ps (release 1.1) | clk 20.7 ps, ring_clk 7.6 ps, SRAM clock pins included; the sign-off's own figure 23.2 ps |
-| Chain port registers | within 10 ps of the mean arrival | -5.4 ps at worst |
-| Chain paths inside the block | under 250 ps (plan) | 219.4 ps in, 188.4 ps out |
-| Vt mix | SLVT at most 28% of cells | 3.2% of 43,184 cells (`make eco_check_routed`) |
+| Skew at SS | 25 ps (release 1.1) | clk 20.8 ps, ring_clk 7.6 ps, SRAM clock pins included; the sign-off's own figure 23.1 ps |
+| Chain port registers | within 10 ps of the mean arrival | -5.9 ps at worst |
+| Chain paths inside the block | under 250 ps (plan) | 219.4 ps in, 231.7 ps out (from the core reset synchronizer to `chain_in_ready`) |
+| Vt mix | SLVT at most 28% of cells | 3.2% of 43,188 cells (`make eco_check_routed`) |
 | Outline | h = 1.4 w, 52% starting utilization | 215.040 x 301.056 um, 51.4% at the floorplan |
 | Pins | chain and ring in west, out east at equal offsets; the rest south | as planned (floorplan check) |
 | Layers | M1 to M7, one third of M7 tracks free | 70 of 70 groups of 16 free tracks clean, nothing on M8/M9 |
 | Static IR drop | 0.5% of the supply per rail (block share of 2%) | 0.267% on VDD, 0.224% on VSS (estimate: the SRAMs have typical-only views) |
-| Power of the workload at TT | goal 101.44 mW (release 1.1) | 101.35 mW, 17.41 mW of it in standard cells (estimate: SRAM power from the specification and typical-only views) |
+| Power of the workload at TT | goal 101.44 mW (release 1.1) | 101.36 mW, 17.41 mW of it in standard cells (estimate: SRAM power from the specification and typical-only views) |
 | Throughput | at least 0.95 pixels per cycle over 32 lines | 0.999 |
 | Chain pass-through | at most 6 cycles | 5 cycles on every unstalled blended pixel (bench assertion) |
-| Cells | about 50,000 placed (estimate) | 43,184 routed (taps and fill aside), of them 2,602 hold buffers and 588 clock tree buffers; FIFO at 48 entries |
-| Synthesized cells | | 36,951 cells in the netlist of the patched RTL, 36,926 without buffers and ties (sign-off's size check); 36,874 and 36,865 for release 1.1 |
-| Models against the block | within 10 ps at SS, TT, FF | ports within 6.30 ps at SS, 4.39 ps at TT and 3.62 ps at FF, clock insertion within 0.19 ps, on the models' and on the sign-off's parasitics |
+| Cells | about 50,000 placed (estimate) | 43,188 routed (taps and fill aside), of them 2,602 hold buffers and 588 clock tree buffers; FIFO at 48 entries |
+| Synthesized cells | | 36,976 cells in the netlist of the patched RTL, 36,951 without buffers and ties (sign-off's size check); 36,874 and 36,865 for release 1.1 |
+| Models against the block | within 10 ps at SS, TT, FF | ports within 6.30 ps at SS, 4.39 ps at TT and 3.63 ps at FF, clock insertion within 0.19 ps, on the models' and on the sign-off's parasitics |
 | Hand-off SDCs | every mode and corner | within 0.001 ps of the project's constraints over 2,514 slacks |
-| Abutted pair | setup at SS, hold at FF, models within 10 ps of flat | chain setup 558.6 ps at SS and hold 66.8 ps at FF through the models, 559.0 and 66.8 ps flat; the models within 2.6 ps of flat |
+| Abutted pair | setup at SS, hold at FF, models within 10 ps of flat | chain setup 558.6 ps at SS and hold 66.8 ps at FF through the models, 559.1 and 66.8 ps flat; the models within 2.6 ps of flat |
 | DRC and LVS | no error beyond a stock block's | DRC 0 violations, LVS 0 opens and shorts |
 
 ## Bench builds and CI
@@ -341,6 +393,11 @@ seventh), 192 s at release 1.1's commit `633aba1` and 184 s at release
   layout stages, its own sign-off configuration with a `[frozen]` table,
   the ECO'd block's own checks and views, and `handoff/` of the ECO'd
   block.
+- Release 1.2.1: both ready pins low from the edge at which a core reset
+  takes effect, the bench's reset window from that edge in the block and
+  pair benches, the gates in the same ECO, the review of the change
+  (review table, G1 to G5), and the edges at which each reset output is
+  low in the interface specification.
 - The corrections of the review of release 1.1 (review table, Q1 to Q8):
   hold margins measured by stage, goals and script targets for the
   release targets, the plan's clock tree, and the figures of run 11
@@ -359,7 +416,8 @@ seventh), 192 s at release 1.1's commit `633aba1` and 184 s at release
   either, since the first own-layer pixel of a frame always carries `sof`;
   the sign-off's draw did not land on it, and a hand-made mutant of it
   survives the bench (`make eco_mutants`, which fails on it; review
-  table, E5).
+  table, E5). Its other three mutants, `own_started` never set and either
+  ready pin without its reset gate, are caught.
 - With an upstream that offers a pixel in every cycle from the frame
   start, CHAIN_STALL is set in every frame of a warped layer, by the
   window fill after the frame's first pixel and one held cycle a line, as
@@ -376,8 +434,9 @@ seventh), 192 s at release 1.1's commit `633aba1` and 184 s at release
   the router's timer reads port hold up to 5.3 ps above the sign-off's on
   the same parasitics, and the estimates up to 6.56 ps above it
   (`make hold_margins`, run 12). A change of margin waits for a later
-  base release. Hold at FF is +6.2 ps, into an SRAM write data pin.
-- The skew of 20.7 ps rests on the clock ECO of the routed block, which
+  base release. Hold at FF is +6.3 ps on the ECO'd block (+6.2 ps on
+  release 1.1's), into an SRAM write data pin.
+- The skew of 20.8 ps rests on the clock ECO of the routed block, which
   made 94 early leaf drivers smaller and put 5 buffers ahead of early
   leaves. The tree builder's own tree, routed, spread the sinks by 23 to
   27 ps in the trials (run 10). Weaknesses of that clock ECO, which stays
@@ -389,16 +448,25 @@ seventh), 192 s at release 1.1's commit `633aba1` and 184 s at release
   its changes again once they are routed, so 70 register clock pins read
   78.0 to 79.9 ps of slew at SS on the flow's extraction, over its own
   bound of 78 ps, behind drivers that it made `BUFx4`. The sign-off read
-  53.5 ps at TT, within its 60 ps, and 23.2 ps of skew.
+  53.5 ps at TT, within its 60 ps, and 23.1 ps of skew on the ECO'd
+  block.
 - The tree sizing (`flow/clock_leaves.tcl`) checks the slew of a smaller
   buffer above the leaves at the inputs of the buffers it drives, and not
   at the registers below them.
 - The sign-off's `[frozen]` check does not count fill: it reports no
-  removed cell where the ECO took the room of 118 fill and decap cells
-  (listed in `build/eco/flow/eco_removed.tsv`), and 48 added cells where
-  the ECO added 65 (the 16 spare ties and one fill cell aside). It counts
-  110 nets routed again where the ECO routed 96 again; that difference
-  was not looked into. The figures of both are in the run record.
+  removed cell where the ECO took the room of 124 fill and decap cells
+  (listed in `build/eco/flow/eco_removed.tsv`), and 52 added cells where
+  the ECO added 69 (the 16 spare ties and one fill cell aside). It counts
+  118 nets routed again where the ECO routed 104 again. Three of the
+  others are nets that neither ECO touched and the router moved (run 13,
+  *Against release 1.2*); the rest were not traced.
+- The reset window of the bench is met at every edge, but the bench
+  changes the reset pins between clock edges only, so the shift of one
+  edge that a pin change inside the synchronizer's setup or hold window
+  may cause is not simulated. Resets of 4, 5, 7, 9 and 11 edges and
+  resets closer together than three edges are not given, and in the pair
+  bench no pixel is on the link at the edge at which a reset takes effect
+  (run 13, *Not run or not checked*).
 - An event in the cycle of a STATUS clear cannot be told at the ports from
   one a cycle later, and the pass-through criterion assumes that the own
   path has no stall once its rows are in (review table).
@@ -441,13 +509,13 @@ project's own checks of the routed block, the scan shift and four-state
 reset simulations and the pair bench, and builds the views and checks the
 hand-off SDCs against the project's. It then runs release 1.1's sign-off
 and the checks of its views against the block and the abutted pair, and
-beside them the ECO of release 1.2: the patch applied to a copy of the
-sources, the patched RTL synthesized, the ECO's layout stages on release
+beside them the ECO of release 1.2.1: the patches applied to a copy of
+the sources, the patched RTL synthesized, the ECO's layout stages on release
 1.1's routed database (`make eco`), and the same own checks on the ECO'd
 block. Last it runs the ECO'd block's sign-off, which compares its views
-with `handoff/`, and the checks of those views. It took 118
-minutes in run 12 at 8 threads. `make handoff` gathers the ECO'd block's
-GDS, abstract LEF, SS, TT and FF Liberty models, netlist, sign-off
+with `handoff/`, and the checks of those views. It took 79 minutes in
+run 13 at 8 threads (118 in run 12 on another machine). `make handoff`
+gathers the ECO'd block's GDS, abstract LEF, SS, TT and FF Liberty models, netlist, sign-off
 parasitics, hand-off SDCs and scan chain description in `build/handoff/`
 with a manifest, and `make eco_release_views` refreshes `handoff/`. Other
 targets: `make model`, `make vectors`, `make bench`, `make pair`,
