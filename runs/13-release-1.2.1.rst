@@ -306,6 +306,60 @@ Before and after
      - 48; 110, 96
      - 52; 118, 104
 
+Release run
+-----------
+
+``make release`` at ``9420ade`` on the same build, the two configurations
+side by side at 7 cores each, in 29 minutes::
+
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       16 of 16 items passed, 412 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS sulafat_comp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 375 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS sulafat_comp_eco: 32 passed; not applicable: antenna, levels
+
+Both configurations passed under the release bars with nothing open,
+every fault caught and this run's record compared. The commits after
+``0187041`` that the release run read change the views in ``handoff/``
+(``5e3e532``, which the record run already compared), documents and the
+record.
+
+Hand-off
+--------
+
+``make handoff`` on the same build rebuilt nothing and gathered the
+ECO'd block's set::
+
+    # file bytes sha256
+    finish.v 13934048 358c9daa7f1af1185cecb2259b4aaacd533839c0f621513c72aaf0bacc6a9768
+    sdc/sulafat_comp_func_FF.sdc 6105 4c8feb90df11d7d8f7a5236848b076756c6f7992a7e54b70122a1b6672c30ae7
+    sdc/sulafat_comp_func_SS.sdc 6095 48c741f90821f6da9ae2eb7bbd11c6eacad9c0903398b2fd260c771ce531076b
+    sdc/sulafat_comp_func_TT.sdc 6101 c4d5eb71a3f4a1244f617a9645191709c8c77d9bac499f7be29ea5acb8eab169
+    sdc/sulafat_comp_shift_FF.sdc 4810 48fc8e6ebc13fe953d0a189b74c86ecb49210c3394e28a270b86e94abeede986
+    sdc/sulafat_comp_shift_SS.sdc 4805 2d29d389e9143ae285303ae59c8cc340e228c6e6f1366168d0c67dc307eb388b
+    sdc/sulafat_comp_shift_TT.sdc 4807 c4aa512445f06f891bac7185e8e12680c06d42465cb08a882f2b416140bb0a5d
+    spef/FF.spef 70630897 73c785f0391432ce58f37b721003e672e591022f4e63a694f45b8080923abfa7
+    spef/SS.spef 70630897 73c785f0391432ce58f37b721003e672e591022f4e63a694f45b8080923abfa7
+    spef/TT.spef 70630897 73c785f0391432ce58f37b721003e672e591022f4e63a694f45b8080923abfa7
+    sulafat_comp.gds 87747726 5ade4bf5e347f83ddb995e731b32984c97f8abf5b3b1f1bd8a09d20ed1085c21
+    sulafat_comp.lef 48212 78f077ec6b45c7071be2aa4beac37d24cc82947c1a693b6c30cbbe76a31edb2b
+    sulafat_comp_FF.lib 645299 4621e221003f721f2372521afce2b9150dcb44554e1025718f1f33bd347001ec
+    sulafat_comp_SS.lib 659228 87b62ffd363e5b8b7a44c6078a5934f7483a7f645d1170c321d6dcee478f1de1
+    sulafat_comp_TT.lib 654055 4c14fc7493a0ad73f517e08d7e4a7e7ad44660c601e13155cb54ebd345ea3ed3
+    sulafat_comp_scan.txt 772096 c37d905c7aac65c89632623137daefb72f0d16628205f7a873e4b78d25c914d6
+
+The abstract and the scan chain description equal release 1.2's (same
+sha256 as run 12's manifest), since the change moved no pin and added no
+register. The models and hand-off SDCs differ from release 1.2's by the
+new arcs of the two readies and by the reference register that each SDC
+counts its port delays from. The sign-off's ``rebuilt`` check found the
+views in ``handoff/`` equal to these (11 of 11). The ECO'd finished DEF
+has sha256 ``bea4e9e7ca27…``.
+
 Not run or not checked
 ----------------------
 

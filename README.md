@@ -43,7 +43,14 @@ A clean `make signoff SIGNOFF_FLAGS=--record` at commit `0187041` on a
 replaced machine (run 13, 79 minutes) rebuilt release 1.1's block, ran
 the ECO with the mend on it, passed every one of the project's own checks
 on both blocks, and the sign-off command gave **SIGNOFF PASS** for both
-configurations (29 and 31 checks passed, nothing open).
+configurations (29 and 31 checks passed, nothing open). Commit `9420ade`
+records their figures. `make release` at `9420ade` on the same build then
+gave **SIGNOFF PASS** under the release bars for both (30 and 32 checks
+passed, nothing open, all 16 and 9 faults caught, the records compared,
+29 minutes side by side). The block that ships is the ECO'd one:
+`handoff/` holds its views, which the ECO's configuration compares, and
+`make handoff` gathers its GDS, netlist, parasitics and views (run record,
+*Hand-off*).
 
 | Target | Release 1.2 (run 12) | Release 1.2.1 (run 13) |
 |---|---|---|
@@ -102,10 +109,9 @@ under `build/power` (run record, *Release run*). The commits after
 `7a0ef55` change documents only. A last clean `make signoff` at the
 final commit `ef38ac9` passed both sign-offs again with the records
 compared and the same layouts (run record, *Release run*). The block that
-ships is the ECO'd one:
-`handoff/` holds its views, which the ECO's configuration compares, and
-`make handoff` gathers its GDS, netlist, parasitics and views (run record,
-*Hand-off*). Release 1.1's views stay reproducible at its commit.
+shipped was the ECO'd one, whose views `handoff/` held at that commit.
+Release 1.2.1 replaces them, and release 1.2's block stays reproducible
+at its commit.
 
 | Target | Release 1.1 (run 11) | Release 1.2 (run 12) |
 |---|---|---|
