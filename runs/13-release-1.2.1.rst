@@ -326,7 +326,9 @@ Both configurations passed under the release bars with nothing open,
 every fault caught and this run's record compared. The commits after
 ``0187041`` that the release run read change the views in ``handoff/``
 (``5e3e532``, which the record run already compared), documents and the
-record.
+record. Commit ``d94397a``, which adds this section and the README's
+release text, is release 1.2.1. CI (``.ci/run``) passed there in a fresh
+clone with an empty ``HOME`` in 185 s, 7 passed and 0 failed.
 
 Hand-off
 --------

@@ -50,7 +50,8 @@ passed, nothing open, all 16 and 9 faults caught, the records compared,
 29 minutes side by side). The block that ships is the ECO'd one:
 `handoff/` holds its views, which the ECO's configuration compares, and
 `make handoff` gathers its GDS, netlist, parasitics and views (run record,
-*Hand-off*).
+*Hand-off*). Release 1.2.1 is commit `d94397a`, where CI passed in a
+fresh clone with an empty `HOME` in 185 s (7 passed, 0 failed).
 
 | Target | Release 1.2 (run 12) | Release 1.2.1 (run 13) |
 |---|---|---|
@@ -354,10 +355,10 @@ compile):
 Alone at 4 threads the bench builds in 17 s. Run 09's record gives 41 to
 45 minutes for each of run 08's builds, and run 08's record 40 minutes for
 its bench build. In run 08 one C++ file of 10.9 MB, which held every test
-once more at each call, took most of each build. CI (`.ci/run`) took 237 s in a
-fresh clone at release 1.2's commit `02d3241`, with an empty `HOME` (7
+once more at each call, took most of each build. CI (`.ci/run`) took 185 s in a
+fresh clone at release 1.2.1's commit `d94397a`, with an empty `HOME` (7
 passed, 0 failed; the ECO configuration's design and bench checks are the
-seventh), 192 s at release 1.1's commit `633aba1` and 184 s at release
+seventh), 237 s at release 1.2's commit `02d3241`, 192 s at release 1.1's commit `633aba1` and 184 s at release
 1.0.1's commit `229c8b7`, against an aim of 20 minutes (1,583 s at
 `5c5a8f8` before the change).
 
@@ -504,9 +505,10 @@ and coverage checks of both configurations (the ECO's on the patched
 sources) beside the flow through global placement, then the
 equivalence of that netlist with the RTL, the early sign-off on the placed
 DEF and the floorplan and scan check side by side, and ends with a line
-`N passed, N failed`. It took 237 s in a fresh clone at release 1.2's
-commit `02d3241` with an empty `HOME` (7 passed, 0 failed), and 192 s at
-release 1.1's commit `633aba1` (6 passed, 0 failed).
+`N passed, N failed`. It took 185 s in a fresh clone at release 1.2.1's
+commit `d94397a` with an empty `HOME` (7 passed, 0 failed), 237 s at
+release 1.2's commit `02d3241` and 192 s at release 1.1's commit
+`633aba1` (6 passed, 0 failed).
 
 `make signoff` rebuilds release 1.1's block from a clean build to GDS
 (synthesis, floorplan, power grid, scan, placement, clock tree, routing,
