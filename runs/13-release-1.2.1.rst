@@ -330,6 +330,16 @@ record. Commit ``d94397a``, which adds this section and the README's
 release text, is release 1.2.1. CI (``.ci/run``) passed there in a fresh
 clone with an empty ``HOME`` in 185 s, 7 passed and 0 failed.
 
+Last, a clean ``make signoff`` (without ``--record``) in a fresh clone at
+``fd34605``, with ``build/`` linked to an empty folder, at 8 threads,
+exited 0 after 87 minutes: SIGNOFF PASS for release 1.1's block (29
+passed, the record compared 20 of 20) and for the ECO'd block (31 passed,
+record 20 of 20), every own check passed on both, and both finished DEFs
+had the same sha256 as in this record's run (``7f7fabce5a2d…``, as in
+run 12, and ``bea4e9e7ca27…``). The clone lay outside the folder that
+holds the locked limits, so the sign-off's lock check read N/A there; it
+passed in the record run and in the release run.
+
 Hand-off
 --------
 

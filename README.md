@@ -22,7 +22,7 @@ the north-west, and the logic of the north band. `doc/images/eco_cells.png`
 
 ## Release 1.2.1
 
-Release 1.2.1 is a functional ECO on release 1.2. In release 1.2,
+Release 1.2.1 mends the core reset at the two ready pins. In release 1.2,
 `chain_in_ready` and `row_tready` were registers cleared by the core
 reset, so at the edge at which a reset takes effect both were still high
 and an upstream pixel and a row beat were taken into logic in reset.
@@ -51,7 +51,10 @@ passed, nothing open, all 16 and 9 faults caught, the records compared,
 `handoff/` holds its views, which the ECO's configuration compares, and
 `make handoff` gathers its GDS, netlist, parasitics and views (run record,
 *Hand-off*). Release 1.2.1 is commit `d94397a`, where CI passed in a
-fresh clone with an empty `HOME` in 185 s (7 passed, 0 failed).
+fresh clone with an empty `HOME` in 185 s (7 passed, 0 failed). A last
+clean `make signoff` in a fresh clone at `fd34605` passed both sign-offs
+again with the records compared and the same layouts (run record,
+*Release run*).
 
 | Target | Release 1.2 (run 12) | Release 1.2.1 (run 13) |
 |---|---|---|
